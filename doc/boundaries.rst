@@ -1,0 +1,107 @@
+============================
+Miramichi-FTE partition ports
+============================
+
+1 Conventions
+=============
+
+Every signal that crosses a partition edge leaves a flop in the sending level
+and enters a flop in the receiving level, with only the top's wires and
+buffers between. Flow control across an edge uses credits, so no ready
+signal has to cross and come back in one cycle. The sender holds a counter
+that starts at the receiver's buffer depth after core reset, takes one for
+each word sent and gets one back for each one-cycle credit pulse. Every
+partition receives ``core_clk`` and the raw ``core_rst_n`` from the top and
+synchronizes the reset itself.
+
+The word layouts below are the packed structures of ``fte_pkg``.
+
+2 Front end, ``fte_front``
+==========================
+
+The ports of the front end are listed in the following table.
+
+=================  ====  =====  =============================================================
+Port               Dir   Width  Function
+=================  ====  =====  =============================================================
+``lk0_*, lk1_*``   in    178    lookup lanes, straight from the top-level ports
+``hl0_valid``      out   1      hashed lookup of lane 0 for the crossbar
+``hl0_slice``      out   2      its slice
+``hl0_data``       out   180    ``hreq_t``: {ctx, host, seq, signature, bucket}
+``hl1_*``          out          lane 1, as lane 0
+``hc_credit``      in    4      a request queue slot of slice n was freed (``XQ_DEPTH``)
+``rw0_valid``      in    1      result of lane 0 for the reorder buffer
+``rw0_seq``        in    6      its lane sequence number
+``rw0_data``       in    48     ``result_t``
+``rw1_*``          in           lane 1, as lane 0
+``rh0_head``       out   6      oldest sequence number of lane 0 not yet read out
+``rh1_head``       out   6      the same for lane 1
+``rr0_valid``      out   1      result of lane 0 in order, for the top's result port
+``rr0_data``       out   48     ``result_t``
+``rr0_credit``     in    1      a result port slot of lane 0 was freed (``RP_DEPTH``)
+``rr1_*``                       lane 1, as lane 0
+``fm_valid``       in    1      mailbox beat from the top's mailbox register
+``fm_last``        in    1      its ``mb_last``
+``fm_data``        in    64     the beat
+``fm_credit``      out   1      a mailbox buffer slot was freed (``MQ_DEPTH``)
+``init_done``      out   1      the front end and all four slices have ended the sweep
+``up_valid``       out   4      update operation for slice n
+``up_data``        out   183    ``up_t``, common to the four slices
+``us_valid``       in    4      status of slice n
+``us_data``        in    76     four ``us_t``, slice n in bits [19n+18:19n]
+``sw_done``        in    4      slice n has ended its sweep
+``cr_valid``       in    1      one-cycle register request from the bridge
+``cr_we``          in    1      write
+``cr_addr``        in    12     byte address
+``cr_wdata``       in    32     write data
+``cr_ack``         out   1      one-cycle completion of the request
+``cr_rdata``       out   32     read data, valid with ``cr_ack``
+``scan_*``                      ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=================  ====  =====  =============================================================
+
+The front end sends at most one operation on ``up_*`` at a time and waits for
+every addressed slice's ``us_*`` before the next. An owner set addresses all
+four slices with ``up_valid`` = 4'b1111. A register request is one cycle of
+``cr_valid``, and the bridge sends no other until ``cr_ack``.
+
+3 Slice, ``fte_slice``
+======================
+
+The ports of a slice are listed in the following table.
+
+=================  ====  =====  =============================================================
+Port               Dir   Width  Function
+=================  ====  =====  =============================================================
+``rq_valid``       in    1      lookup from the crossbar
+``rq_data``        in    181    ``sreq_t``: {lane, hreq_t}
+``rq_credit``      out   1      a slot of the slice's request buffer was freed (``SQ_DEPTH``)
+``rs_valid``       out   1      result of a lookup
+``rs_data``        out   55     ``sres_t``: {lane, seq, result_t}
+``rs_credit``      in    2      a result queue slot of lane n was freed (``RQ_DEPTH``)
+``up_valid``       in    1      update operation
+``up_data``        in    183    ``up_t``
+``us_valid``       out   1      status of the operation, once
+``us_data``        out   19     ``us_t``
+``sw_done``        out   1      the sweep has ended
+``scan_*``                      ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+=================  ====  =====  =============================================================
+
+A slice issues a lookup only while it holds a result credit for the lookup's
+lane, so the crossbar's result queues never overflow. The operations on
+``up_*`` are insert, delete, grant (the owner's host grant into the slice's
+grant flops), lookup (a host lookup from the register port, answered in
+``us_*`` with hit, fault and action) and epoch, which this revision answers
+with done and does not act on.
+
+4 Top, ``fte``
+==============
+
+The top holds the crossbar ``fte_xbar``, the register bridge, the mailbox
+register with its two-entry skid buffer next to the north pins, the result
+port registers with their two-entry skid buffers next to the south pins, and
+its own reset synchronizers. The crossbar writes each hashed lookup into the
+request queue of its slice, sends one request a cycle to each slice while it
+holds that slice's credit, returns ``hc_credit`` as it reads a queue, keeps
+two result queues per slice (one per lane), and gathers each lane's four
+queues oldest first, by sequence number counted from ``rh*_head``, into one
+``rw*`` write a cycle.
