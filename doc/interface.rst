@@ -94,9 +94,11 @@ of lane 0 and a result of lane 1.
 A lane holds at most 64 lookups between acceptance and delivery on its
 result port. ``lk0_ready`` is 0 while 64 lookups of lane 0 are outstanding,
 so a lane whose result port is held stops accepting after 64 lookups.
-``lk*_ready`` is also 0 while a lookup's target slice has no queue space,
-during reset, and during the table sweep that follows a core reset
-(section 7).
+``lk*_ready`` is also 0 while the lane's input buffer is full because a
+lookup waits for space in its slice's request queue, during reset, and
+during the table sweep that follows a core reset (section 7). The slice of a
+lookup is known only after hashing, so a lane may accept a few lookups after
+one that waits.
 
 The latency from the edge that accepts a lookup to the first edge at which
 its ``res*_valid`` is 1 is 16 core cycles when nothing contends.
@@ -185,6 +187,9 @@ Code    Type            Beats  Beats after the header
 The header argument holds the host grant in bit 0 for an owner set and the
 action in bits [14:0] for an insert. Unused header and beat bits must be 0
 and are covered by the tag, but their value does not change the outcome.
+
+A null message has no outcome: it is neither counted nor recorded in
+``UPD_STATUS``. Beats that are discarded are not counted either.
 
 A message whose ``mb_last`` comes before or after the beat count of its
 opcode, or whose opcode is reserved, is rejected as a bad message. When the
@@ -311,7 +316,9 @@ lookup with ``host`` = 0 matches regardless of the grant.
 
 ``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Each is
 asserted asynchronously and released through a synchronizer, two edges of
-its own clock after the pin rises.
+its own clock after the pin rises. Each reset must stay low for at least
+16 ns with both clocks running, because the register bridge carries each
+reset into the other clock's half through a synchronizer of that clock.
 
 While ``core_rst_n`` is low, ``lk*_ready``, ``mb_ready`` and ``res*_valid``
 are 0. After its release every slice writes the empty code word into every
@@ -387,14 +394,15 @@ of the read.
 --------------------------------
 
 A read or write of HL_CMD, OWNER_INFO or OWNER_SEQ during the sweep after a
-core reset is held, with ``reg_ack`` 0, until the sweep has ended.
+core reset is held, with ``reg_ack`` 0, until every sweep has ended.
 
 A core reset alone during a register access completes the access with read
 data 0 and the write not done, and ``reg_ack`` rises once the core side has
 left reset. A management reset alone during an access drops it: ``reg_ack``
 is 0 during the reset, and the next request after the reset is served only
 when the core side has finished the dropped access, whose result is
-discarded.
+discarded. When both resets are asserted together, any access in flight is
+lost and the port serves the next request once both have been released.
 
 9 Test
 ======

@@ -1,0 +1,195 @@
+===========================
+Miramichi-FTE design review
+===========================
+
+1 Findings
+==========
+
+The plan was worked through concrete cases before design work, and the
+faults found were fixed in the plan. Rows R1 to R9 come from the review of the
+first plan, rows R10 to R15 from a second reading of the plan against its own
+rules, and row R16 from the derivation of the queue depths in the
+specification, section 10.7. The faults are listed in the following table,
+with the fix and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With one result queue per slice for both lanes, the four queue heads
+       can all belong to lane 1. Lane 0's reorder-buffer write then idles
+       although its results wait, and the cycle is lost because each buffer
+       must take a write every cycle. Cycle models of the plan gave 1.77 to
+       1.83 lookups a cycle.
+     - high
+     - Two result queues per slice, one per lane, a result slot reserved per
+       lane at issue, and an oldest-first gather per lane.
+     - ``+test=workload`` (``FIGURE lookups_per_cycle`` against 1.98) and
+       ``+test=r1``, in which every slice's queue head belongs to one lane.
+   * - R2
+     - With ``res0_ready`` low, lane 0 keeps accepting. Lookup 64 reuses
+       sequence number 0 and overwrites lookup 0's unread result in the
+       reorder buffer.
+     - high
+     - Each lane counts its lookups between acceptance and delivery, and
+       ``lk*_ready`` falls at 64.
+     - ``+test=r2``, which holds ``res*_ready`` low for more than 64 lookups
+       and checks all results in order after the release.
+   * - R3
+     - Grants copied into each entry at insert stay there. After an owner
+       set withdraws the host, a host lookup of a live flow of that owner
+       still hits.
+     - high
+     - Each slice holds the current host grant of all 256 owners in flops,
+       written by owner set, which commits after all four slices
+       acknowledge. The lookup word carries a host bit.
+     - ``+test=r3``, which withdraws a grant and checks that host lookups
+       miss and data-plane lookups hit, on the lanes and on the register
+       port.
+   * - R4
+     - After power-up the macros hold arbitrary data. The first owner set
+       is checked against a random key and fails, and about 99.6% of buckets
+       read an uncorrectable word.
+     - high
+     - A 256-cycle sweep after core reset writes empty ways and
+       unconfigured owners, with the lookup and mailbox ports closed. An
+       owner set for an unconfigured owner needs no tag.
+     - The sign-off's gate-level simulation from random and all-ones
+       contents, and ``+test=r4``, which checks the ready signals during the
+       sweep and the first owner set and insert after it.
+   * - R5
+     - A double-bit error can match or be chosen as an insert's way, and a
+       host lookup can return hit with the VM's action. A full bucket or a
+       delete that finds nothing writes nothing back, so the lock is never
+       released and the lane stops.
+     - high
+     - An uncorrectable way never matches and counts as free for inserts.
+       The lock is released on every outcome. ``ERR_INJECT`` puts one or two
+       bit errors into the next way written.
+     - ``+test=r5``, with single and double errors injected, an insert into
+       a full bucket and a delete of a missing key, each followed by a
+       lookup of the same bucket.
+   * - R6
+     - A management reset alone in mid-handshake drops the request while the
+       core half stays busy, and the next write is acknowledged with the old
+       access's data and never done. A synchronizer of scan flops, which
+       have no asynchronous clear, left ``lk*_ready`` high for two edges
+       after ``core_rst_n`` fell, and two accepted lookups were lost.
+     - medium
+     - Both synchronizer stages are ``DFFASRHQNx1``. The register bridge
+       carries each reset into the other half, tags requests with a toggle
+       bit and holds ``reg_ack`` until both halves are idle. Port handshakes
+       are gated by the synchronized reset.
+     - ``+test=r6``, with each reset alone in mid-traffic and mid-handshake,
+       an access in the first cycle after each reset, and both resets at
+       their 16 ns minimum, alone and together, in each cycle of a register
+       transfer. The sign-off's gate-level simulation repeats it from random
+       starts.
+   * - R7
+     - The mailbox pins are 356 um from the front end over S0 and S3. The
+       90 ps left after the 360 ps external delay, the uncertainty and the
+       front end's 30% cannot cover about 112 ps of wire. The result lanes
+       have no margin with RVT repeaters.
+     - high
+     - The mailbox and result lanes are registered in the top's channels
+       next to their pins, with two-entry skid buffers. The latency becomes
+       16 cycles.
+     - Placed timing at SS of the mailbox and result ports at the top, and
+       the sign-off's port budgets and slack in ``func``.
+   * - R8
+     - A top grid on M8 and M9 lies above the top's M7 limit, and the
+       hand-off LEF would block those layers over the block.
+     - medium
+     - The top grid ends on M7, whose straps are the supply pins. The top's
+       drop is analysed with sources where the chip's M8 crosses them.
+     - The sign-off's routing layer limit, and its static drop at the top
+       with those sources against 2.0%.
+   * - R9
+     - An 85 um tall front end cannot hold an 84 um owner-table macro with
+       2 um halos, and turning the macro puts its M4 pins on an edge that M4
+       cannot leave.
+     - medium
+     - The front end is at least 90 um tall (180 x 92 um first pass), with
+       both owner-table macros upright at its east end and pins facing west.
+     - The project's floorplan check on the placed front end, and the
+       sign-off's placement and macro checks.
+   * - R10
+     - A valid insert or delete from one owner, with a good tag and a fresh
+       sequence number, matches a way of another owner and overwrites or
+       deletes that owner's flow.
+     - high
+     - The outcome is owner conflict, and the way is not written.
+     - ``+test=updates``, which inserts and deletes a key of owner A from
+       owner B and checks the outcome and that A's flow still hits with its
+       action.
+   * - R11
+     - Sixteen epoch commands sent faster than the scrubber visits a bucket
+       bring an owner back to the epoch of a revoked way, which matches
+       again.
+     - high
+     - A slice applies a new epoch at once but acknowledges the command only
+       after a complete scrub pass that began after the change, with SRAM
+       slots guaranteed to the scrubber. This belongs to the revocation
+       revision, which is not built yet.
+     - ``+test=epoch`` of the revision's testbench and the lock pipeline
+       model with the scrubber, both still to be written.
+   * - R12
+     - An owner set for a configured owner without a tag, or with a low
+       sequence start, moves the commit sequence backwards, and a recorded
+       insert or delete can then be replayed.
+     - high
+     - An owner set for a configured owner needs a tag under the current
+       key and a sequence start above the commit sequence.
+     - ``+test=updates``, with owner sets that carry no tag, a bad tag or an
+       equal sequence start, each rejected, and a replayed insert rejected as
+       stale.
+   * - R13
+     - A host lookup whose match is removed by the owner mask returns hit 0
+       with the VM's action in the action field.
+     - high
+     - The action is 0 whenever hit is 0. The testbench compares the whole
+       result word.
+     - ``+test=r3`` and the result check of all runs, which compares all
+       48 bits against the reference model.
+   * - R14
+     - A core reset after the header of an insert leaves four beats, which
+       the front end reads as a new message. A key beat that reads as an
+       owner set configures an owner without a tag, under a key that its VM
+       does not hold.
+     - high
+     - After a core reset the front end discards beats up to and including
+       the first ``mb_last``, and a sender that starts afresh sends a null
+       message first.
+     - ``+test=r6``, with a core reset at each beat of an insert, followed
+       by a null message, an owner set and an insert that commit.
+   * - R15
+     - A write to ``HL_CMD`` during the sweep sends a host lookup to a
+       bucket that still holds power-up data, and it can return a random hit
+       or fault.
+     - medium
+     - Accesses to ``HL_CMD``, ``OWNER_INFO`` and ``OWNER_SEQ`` are held
+       with ``reg_ack`` low until every sweep has ended.
+     - ``+test=r4``, with those accesses in the first cycle of the sweep
+       from random macro contents, and the sign-off's gate-level simulation
+       from random starts.
+   * - R16
+     - A result port buffer of two entries per lane, with a credit loop of
+       five cycles, lets each lane deliver 0.4 results a cycle, and the
+       block 0.8 lookups a cycle.
+     - high
+     - The result port buffer holds 6 entries per lane (``RP_DEPTH``), one
+       more than the credit loop.
+     - ``+test=workload`` (``FIGURE lookups_per_cycle`` against 1.98).
+
+2 Status of the runs
+====================
+
+The RTL, the testbench and the layouts are still being written, and none of
+the runs in the table has been made yet. The testbench runs are named as
+planned, and each row stays open until its run passes.

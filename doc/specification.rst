@@ -1,0 +1,766 @@
+===========================
+Miramichi-FTE specification
+===========================
+
+1 Design
+========
+
+Miramichi-FTE is the flow-table lookup engine of one 800 Gb/s virtual-switch
+pipeline of the DPU. It is built in ASAP7 for 1.49 GHz at the slow corner
+(SS, 0.63 V, 100 C). It holds 4,096 flows in four slices of 256 buckets with
+four ways each, and it answers two lookups per core cycle, one on each of two
+lookup lanes. A lookup is hashed in the front end, steered by the
+top-level crossbar to one slice, compared against the ways of one bucket and
+returned on the result lane of its lookup lane, in that lane's order.
+
+Each flow belongs to an owner, which is a confidential VM. Flows are written
+only by update messages from the security processor on the mailbox, and a
+message commits only when its SipHash tag verifies under the owner's key and
+its sequence number advances. A lookup from the host's control plane misses
+on any flow whose owner does not grant the host.
+
+The design has three levels, listed in the following table. Their module and
+instance names are used by the RTL, the constraints and the sign-off
+configurations.
+
+=========  =============  ======================  ==========================================================  =========
+Level      Module         Instances               Contents                                                    Planned
+                                                                                                              placed
+                                                                                                              instances
+=========  =============  ======================  ==========================================================  =========
+Top        ``fte``                                crossbar, register bridge, port registers, clock and reset  18,000
+Front end  ``fte_front``  ``u_front``             hash, owner table, mailbox and SipHash, reorder buffers,    40,000
+                                                  registers
+Slice      ``fte_slice``  ``u_slice0`` to         request issue, bucket lock, 8 SRAMs, ECC, compare, owner    55,000
+                          ``u_slice3``            mask                                                        each
+=========  =============  ======================  ==========================================================  =========
+
+The sizing parameter is ``WAYS``, the number of ways per bucket (planned 4,
+accepted 2 to 6). It is a parameter of ``fte_slice`` and of the package
+``fte_pkg``, which also defines the entry format and the words that cross a
+partition edge.
+
+The top-level ports and registers are specified in the *Miramichi-FTE
+interface specification*, and the ports between the levels in *Miramichi-FTE
+partition ports*. Those two documents are binding for the ports, and this
+specification gives the plan of the design behind them.
+
+2 Function
+==========
+
+2.1 Lookups
+-----------
+
+A lookup word carries a 144-bit key, a host bit and a 31-bit context that is
+returned unchanged. The front end mixes the key with a fixed bijection of its
+144 bits in two stages. Bits [1:0] of the mixed key select the slice, bits
+[9:2] the bucket and bits [143:10] are the 134-bit signature. Because the
+mixing is invertible, equal signatures in one bucket mean equal keys, and each
+way stores the signature in place of the key.
+
+The slice reads all ways of the bucket and corrects each 128-bit code word. A
+way matches when it has no uncorrectable word, its valid bit is set and its
+signature equals the lookup's. A way with an uncorrectable word never matches
+and sets ``fault``. Because keys are unique in a bucket, at most one way
+matches. The owner mask is applied last. Each slice holds the current host
+grant of all 256 owners in flops, and a host lookup misses unless the matching
+way's owner grants the host. A lookup that misses returns action 0, whether no
+way matched or the mask removed the match. The outcome of a lookup is defined
+in the interface specification, section 3.4.
+
+2.2 Updates
+-----------
+
+Update messages arrive as 64-bit beats on the mailbox, and the front end
+handles one message at a time in mailbox order. It reads the owner's row of
+the owner table, computes SipHash-2-4 over the message with the owner's
+128-bit tag key, and checks that the sequence number is greater than the
+owner's commit sequence. A committed insert or delete goes on the update
+channel to its slice, which takes SRAM slots for it and not lane slots. The
+owner's commit sequence is written only when the slice reports the write.
+
+An owner set for an unconfigured owner needs no tag, because only the
+security processor reaches the mailbox and the owner has no key yet. An owner
+set for a configured owner must carry a tag under the current key, and its
+sequence start must be greater than the commit sequence. This keeps the
+commit sequence from moving backwards, which would let an earlier message be
+replayed. An owner set sends the new host grant to all four slices and
+commits when all four have acknowledged it.
+
+An insert or delete whose matching way belongs to another owner ends as an
+owner conflict, and the way is not written. A rejected message is counted and
+reported in a status register, and no table changes. The message types, the
+commit rules and the outcomes are given in the interface specification,
+sections 4.1 to 4.4.
+
+Host lookups from the register port use the update channel with ``host``
+set. They are served one at a time with the update messages, in the order in
+which they reach the front end.
+
+2.3 Bucket lock
+---------------
+
+A slice locks a bucket from an insert's or delete's read to its write-back.
+Lookups of the locked bucket wait in the slice's request buffer, and lookups
+of other buckets may pass them. The lock is released on every outcome, after
+the write-back, or at once when nothing is written. Because updates are
+serialized, a slice has one lock entry, and the check at issue compares the
+request's bucket against that entry in the same cycle.
+
+2.4 Protocol models
+-------------------
+
+The update protocol and the slice's lock pipeline are model-checked in Murphi
+(rumur) before their RTL is written. The models use the smallest size at
+which requests collide, which is two owners, one bucket of two ways and two
+lanes. ``make model`` runs both outside CI. The models have not been run yet,
+and no result is recorded here.
+
+3 Pipeline
+==========
+
+The planned stages from the lookup ports to the result ports are listed in
+the following table. Cycle 1 begins at the edge that accepts the lookup, and
+the latency is counted as in the interface specification, section 3.2.
+
+===============================================================  ===============  ======  ========
+Stage                                                            Level            Cycles  Cycle
+                                                                                          numbers
+===============================================================  ===============  ======  ========
+Lane input register, hash, sequence and credit, output register  front end        4       1 to 4
+Queue write and read, slice input register                       top, slice       2       5, 6
+Lock check and SRAM address, SRAM read and output register       slice            2       7, 8
+ECC correction, compare and mask, result register                slice            3       9 to 11
+Result gather, reorder-buffer write, read, output register       top, front end   4       12 to 15
+Result port register                                             top              1       16
+Total                                                                             16
+===============================================================  ===============  ======  ========
+
+The count of 16 cycles is the planned one. The limit is 18 cycles port to
+port without contention, and the latency run of the testbench measures the
+built design against it.
+
+The front end gives each lookup a 6-bit sequence number of its lane and sends
+the hashed lanes to the crossbar. The crossbar holds one request queue per
+slice, which both lanes can write in one cycle and the slice reads once a
+cycle. The front end holds a credit counter for each queue and stalls a lane
+whose target queue has no credit.
+
+A slice issues one bucket access a cycle and returns at most one result a
+cycle. The crossbar holds two result queues for each slice, one per lane, and
+a slice issues a lookup only while it holds a credit for a slot in the queue
+of that lookup's lane. A single result queue per slice would block one lane
+behind the other's head. For each lane, the crossbar gathers the heads of the
+four queues oldest first, by sequence number counted from the lane's reorder
+head, into one write a cycle into that lane's reorder buffer.
+
+4 Clocks and modes
+==================
+
+The two clocks are listed in the following table.
+
+============  ==========  ===========  ============  ==========================================
+Clock         Port        func period  shift period  Domain
+============  ==========  ===========  ============  ==========================================
+``core_clk``  core_clk    0.671 ns     5.0 ns        everything but the register-port handshake
+``mgmt_clk``  mgmt_clk    4.0 ns       5.0 ns        register-port half of the register bridge
+============  ==========  ===========  ============  ==========================================
+
+The clocks are asynchronous to each other. The partitions have ``core_clk``
+only. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes, and
+5% OCV is applied to cells and nets. Paths between the two clocks and from
+the asynchronous reset inputs are bounded to one core period (0.671 ns) and
+are not cut.
+
+The two SDC modes are listed in the following table.
+
+=========  =============================  ==========================  ===================
+Mode       ``scan_en``, ``scan_mode``     Clocks                      Timed paths
+=========  =============================  ==========================  ===================
+``func``   0, held by case analysis       1.49 GHz and 250 MHz        all functional paths
+``shift``  1                              200 MHz from their own      scan paths only
+                                          ports
+=========  =============================  ==========================  ===================
+
+The external delays are set by interface, as listed in the following table.
+Each applies to both directions of the interface's ports, and the minimum
+external delay is 0 on all ports.
+
+======================  ===========================================  ============  ==============  ======================
+Interface               Ports                                        Clock         External delay  Edge
+======================  ===========================================  ============  ==============  ======================
+Lookup lanes 0 and 1    ``lk0_*``, ``lk1_*``                         ``core_clk``  270 ps          west
+Result lanes 0 and 1    ``res0_*``, ``res1_*``                       ``core_clk``  340 ps          south
+Mailbox                 ``mb_*``                                     ``core_clk``  360 ps          north of the west arm
+Register port           ``reg_*``                                    ``mgmt_clk``  1.8 ns          north of the west arm
+Test                    ``scan_en``, ``scan_mode``,                  both          set by the      south
+                        ``scan_in[47:0]``, ``scan_out[47:0]``                      project
+Clocks and resets       ``core_clk``, ``core_rst_n``,                              asynchronous    west, north
+                        ``mgmt_clk``, ``mgmt_rst_n``                               resets
+======================  ===========================================  ============  ==============  ======================
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs are loaded with
+10 fF. SLVT cells are limited to 35% of the instances at each level.
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each clock domain has an active-low asynchronous reset (``core_rst_n``,
+``mgmt_rst_n``). Each level that uses a reset releases it through a
+two-stage synchronizer. Both stages are ``DFFASRHQNx1`` flops with an
+asynchronous clear, so the synchronized reset asserts as soon as the pin
+falls and is released on the second edge of its clock after the pin rises.
+Datapath and control flops use a synchronous reset from the synchronized
+signal, because no ASAP7 scan flop has an asynchronous reset. In ``shift``
+the synchronized resets are held inactive by ``scan_mode``.
+
+While its domain is in reset, no port accepts a transfer. ``lk*_ready``,
+``mb_ready``, ``res*_valid`` and ``reg_ack`` are gated by the synchronized
+reset of the logic behind them.
+
+The register bridge synchronizes each reset into the other domain's half. It
+tags each request with a toggle bit, so that a late response to an older
+request is dropped, and holds ``reg_ack`` low until both halves are idle.
+
+The levels can leave reset one core cycle apart, because each synchronizes
+``core_rst_n`` itself. This is harmless, because no lookup or update crosses
+a partition edge during the sweep that follows (section 5.4).
+
+5.2 Minimum length
+------------------
+
+Each reset must be held low long enough for its synchronizer to see two
+edges of its clock, and for the register bridge to carry it into the
+other half through a two-stage synchronizer on the other clock. One more
+edge of each clock is added, because the edge at which a release meets the
+recovery window of a synchronizer can be lost. The terms are listed in the
+following table.
+
+==============================================  ================  ================
+Term                                            ``core_rst_n``    ``mgmt_rst_n``
+==============================================  ================  ================
+Synchronizer, 2 edges of its clock              2 x 0.671 ns      2 x 4.0 ns
+Bridge synchronizer, 2 edges of other clock     2 x 4.0 ns        2 x 0.671 ns
+One edge of each clock lost at recovery         0.671 + 4.0 ns    0.671 + 4.0 ns
+Sum                                             14.0 ns           14.0 ns
+Minimum length                                  16 ns             16 ns
+==============================================  ================  ================
+
+The minimum length of both resets is 16 ns, which is four ``mgmt_clk``
+periods and about 24 ``core_clk`` periods. It is far above the minimum pulse
+width of the synchronizer's clear. Both clocks must run during a reset of
+either domain, because the bridge carries each reset into the other half.
+Pipelines need no extra time, because each flop is reset directly by the
+synchronized signal, which stays low for at least two edges after the pin
+rises.
+
+5.3 Reset of one domain
+-----------------------
+
+A reset of one domain alone has the effects listed in the following table,
+which restates the interface specification, sections 7 and 8.3.
+
+=================================  ======================================  ==========================================
+Effect                             ``core_rst_n`` alone                    ``mgmt_rst_n`` alone
+=================================  ======================================  ==========================================
+Lookup, result and mailbox ports   closed during the reset and the sweep,  not affected
+                                   and everything in flight is lost
+Flow and owner tables              swept (section 5.4)                     not changed
+Registers                          cleared                                 not changed
+Register access in flight          completed with read data 0 and the      dropped, and its core-side completion is
+                                   write not done                          discarded
+``reg_ack``                        rises once the core side has left       0 during the reset, and the next request
+                                   reset                                   is served once the core side has finished
+                                                                           the dropped access
+=================================  ======================================  ==========================================
+
+When both resets are asserted together, the access in flight is dropped, the
+tables are swept, and the first request after both releases is served once
+the core side has left reset.
+
+5.4 Table sweep
+---------------
+
+After ``core_rst_n`` is released, each slice writes the empty code word into
+all 256 addresses of its way macros, and the front end writes each owner row
+as unconfigured. The macros of a slice are written together, one address a
+cycle, and the sweep takes 256 core cycles. The front end reports
+``init_done`` when its own sweep and the four slices' sweeps have ended. Until
+then ``lk*_ready`` and ``mb_ready`` stay 0.
+
+Register accesses that would reach the tables are held during the sweep.
+A read or write of ``HL_CMD``, ``OWNER_INFO`` or ``OWNER_SEQ`` keeps
+``reg_ack`` low until every sweep has ended, because a host lookup or an
+owner read would otherwise see power-up data.
+
+After a core reset the front end discards mailbox beats up to and including
+the first beat with ``mb_last``. A reset in mid-message loses the header,
+and the remaining beats would otherwise be read as a new message. A sender
+that starts afresh after a core reset sends a null message first.
+
+6 Memories
+==========
+
+The macros are the ASAP7 platform's and are listed in the following table.
+Their Liberty is a typical-only view. Their timing therefore carries a 10%
+derate, and figures based on it are estimates.
+
+=======================================  =====================  =====  ============  ========================================  ============
+Use                                      Macro                  Count  Size (um)     Ports                                     Power for IR
+=======================================  =====================  =====  ============  ========================================  ============
+Slice ways                               ``fakeram_256x128``    32     16.72 x 84.0  single port, pins on the west edge on M4  4 mW each
+Owner table (key, grant and sequence)    ``fakeram_256x128``    2      16.72 x 84.0  single port                               4 mW each
+Reorder buffers, one per lane            ``fakeregfile_64x64``  2      8.36 x 28.0   1R1W, both ports on ``core_clk``          1.5 mW each
+=======================================  =====================  =====  ============  ========================================  ============
+
+Each macro sits behind a wrapper (``fte_sram_256x128``,
+``fte_regfile_64x64``) with a simulation model, which starts from
+random contents. A way is two 256x128 macros at one address. Its 240 data
+bits hold the valid bit, the signature, the owner, the action and a 4-bit
+epoch, which is written as 0 in this revision. The entry and code-word
+layouts are given in the interface specification, section 5.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is an L around the inline crypto engine, which sits in a notch that
+covers the whole northeast quarter of the bounding box. The partitions are
+stacked in the west arm as S0, S3, FE and S1 from north to south, with S2
+east of S1 in the south arm.
+
+.. code-block:: text
+
+      +--------+
+      |   S0   |   mailbox and register port on this north edge
+      +--------+
+      |   S3   |          notch (inline crypto engine)
+      +--------+
+      |   FE   |   lookup lanes on its west edge
+      +--------+--------+
+      |   S1   |   S2   |
+      +--------+--------+   results on the south edge below S1
+
+The first-pass dimensions are listed in the following table. Channels are 12
+um wide between the partitions and along the outer edges, and 6 um between
+the west arm and the notch, so that the notch's west edge lies on the
+bounding box's vertical centre line.
+
+=======================================  ==========  ==========
+Item                                     Size (um)   Area (um2)
+=======================================  ==========  ==========
+Slice                                    180 x 160   28,800
+Front end                                180 x 92    16,560
+Bounding box                             396 x 632   250,272
+Notch (x 198 to 396, y 184 to 632)       198 x 448   88,704
+Die                                                  161,568
+Top channels                                         29,808
+=======================================  ==========  ==========
+
+The width is 12 + 180 + 12 + 180 + 12 = 396 um. The height holds five
+channels and the four stacked partitions (5 x 12 + 3 x 160 + 92 = 632 um).
+The notch begins at half the width (198 um). Its south edge lies 12 um above
+S2 at 184 um, well below half the height (316 um), and the notch therefore
+contains the northeast quarter. The outline is fixed from the first synthesis
+and the utilization targets.
+
+7.2 Partitions
+--------------
+
+The placement of the partitions is listed in the following table. Positions
+are the lower left corners of the partitions' outlines.
+
+============  ==========  ==========  ===========  ==============
+Partition     Instance    Origin      Orientation  Pin edge
+============  ==========  ==========  ===========  ==============
+S1            u_slice1    (12, 12)    R0           north
+S2            u_slice2    (204, 12)   R0           north
+FE            u_front     (12, 184)   R0           west, north,
+                                                   south
+S3            u_slice3    (12, 288)   MX           south
+S0            u_slice0    (12, 460)   MX           south
+============  ==========  ==========  ===========  ==============
+
+The front end sits in the inner corner of the L, with its southeast corner at
+the notch's southwest corner. S3 and S1 are its neighbours above and
+below, S2 touches the inner corner, and S0 is reached over S3. Each slice has
+its pins on one edge, and the slices above the front end are flipped (MX) so
+that all four face it.
+
+7.3 Pins
+--------
+
+The top-level pins are placed by edge, as listed in the following table. No
+top-level pin lies on an edge that faces the notch.
+
+=====================================  ======  ==========================================
+Ports                                  Edge    Position
+=====================================  ======  ==========================================
+``lk0_*``, ``lk1_*``                   west    along the front end's west edge
+``core_clk``, ``core_rst_n``           west    next to the lookup lanes
+``mb_*``, ``reg_*``                    north   north edge of the west arm, above S0
+``mgmt_clk``, ``mgmt_rst_n``           north   next to the register port
+``res0_*``, ``res1_*``                 south   below S1
+``scan_*``                             south   below S2
+=====================================  ======  ==========================================
+
+The lookup lanes enter the front end's west edge directly. The mailbox and
+the result lanes are registered in the top's channels next to their pins,
+each with a buffer, so that ``mb_ready`` and ``res*_ready`` meet a flop
+directly (section 10.6).
+
+7.4 Macros
+----------
+
+The eight way macros of a slice stand upright in one row along the edge away
+from the slice's pins. They take 133.8 um of the 180 um width, and the rest
+holds their 2 um halos and the gaps on their pin sides, where the read
+registers are placed.
+
+The front end's two owner-table macros stand upright at its east end, with
+their pins facing west and a gap for the pins of the eastern one. The front
+end must therefore be at least 90 um tall. An 84 um macro with a 2 um halo
+above and below needs 88 um, and 1 um is kept at the front end's north and
+south edges. A macro turned by 90 degrees would put its M4 pins on a
+horizontal edge, which M4 cannot leave. The reorder buffers lie near the front
+end's south edge, above the result path.
+
+7.5 Routing
+-----------
+
+Partitions route on M1 to M6 only. The top routes up to M7. It crosses the
+partitions vertically on M7 and runs horizontal wires only in the channels.
+The signals of S0 and of the top's north ports cross S3 on M7, which has
+about 2,800 tracks over a 180 um slice at its 64 nm pitch.
+
+Note that the channel between S2 and the notch is the short horizontal path
+from S2 to the west arm. In 12 um it holds 250 M4 and 187 M6 tracks, fewer
+than the 466 port signals of a slice, so part of the wiring of S2 must use M2
+in that channel or go through the south channel.
+
+7.6 Utilization
+---------------
+
+Utilization is the standard-cell area, with taps, buffers and clock tree but
+without fill and decap, over the core area less the macros and their halos.
+The targets at RTL freeze are listed in the following table, with the
+average instance area that the first-pass outline allows.
+
+==========  ===============  ===========  ================  ====================
+Partition   Area for cells   Target       Planned           Average area per
+            (um2)                         instances         instance (um2)
+==========  ===============  ===========  ================  ====================
+Slice       14,213           59%          55,000            0.15
+Front end   12,122           63%          40,000            0.19
+==========  ===============  ===========  ================  ====================
+
+The area for cells is the outline less 20.72 x 88 um for each 256x128 macro
+and 12.36 x 32 um for each 64x64 macro, which are the macros with their
+halos.
+
+8 Power grid
+============
+
+8.1 Layers
+----------
+
+The grid layers are listed in the following table.
+
+==========  ===========================  =====================================
+Level       Grid layers                  Supply pins
+==========  ===========================  =====================================
+Partition   M1, M2, M5, M6               M6
+Top         channel grid and M7 straps   M7 straps, which are the block's pins
+==========  ===========================  =====================================
+
+The partition grid reaches the macros' M4 supply straps from M5. The top
+grid ends on M7, because the top may use no higher layer, and its M7 straps
+over the partitions are the block's supply pins. The chip feeds them where
+its M8 straps cross them, and the top's drop is analysed with its sources at
+those crossings.
+
+8.2 Static drop
+---------------
+
+The static drop limit of 3% of the supply is divided between the levels,
+because a cell in a partition sees the drop of the top grid and of its own
+grid in series. The shares are listed in the following table, in millivolts
+at the 0.7 V supply of the typical corner, at which the drop is analysed.
+
+===============  =========  ==========
+Grid             Share      Drop (mV)
+===============  =========  ==========
+Each partition   1.0%       7.0
+Top grid         2.0%       14.0
+Total            3.0%       21.0
+===============  =========  ==========
+
+The top grid has the larger share because it carries the current of all five
+partitions from the chip's M8. The drop is computed at the workload's power,
+with 4 mW for each 256x128 macro and 1.5 mW for each 64x64 macro. That is
+32 mW of macro power in each slice, 11 mW in the front end and 139 mW in the
+block.
+
+9 Scan and test
+===============
+
+Every flop is a scan flop, except the stages of the reset and bit
+synchronizers. The chains are listed in the following table, and their
+numbering at the top-level ports is given in the interface specification,
+section 9.
+
+==========  ======  ============================
+Level       Chains  Clock
+==========  ======  ============================
+Top         8       7 on core_clk, 1 on mgmt_clk
+Front end   8       core_clk
+Each slice  8       core_clk
+Total       48
+==========  ======  ============================
+
+Each chain holds flops of one clock domain. No chain ends on the first stage
+of a synchronizer, because that stage samples another clock and its value is
+not repeatable. Clock gates are ICG cells behind the wrapper
+``fte_clock_gate``, with their test enable on ``scan_en``. Chains shift at
+200 MHz in ``shift``.
+
+A front-end register (``ERR_INJECT``) inverts one or two bits of the next way
+that an insert writes, so that correction and detection can be tested from
+the ports.
+
+10 Sizes and margins
+====================
+
+10.1 Flows and macros
+---------------------
+
+Each way holds 1,024 flows (4 slices x 256 buckets), and each way is two
+256x128 macros. The flow and macro counts over the accepted range of
+``WAYS`` are listed in the following table.
+
+======  =====  ===============  ============  ============
+WAYS    Flows  Macros per       Macros in     Row width
+               slice            the block     (um)
+======  =====  ===============  ============  ============
+2       2,048  4                20            83
+3       3,072  6                28            124
+4       4,096  8                36            166
+5       5,120  10               44            207
+6       6,144  12               52            249
+======  =====  ===============  ============  ============
+
+The block adds two owner-table macros and two reorder buffers to the slices'
+macros. The row width counts each macro with its 2 um halos (20.72 um). The
+outline is drawn for 4 ways. A row of 10 or 12 macros does not fit a 180 um
+slice, and 5 or 6 ways would need a new outline.
+
+10.2 Entry and code word
+------------------------
+
+A way entry needs 162 bits. The fields are the valid bit (1), the signature
+(134), the owner (8), the action (15) and the epoch (4). The signature is the
+144-bit key less the 2 slice bits and the 8 bucket bits, and it cannot be
+shorter, because only the whole mixed key is a bijection of the key.
+
+Each macro word is one (128,120) SECDED code word. Seven Hamming check bits
+cover 127 positions, which hold the 120 data bits and the check bits
+themselves, and an overall parity bit makes 128. One code word holds 120 data
+bits, fewer than 162. A way therefore takes two macros, whose 2 x 120 = 240
+data bits hold the entry with 78 bits reserved.
+
+10.3 Clock period
+-----------------
+
+The clock period follows from the packet rate, as derived in the following
+table.
+
+=========================================================  ================
+Step                                                       Value
+=========================================================  ================
+Minimum frame with preamble and gap (64 + 8 + 12 bytes)    672 bits
+Packet rate at 800 Gb/s                                    1.190 G/s
+Lookups at two per packet                                  2.381 G/s
+Lookups per lane, over two lanes                           1.190 G/s
+Plus a quarter for commits                                 1.488 GHz
+Core clock, rounded up                                     1.49 GHz
+Period                                                     0.671 ns
+=========================================================  ================
+
+At line rate each lane is offered a lookup in 80% of the cycles. The
+remaining cycles leave room for the SRAM slots that committed updates take
+in the slices.
+
+10.4 SRAM read path
+-------------------
+
+The macro's clock-to-output time is 218 ps in its typical Liberty, 240 ps
+with the 10% derate and 252 ps with 5% OCV. Of the 671 ps period, 20 ps goes
+to setup uncertainty and about 30 ps to the setup of the read register at SS.
+That leaves about 369 ps for clock skew and the wire from the macro's pins to
+the read register. The read register is therefore placed at the pins, with no
+logic before it, and ECC correction starts in the next cycle. The margin is
+an estimate, because it rests on the typical-only macro model.
+
+On the address side, the macro's setup time is 50 ps, or 58 ps with derate
+and OCV. The lock check and the issue select drive the macro's address and
+enable directly in cycle 7, and the macro samples them at the end of that
+cycle.
+
+10.5 Slice bandwidth
+--------------------
+
+A bucket access reads all eight macros of the slice, which return 8 x 128
+= 1,024 bits a cycle into eight decoders, four 134-bit signature compares and
+the owner mask. At 1.49 GHz that is 1.53 Tb/s per slice and 6.1 Tb/s for the
+block. With uniformly hashed keys, two lookups a cycle load each slice with
+0.5 bucket reads a cycle, which leaves the other half of the slots for
+updates, lock waits and uneven hashing.
+
+10.6 Port budgets
+-----------------
+
+Partition ports are registered at both ends, and each crossing between
+partitions is flop to flop through the top. Inside a partition, 30% of the
+period (201 ps) is given to a port path, and the rest goes to the top's wire.
+Wire delay is estimated at about 0.31 ps per um of repeated M7 at SS, from
+the estimate in the design review, row R7 (112 ps for 356 um). The budgets of
+the main paths are listed in the following table.
+
+=========================================  ==============================  ============  ========  ==========
+Path                                       Budget                          Length        Wire      Result
+=========================================  ==============================  ============  ========  ==========
+Lookup pin to front-end input register     671 - 270 - 20 - 201 = 180 ps   12 um         4 ps      met
+Mailbox pin to front end, unregistered     671 - 360 - 20 - 201 = 90 ps    356 um        112 ps    fails
+Front end to result pin, unregistered      671 - 340 - 20 - 201 = 110 ps   184 um        58 ps     no margin
+Mailbox pin to top register                671 - 360 - 20 = 291 ps         at the pin    small     met
+Top register to partition                  671 - 20 - 201 = 450 ps         up to 356 um  112 ps    met
+Partition to partition                     671 - 20 - 2 x 201 = 249 ps     up to 364 um  115 ps    met
+Register pin to bridge                     4000 - 1800 - 20 = 2,180 ps     at the pin    small     met
+=========================================  ==============================  ============  ========  ==========
+
+The mailbox pins are 356 um from the front end (three channels, S0 and S3),
+and the result pins 184 um (two channels and S1). The unregistered result
+path leaves about 50 ps for the top's repeaters and the output stage into
+10 fF, which RVT repeaters do not meet with margin. The mailbox and the
+result lanes are therefore registered in the top's channels next to their
+pins, so that ``mb_ready`` and ``res*_ready`` meet a flop directly. The
+mailbox register has a two-entry skid buffer, and each result port a buffer
+of ``RP_DEPTH`` entries (section 10.7). This adds one cycle to the latency, which the stage
+count of section 3 includes.
+
+10.7 Queue and credit depths
+----------------------------
+
+Flow control across a partition edge uses credits. A link carries one word a
+cycle when its depth is at least its credit loop, which is counted from the
+cycle in which the sender spends a credit to the first cycle in which it can
+spend it again. Each crossing of the top takes one cycle, and the credit
+pulse is registered at both ends. The depths, named as in ``fte_pkg``, are
+listed in the following table with their planned loops.
+
+===============  =====  ======  ===========================================================
+Constant         Depth  Loop    Reason for the depth
+===============  =====  ======  ===========================================================
+``XQ_DEPTH``     8      5       the queue drains one request a cycle, and 3 spare entries
+                                absorb cycles in which both lanes target one slice
+``SQ_DEPTH``     8      3       a lock lasts about five cycles, and the spare entries let
+                                lookups of other buckets pass those that wait
+``RQ_DEPTH``     4      8       one lane's results from one slice can arrive at 0.5 a
+                                cycle, twice the mean of 0.25 with uniform keys
+``RP_DEPTH``     6      5       each lane must deliver one result a cycle, and one entry
+                                covers an added register in the loop
+``MQ_DEPTH``     4      4       the mailbox can take one beat a cycle
+===============  =====  ======  ===========================================================
+
+The result port loop runs from the reorder-buffer read in cycle 14 through
+the front end's output register, the top's port register and the transfer at
+the port, and back through the credit registers. The same credit can be spent
+again in cycle 19. With two entries a lane could deliver only 2 results in 5
+cycles (0.4 a cycle), and the block 0.8 lookups a cycle against the goal of
+1.98. The result port buffer must hold at least 5 entries per lane, and this
+specification sets 6. The design review, row R16, records the change from the
+two entries of the first plan.
+
+10.8 Outstanding lookups
+------------------------
+
+Each lane counts its lookups between acceptance and delivery on its result
+port, and ``lk*_ready`` falls at 64. The 6-bit lane sequence number and the
+64-entry reorder buffer therefore never wrap onto an unread result. At one
+lookup a cycle and a latency of 16 cycles, a lane holds 16 lookups in steady
+state. The limit of 64 leaves 48 cycles for lock waits, slices that fall
+behind and a held result port before the lane stops.
+
+11 Owner revocation revision
+============================
+
+11.1 Function
+-------------
+
+The final RTL drop adds owner revocation, which is planned here but not yet
+built. Each owner gets a 4-bit epoch, held in flops in each slice and cleared
+by a core reset. A new mailbox command (opcode 4, reserved in the base) sets
+an owner's epoch, normally to its current value plus one. It is checked like
+an insert, with a tag under the owner's key and a sequence number above the
+commit sequence, and it reaches all four slices as the epoch operation on the
+update channel. The planned message is a header, whose argument holds the new
+epoch in bits [3:0], followed by the tag beat. The interface specification
+will give the layout when the revision is built.
+
+An insert stores the owner's current epoch in the way. A way whose epoch
+differs from its owner's current epoch is stale. A stale way never matches,
+so a lookup that finds it misses. An insert treats it as a free way, and a
+delete as no match. An idle-slot scrubber in each slice visits the buckets in
+turn and writes the empty code word into their stale ways, under the bucket
+lock. The slice's lock check then compares against two entries, the update's
+and the scrubber's, which still fits one cycle.
+
+11.2 Epoch wrap
+---------------
+
+The epoch has 16 values, and 16 commands bring an owner back to an epoch that
+an old way may still carry. The revision must meet the following rule.
+
+* A slice applies a new epoch at once, so stale ways miss from the first
+  lookup that issues after the change.
+* A slice acknowledges the command only after a complete scrub pass that
+  began after the change. The slice records the scrubber's position when the
+  epoch changes and acknowledges when the scrubber has come round to it
+  again.
+* The scrubber is guaranteed SRAM slots. The planned figure is one slot in
+  16 cycles, which bounds a pass of at most 256 reads and 256 writes to
+  8,192 cycles (5.5 us). The guaranteed slot is taken only while an
+  acknowledgement waits for a pass, and idle slots serve the scrubber at
+  other times.
+
+The front end commits the command only after all four slices have
+acknowledged it, and it sends no other update before then. When a command is
+acknowledged, every valid way of the owner therefore carries the current
+epoch. A way stored under an earlier epoch is removed before the next change
+can begin. It therefore cannot match again after sixteen increments.
+
+11.3 Verification
+-----------------
+
+The revision needs a testbench run (``+test=epoch``) that inserts flows of one
+owner, changes its epoch and checks that host and data-plane lookups of those
+flows miss and that their ways are free for new inserts. The run then sends
+sixteen more epoch commands while both lanes drive all lookups to the same
+slice, checks that each acknowledgement arrives within the pass bound, and
+checks that the old flows still miss when the epoch has returned to its
+first value. The lock pipeline model gains the scrubber, with a 1-bit epoch
+so that a wrap takes two commands. Neither exists yet.
+
+11.4 Physical
+-------------
+
+The revision keeps the outline, partition shapes, pin positions and latency
+of the base. The base already carries the epoch field in the entry and in the
+update channel, driven as 0 and unread. The drop adds about 8% logic, mostly
+on the slices' hit path. That takes the slices from 59% to about 64%
+(59 x 1.08), and to near 65% with the added buffering.
