@@ -1,0 +1,792 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate.py: testbench case files from the reference model
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+sys.path.insert(0, HERE)
+
+from ref import messages as msg            # noqa: E402
+from ref import registers as reg           # noqa: E402
+from ref.engine import Outcome             # noqa: E402
+from case import (Case, LANES, LANE0, LANE1, MAILBOX, REGISTERS,          # noqa: E402
+                  RESET_CORE, RESET_MGMT, RESET_BOTH, RESET_MIN_PS,
+                  FLAG_IN_SWEEP, FLAG_HELD, FLAG_SWEEP_ONLY)
+
+# A register transfer spans at most 54 core cycles from reg_req to reg_ack low
+TRANSFER_OFFSETS = 64
+
+
+def expect(outcome, wanted):
+    if outcome != wanted:
+        raise AssertionError("model gave %r where the case needs %r" % (outcome, wanted))
+
+
+# ---------------------------------------------------------------- workload
+
+def workload():
+    c = Case("workload", 101)
+    c.start()
+
+    c.comment("owners and the static table")
+    owners = list(range(1, 9))
+    for owner in owners:
+        c.owner_set(owner, grant=owner % 2)
+    background_owner = 40
+    c.owner_set(background_owner, grant=1)
+    table = []
+    for _ in range(160):
+        key = c.random_key()
+        if c.insert(c.rng.choice(owners), key, c.rng.getrandbits(15)) == Outcome.COMMITTED:
+            table.append(key)
+    c.sync()
+
+    c.comment("both lanes valid every cycle, half of the keys hit, updates in the background")
+    c.window(3, 256, 256, figure=True)
+    for _ in range(3000):
+        for lane in (0, 1):
+            key = c.rng.choice(table) if c.rng.random() < 0.5 else c.random_key()
+            c.lookup(lane, key, host=c.rng.getrandbits(1))
+
+    background = [c.random_key() for _ in range(32)]
+    for index, key in enumerate(background):
+        c.insert(background_owner, key, 0x4000 | index)
+        if index % 4 == 3:
+            c.delete(background_owner, background[index - 2])
+        if index % 8 == 5:
+            c.insert(background_owner, key, 1, tag_key=(1, 2))
+    c.sync()
+
+    c.comment("the background updates are in the table")
+    c.lookups(background)
+    c.lookups(table[:8], lanes=(1,))
+    c.host_lookup(background[0])
+    c.host_lookup(background[1])
+    c.read(reg.STATUS)
+    c.barrier()
+    return c
+
+
+# ---------------------------------------------------------------- latency
+
+def latency():
+    c = Case("latency", 102)
+    c.start()
+    c.owner_set(1, grant=1)
+    c.owner_set(2, grant=0)
+    hits = []
+    for slice_index in range(4):
+        key = c.key_in(slice_index, c.rng.randrange(256))
+        c.insert(1 + slice_index % 2, key, 0x100 + slice_index)
+        hits.append(key)
+    c.sync()
+
+    c.comment("one lookup at a time, each slice, both lanes")
+    c.latency_check()
+    for lane in (0, 1):
+        for slice_index in range(4):
+            for key, host in ((hits[slice_index], lane), (c.key_in(slice_index, c.rng.randrange(256)), 0)):
+                c.lookup(lane, key, host)
+                c.barrier(LANES)
+                c.idle(8)
+    return c
+
+
+# ---------------------------------------------------------------- updates
+
+def updates():
+    c = Case("updates", 103)
+    c.start()
+    a, b, d, e, unconfigured = 1, 2, 4, 5, 3
+
+    c.comment("owner set of unconfigured owners")
+    expect(c.owner_set(a, grant=1, sequence=100), Outcome.COMMITTED)
+    expect(c.owner_set(b, grant=0, sequence=5), Outcome.COMMITTED)
+    c.sync()
+    for owner in (a, b, unconfigured, 0, 255):
+        c.owner_info(owner)
+
+    c.comment("committed insert, then a new action for the same key")
+    k1 = c.key_in(0, 17)
+    expect(c.insert(a, k1, 0x1234), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([k1])
+    expect(c.insert(a, k1, 0x4321), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([k1])
+    c.owner_info(a)
+
+    c.comment("bad tag: wrong key, and a corrupted tag beat on a delete")
+    k2 = c.key_in(1, 99)
+    expect(c.insert(a, k2, 0x22, tag_key=c.model.owners[b].key), Outcome.BAD_TAG)
+    c.sync()
+    bad = msg.delete(a, c.model.owners[a].sequence + 1, k1, c.model.owners[a].key)
+    bad[-1] = (True, bad[-1][1] ^ (1 << 40))
+    expect(c.send(bad), Outcome.BAD_TAG)
+    c.sync()
+    c.lookups([k1, k2])
+    c.owner_info(a)
+
+    c.comment("stale sequence: a replayed insert and a lower sequence")
+    k3 = c.key_in(2, 3)
+    first = msg.insert(a, c.model.owners[a].sequence + 1, k3, 0x33, c.model.owners[a].key)
+    expect(c.send(first), Outcome.COMMITTED)
+    c.sync()
+    expect(c.send(first), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.insert(a, k3, 0x34, sequence=c.model.owners[a].sequence - 1), Outcome.STALE_SEQ)
+    expect(c.delete(a, k3, sequence=c.model.owners[a].sequence), Outcome.STALE_SEQ)
+    c.sync()
+    c.lookups([k3])
+    c.owner_info(a)
+
+    c.comment("owner not configured, with a tag under key 0 and a sequence above 0")
+    k4 = c.key_in(3, 200)
+    expect(c.insert(unconfigured, k4, 0x44, sequence=7, tag_key=(0, 0)), Outcome.UNCONFIGURED)
+    c.sync()
+    expect(c.delete(unconfigured, k4, sequence=8, tag_key=(0, 0)), Outcome.UNCONFIGURED)
+    c.sync()
+    c.lookups([k4])
+    c.owner_info(unconfigured)
+
+    c.comment("bucket full; the commit sequence stays, so the same sequence commits elsewhere")
+    full = [c.key_in(1, 0x80) for _ in range(5)]
+    for index, key in enumerate(full[:4]):
+        expect(c.insert(a, key, 0x500 + index), Outcome.COMMITTED)
+    c.sync()
+    sequence = c.model.owners[a].sequence + 1
+    expect(c.insert(a, full[4], 0x504, sequence=sequence), Outcome.FULL)
+    c.sync()
+    c.lookups(full)
+    c.owner_info(a)
+    k5 = c.key_in(2, 0x80)
+    expect(c.insert(a, k5, 0x55, sequence=sequence), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([k5])
+
+    c.comment("not found, then a committed delete and its repeat")
+    missing = c.key_in(1, 0x80)
+    expect(c.delete(a, missing), Outcome.NOT_FOUND)
+    c.sync()
+    c.lookups(full + [missing])
+    expect(c.delete(a, full[1]), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(full)
+    expect(c.delete(a, full[1]), Outcome.NOT_FOUND)
+    c.sync()
+    expect(c.insert(a, full[4], 0x504), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(full)
+
+    c.comment("owner conflict: B updates keys of A, and A's entries stay")
+    expect(c.insert(b, k1, 0x0BBB), Outcome.CONFLICT)
+    c.sync()
+    expect(c.delete(b, k3), Outcome.CONFLICT)
+    c.sync()
+    c.lookups([k1, k3])
+    c.host_lookup(k1)
+    c.owner_info(b)
+
+    c.comment("owner set of a configured owner")
+    old_key = c.model.owners[a].key
+    commit = c.model.owners[a].sequence
+    expect(c.owner_set(a, grant=0, sequence=commit + 5, tag_key=c.model.owners[b].key), Outcome.BAD_TAG)
+    c.sync()
+    untagged = msg.owner_set(a, commit + 5, 0, c.random_tag_key(), (0, 0))
+    untagged[-1] = (True, 0)
+    expect(c.send(untagged), Outcome.BAD_TAG)
+    c.sync()
+    expect(c.send(msg.reframe(untagged, 3)), Outcome.BAD_MESSAGE)
+    c.sync()
+    expect(c.owner_set(a, grant=0, sequence=commit), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.owner_set(a, grant=0, sequence=commit - 1), Outcome.STALE_SEQ)
+    c.sync()
+    c.owner_info(a)
+    c.lookups([k1])
+    expect(c.owner_set(a, grant=0, sequence=commit + 1000), Outcome.COMMITTED)
+    c.sync()
+    c.owner_info(a)
+    c.lookups([k1, k3])
+    k6 = c.key_in(0, 0x81)
+    expect(c.insert(a, k6, 0x66, tag_key=old_key), Outcome.BAD_TAG)
+    c.sync()
+    expect(c.send(first), Outcome.BAD_TAG)
+    c.sync()
+    replay = msg.insert(a, commit, k6, 0x66, c.model.owners[a].key)
+    expect(c.send(replay), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.insert(a, k6, 0x66), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([k6])
+
+    c.comment("sequence 0xFFFFFFFF is accepted once")
+    expect(c.owner_set(d, grant=1, sequence=1), Outcome.COMMITTED)
+    c.sync()
+    k7 = c.key_in(3, 0x7F)
+    expect(c.insert(d, k7, 0x77, sequence=0xFFFFFFFF), Outcome.COMMITTED)
+    c.sync()
+    c.owner_info(d)
+    expect(c.insert(d, k7, 0x78, sequence=0xFFFFFFFF), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.delete(d, k7, sequence=0xFFFFFFFF), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.owner_set(d, grant=0, sequence=0xFFFFFFFF), Outcome.STALE_SEQ)
+    c.sync()
+    c.lookups([k7])
+    c.owner_info(d)
+    expect(c.owner_set(e, grant=1, sequence=0xFFFFFFFF), Outcome.COMMITTED)
+    c.sync()
+    expect(c.insert(e, c.key_in(0, 1), 0x11, sequence=0xFFFFFFFF), Outcome.STALE_SEQ)
+    c.sync()
+    c.owner_info(e)
+
+    c.comment("lookups of live keys in a bucket while other keys of it are inserted and deleted")
+    shared = [c.key_in(0, 0x44) for _ in range(4)]
+    expect(c.insert(a, shared[0], 0x0440), Outcome.COMMITTED)
+    expect(c.insert(b, shared[1], 0x0441), Outcome.COMMITTED)
+    c.sync()
+    elsewhere = [c.key_in(slice_index, 0x45) for slice_index in range(4)]
+    for index in range(300):
+        for lane in (0, 1):
+            key = shared[c.rng.randrange(2)] if c.rng.random() < 0.7 else c.rng.choice(elsewhere)
+            c.lookup(lane, key, host=c.rng.getrandbits(1))
+    for _ in range(3):
+        expect(c.insert(a, shared[2], c.rng.getrandbits(15)), Outcome.COMMITTED)
+        expect(c.insert(b, shared[3], c.rng.getrandbits(15)), Outcome.COMMITTED)
+        expect(c.delete(a, shared[2]), Outcome.COMMITTED)
+        expect(c.delete(b, shared[3]), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(shared)
+
+    c.comment("bad messages; a good one after each shows the framing")
+    k8 = c.key_in(2, 0xC3)
+    good = msg.insert(a, c.model.owners[a].sequence + 1, k8, 0x88, c.model.owners[a].key)
+    owner_good = msg.owner_set(b, c.model.owners[b].sequence + 1, 1, c.random_tag_key(), c.model.owners[b].key)
+    null_long = msg.frame([msg.header(0, 7), 0])
+    variants = [
+        ("reserved opcode 4, three beats", msg.frame([msg.header(4, a, 0x999), 1, 2])),
+        ("reserved opcode 15, one beat", msg.frame([msg.header(15, b)])),
+        ("insert cut to three beats", msg.reframe(good, 3)),
+        ("insert without its tag", msg.reframe(good, 4)),
+        ("delete cut to four beats", msg.reframe(msg.delete(a, 0x7FFFFFFF, k1, c.model.owners[a].key), 4)),
+        ("owner set cut to two beats", msg.reframe(owner_good, 2)),
+        ("insert of six beats", msg.reframe(good, 6)),
+        ("insert of five beats without mb_last, then a whole insert", [(False, data) for _, data in good] + good),
+        ("owner set of five beats", msg.reframe(owner_good, 5)),
+        ("null of two beats", null_long),
+    ]
+    for title, beats in variants:
+        c.comment(title)
+        expect(c.send(beats), Outcome.BAD_MESSAGE)
+        c.sync()
+        c.lookups([k8], hosts=(0,))
+    c.comment("a null message has no outcome")
+    expect(c.send(msg.null(9)), None)
+    expect(c.send(good), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([k8, k1])
+    expect(c.send(msg.null(b)), None)
+    c.read(reg.UPD_STATUS)
+    c.read(reg.UPD_COMMITS)
+    c.read(reg.UPD_REJECTS)
+    expect(c.send(owner_good), Outcome.COMMITTED)
+    c.sync()
+    c.owner_info(b)
+    return c
+
+
+# ---------------------------------------------------------------- lane heads
+
+def r1():
+    c = Case("r1", 104)
+    c.start()
+    c.owner_set(1, grant=1)
+    table = [[c.key_in(slice_index, c.rng.randrange(256)) for _ in range(8)] for slice_index in range(4)]
+    for keys in table:
+        for key in keys:
+            c.insert(1, key, c.rng.getrandbits(15))
+    c.sync()
+
+    def key_for(slice_index):
+        if c.rng.random() < 0.5:
+            return c.rng.choice(table[slice_index])
+        return c.key_in(slice_index, c.rng.randrange(256))
+
+    c.comment("both lanes to the same slice in every cycle")
+    c.window(3, 128, 128, minimum=1.98)
+    for index in range(700):
+        for lane in (0, 1):
+            c.lookup(lane, key_for(index % 4), host=c.rng.getrandbits(1))
+    c.barrier()
+
+    c.comment("lane 1 one slice ahead of lane 0, so lane 1 heads every slice queue")
+    c.window(3, 128, 128, minimum=1.98)
+    for index in range(700):
+        c.lookup(1, key_for(index % 4))
+        c.lookup(0, key_for((index - 1) % 4))
+    c.barrier()
+
+    c.comment("lane 1 stopped at its result port with lookups in every slice; lane 0 runs alone")
+    c.result_ready(1, 0)
+    for index in range(80):
+        c.lookup(1, key_for(index % 4))
+    c.stall(1, 64, 16)
+    c.window(1, 128, 128, minimum=0.98)
+    for index in range(700):
+        c.lookup(0, key_for(c.rng.randrange(4)))
+    c.barrier(LANE0)
+    c.result_ready(1, 1)
+    c.barrier()
+    return c
+
+
+# ---------------------------------------------------------------- result hold
+
+def r2():
+    c = Case("r2", 105)
+    c.start()
+    c.owner_set(1, grant=1)
+    c.owner_set(2, grant=0)
+    table = [c.random_key() for _ in range(32)]
+    for index, key in enumerate(table):
+        c.insert(1 + index % 2, key, c.rng.getrandbits(15))
+    c.sync()
+
+    def some_key():
+        return c.rng.choice(table) if c.rng.random() < 0.6 else c.random_key()
+
+    c.comment("lane 0 held: it stops at 64 while lane 1 goes on")
+    c.result_ready(0, 0)
+    for _ in range(100):
+        c.lookup(0, some_key(), host=c.rng.getrandbits(1))
+    for _ in range(200):
+        c.lookup(1, some_key(), host=c.rng.getrandbits(1))
+    c.stall(0, 64, 40)
+    c.barrier(LANE1)
+    c.result_ready(0, 1)
+    c.barrier()
+
+    c.comment("both lanes held, then released")
+    c.result_ready(0, 0)
+    c.result_ready(1, 0)
+    for _ in range(90):
+        for lane in (0, 1):
+            c.lookup(lane, some_key(), host=c.rng.getrandbits(1))
+    c.stall(0, 64, 20)
+    c.stall(1, 64, 20)
+    c.result_ready(0, 1)
+    c.result_ready(1, 1)
+    c.barrier()
+
+    c.comment("result ready at random on both lanes")
+    c.result_ready(0, 2)
+    c.result_ready(1, 2)
+    for _ in range(400):
+        for lane in (0, 1):
+            c.lookup(lane, some_key(), host=c.rng.getrandbits(1))
+    c.barrier()
+    c.result_ready(0, 1)
+    c.result_ready(1, 1)
+    return c
+
+
+# ---------------------------------------------------------------- host grant
+
+def r3():
+    c = Case("r3", 106)
+    c.start()
+    a, b = 10, 11
+    c.owner_set(a, grant=1)
+    c.owner_set(b, grant=0)
+    keys_a = [c.key_in(slice_index, c.rng.randrange(256)) for slice_index in range(4)]
+    key_b = c.key_in(2, c.rng.randrange(256))
+    for index, key in enumerate(keys_a):
+        c.insert(a, key, 0x0A00 + index)
+    c.insert(b, key_b, 0x0B00)
+    c.sync()
+
+    c.comment("granted owner A hits for the host, B does not")
+    c.lookups(keys_a + [key_b])
+    c.host_lookup(keys_a[0])
+    c.host_lookup(key_b)
+
+    c.comment("owner set withdraws the host grant of A")
+    expect(c.owner_set(a, grant=0, new_key=c.model.owners[a].key), Outcome.COMMITTED)
+    c.sync()
+    c.owner_info(a)
+    c.lookups(keys_a + [key_b])
+    for key in keys_a:
+        c.host_lookup(key)
+
+    c.comment("grant given back to A under a new key, and given to B")
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    expect(c.owner_set(b, grant=1), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(keys_a + [key_b])
+    c.host_lookup(keys_a[3])
+    c.host_lookup(key_b)
+    c.owner_info(b)
+    return c
+
+
+# ---------------------------------------------------------------- sweep
+
+def r4():
+    c = Case("r4", 107)
+    c.comment("HL_CMD in the first cycle of the sweep from power-up contents, held until the sweep ends")
+    c.start()
+    c.write(reg.HL_CMD, 1, flags=FLAG_IN_SWEEP | FLAG_HELD)
+    c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
+    c.read(reg.HL_RESULT)
+    misses = [c.random_key() for _ in range(4)]
+    for key in misses:
+        for lane in (0, 1):
+            c.lookup(lane, key, host=lane)
+    first = c.random_key()
+    expect(c.owner_set(1, grant=1), Outcome.COMMITTED)
+    expect(c.insert(1, first, 0x0F0F), Outcome.COMMITTED)
+    c.sync()
+    c.comment("the first owner set and insert after the sweep")
+    c.lookups([first] + misses)
+    c.read(reg.STATUS)
+
+    c.comment("OWNER_INFO and OWNER_SEQ in the first cycle of a sweep")
+    for address in (reg.OWNER_INFO, reg.OWNER_SEQ):
+        c.reset(RESET_CORE)
+        c.read(address, flags=FLAG_IN_SWEEP | FLAG_HELD)
+        c.barrier()
+        c.lookups([first], hosts=(0,))
+
+    c.comment("STATUS during the sweep, then OWNER_INFO later in the same sweep")
+    c.reset(RESET_CORE)
+    c.read(reg.STATUS, mask=reg.STATUS_SWEEP_DONE, flags=FLAG_IN_SWEEP | FLAG_SWEEP_ONLY, expected=0)
+    c.read(reg.OWNER_INFO, flags=FLAG_IN_SWEEP | FLAG_HELD)
+    c.barrier()
+
+    c.comment("a core reset inside the sweep starts it again")
+    c.reset(RESET_CORE)
+    c.idle(120)
+    c.reset(RESET_CORE)
+    c.write(reg.OWNER_SEL, 1, flags=FLAG_IN_SWEEP)
+    c.read(reg.OWNER_INFO, flags=FLAG_IN_SWEEP | FLAG_HELD)
+    c.send(msg.null())
+    expect(c.owner_set(2, grant=0), Outcome.COMMITTED)
+    expect(c.insert(2, first, 0x0123), Outcome.COMMITTED)
+    c.sync()
+    c.lookups([first])
+    c.owner_info(1)
+    c.owner_info(2)
+    return c
+
+
+# ---------------------------------------------------------------- ECC
+
+def r5():
+    c = Case("r5", 108)
+    c.start()
+    a, b = 1, 2
+    c.owner_set(a, grant=1)
+    c.owner_set(b, grant=1)
+    c.sync()
+    bucket = [c.key_in(3, 0x5A) for _ in range(8)]
+
+    c.comment("single errors in a data bit, a parity bit and a check bit are corrected")
+    singles = [(0, 5), (1, 127), (0, 122)]
+    for index, (word, bit) in enumerate(singles):
+        c.set_err_inject(reg.INJ_SINGLE, word, bit)
+        expect(c.insert(a, bucket[index], 0x100 + index), Outcome.COMMITTED)
+        c.sync()
+        c.read(reg.ERR_INJECT)
+    c.lookups(bucket[:3])
+    c.host_lookup(bucket[0])
+
+    c.comment("a double error makes its way faulty: fault with a miss, and fault on the bucket's hits")
+    c.set_err_inject(reg.INJ_DOUBLE, 1, 127)
+    expect(c.insert(a, bucket[3], 0x103), Outcome.COMMITTED)
+    c.sync()
+    c.read(reg.ERR_INJECT)
+    c.lookups(bucket[:4])
+    c.host_lookup(bucket[3])
+    c.host_lookup(bucket[1])
+    expect(c.delete(a, bucket[3]), Outcome.NOT_FOUND)
+    c.sync()
+
+    c.comment("the next insert reuses the faulty way")
+    expect(c.insert(a, bucket[4], 0x104), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(bucket[:5])
+
+    c.comment("insert into the full bucket, then a delete of a missing key")
+    expect(c.insert(a, bucket[5], 0x105), Outcome.FULL)
+    c.sync()
+    c.lookups(bucket[:6])
+    c.owner_info(a)
+    expect(c.delete(a, bucket[6]), Outcome.NOT_FOUND)
+    c.sync()
+    c.lookups(bucket[:7])
+
+    c.comment("ERR_INJECT survives a rejected insert and a delete, and clears at a full bucket")
+    c.set_err_inject(reg.INJ_DOUBLE, 0, 60)
+    expect(c.insert(a, bucket[5], 0x105, tag_key=(5, 5)), Outcome.BAD_TAG)
+    c.sync()
+    c.read(reg.ERR_INJECT)
+    expect(c.delete(a, bucket[4]), Outcome.COMMITTED)
+    c.sync()
+    c.read(reg.ERR_INJECT)
+    c.lookups(bucket[:6])
+    expect(c.insert(b, bucket[0], 0x1B0), Outcome.CONFLICT)
+    c.sync()
+    c.read(reg.ERR_INJECT)
+    c.lookups(bucket[:6])
+
+    c.comment("a faulty way never matches its own key, which is written again into it")
+    other = [c.key_in(0, 0x11) for _ in range(2)]
+    c.set_err_inject(reg.INJ_DOUBLE, 0, 0)
+    expect(c.insert(b, other[0], 0x200), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(other)
+    expect(c.insert(b, other[0], 0x201), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(other)
+    expect(c.insert(b, other[1], 0x202), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(other)
+    c.host_lookup(other[1])
+    return c
+
+
+# ---------------------------------------------------------------- resets
+
+def r6():
+    c = Case("r6", 109)
+    c.comment("both resets together at their minimum length from power-up")
+    c.start(length_ps=RESET_MIN_PS)
+    a, b, phantom = 1, 2, 99
+    c.owner_set(a, grant=1)
+    c.owner_set(b, grant=0)
+    table = [c.random_key() for _ in range(48)]
+    for index, key in enumerate(table):
+        c.insert(a if index % 3 else b, key, c.rng.getrandbits(15))
+    c.sync()
+
+    c.comment("core reset alone in mid-traffic and in mid-message")
+    for _ in range(1500):
+        for lane in (0, 1):
+            c.lookup(lane, c.rng.choice(table), host=c.rng.getrandbits(1))
+    for _ in range(3):
+        c.insert(b, c.random_key(), c.rng.getrandbits(15))
+    c.sync(lookups_follow=False)
+
+    # The first key beat reads as an owner set header of an unconfigured
+    # owner, so beats taken after the reset as a new message would configure it.
+    posing = msg.header(msg.OP_OWNER_SET, phantom, 5, 1) | (c.rng.getrandbits(64) << 64)
+    fresh = None
+    for beat in range(1, 5):
+        c.comment("core reset after beat %d of an insert, in mid-traffic" % beat)
+        if fresh is not None:
+            for _ in range(400):
+                for lane in (0, 1):
+                    c.lookup(lane, fresh, host=c.rng.getrandbits(1))
+        sequence = c.model.owners[a].sequence + 1
+        c.send(msg.insert(a, sequence, posing, 0x1111, c.model.owners[a].key), trigger_after=beat)
+        c.send(msg.null())
+        expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+        fresh = c.random_key()
+        expect(c.insert(a, fresh, 0x2220 + beat), Outcome.COMMITTED)
+        c.barrier(MAILBOX)
+        c.sync()
+        c.lookups([fresh, posing] + table[:2])
+        c.owner_info(phantom)
+        c.owner_info(b)
+
+    c.comment("core reset in each core cycle of a register read, and in some of a write")
+    for offset in range(TRANSFER_OFFSETS):
+        c.access_with_reset(RESET_CORE, offset, reg.ID)
+        if offset < 8 or offset % 8 == 3:
+            c.access_with_reset(RESET_CORE, offset, reg.HL_KEY0, we=1, data=0xA5A5A5A5)
+            c.read(reg.HL_KEY0)
+
+    c.comment("core reset alone at its minimum length, with every port used in the first cycle after it")
+    c.barrier()
+    c.reset(RESET_CORE, RESET_MIN_PS)
+    c.read(reg.ID)
+    c.read(reg.HL_KEY0)
+    c.lookup(0, c.random_key())
+    c.lookup(1, c.random_key(), host=1)
+    c.send(msg.null())
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    table = [c.random_key() for _ in range(16)]
+    for key in table:
+        c.insert(a, key, c.rng.getrandbits(15))
+    c.sync()
+    c.lookups(table[:2])
+    c.host_lookup(table[0])
+
+    values = [0x11111111, 0x22222222, 0x33333333, 0x44444444, 0x5555]
+    for index, value in enumerate(values):
+        c.write(reg.HL_KEY0 + 4 * index, value)
+    c.write(reg.OWNER_SEL, a)
+    c.set_err_inject(reg.INJ_SINGLE, 0, 9)
+
+    c.comment("management reset alone in mid-traffic and in mid-handshake")
+    for _ in range(1200):
+        for lane in (0, 1):
+            c.lookup(lane, c.rng.choice(table), host=c.rng.getrandbits(1))
+    for owner in range(20, 24):
+        c.owner_set(owner, grant=owner % 2)
+    c.idle(100)
+    c.reset(RESET_MGMT, RESET_MIN_PS, busy=True)
+    c.access_with_reset(RESET_MGMT, 20, reg.HL_KEY1)
+    c.read(reg.HL_KEY2)
+    c.write(reg.HL_KEY3, 0x0BADF00D)
+    c.read(reg.HL_KEY3)
+    c.sync()
+    c.comment("no table or core register changed")
+    for index in range(5):
+        c.read(reg.HL_KEY0 + 4 * index)
+    c.read(reg.OWNER_SEL)
+    c.read(reg.ERR_INJECT)
+    c.read(reg.OWNER_INFO)
+    for owner in range(20, 24):
+        c.owner_info(owner)
+    c.lookups(table[:4])
+
+    c.comment("management reset alone 0 to 15 core cycles after an access has ended")
+    for gap in range(16):
+        c.write(reg.HL_KEY1, 0x00C0FFEE + gap)
+        c.read(reg.HL_KEY1)
+        c.barrier(REGISTERS)
+        c.idle(gap)
+        c.reset(RESET_MGMT, RESET_MIN_PS)
+        c.read(reg.HL_KEY2)
+        c.write(reg.HL_KEY3, 0x00BEEF00 + gap)
+        c.read(reg.HL_KEY3)
+
+    c.comment("management reset in each core cycle of a register read")
+    for offset in range(TRANSFER_OFFSETS):
+        c.access_with_reset(RESET_MGMT, offset, reg.HL_KEY1)
+        c.read(reg.HL_KEY2)
+        c.write(reg.HL_KEY3, offset)
+        c.read(reg.HL_KEY3)
+    c.barrier()
+
+    c.comment("management reset alone during the core sweep that follows a reset of both")
+    for gap in range(0, 240, 48):
+        c.reset(RESET_BOTH, RESET_MIN_PS)
+        c.read(reg.ID)
+        c.barrier(REGISTERS)
+        c.idle(gap)
+        c.reset(RESET_MGMT, RESET_MIN_PS)
+        c.read(reg.ID)
+        c.read(reg.HL_KEY2)
+    c.barrier()
+
+    c.comment("both resets together in every third core cycle of a register read")
+    for offset in range(0, TRANSFER_OFFSETS, 3):
+        c.access_with_reset(RESET_BOTH, offset, reg.ID)
+        c.read(reg.ID)
+        c.read(reg.HL_KEY2)
+    c.barrier()
+
+    c.comment("each reset alone and both together at the minimum length")
+    c.reset(RESET_MGMT, RESET_MIN_PS)
+    c.read(reg.ID)
+    c.reset(RESET_CORE, RESET_MIN_PS)
+    c.read(reg.HL_KEY2)
+    c.reset(RESET_BOTH, RESET_MIN_PS)
+    c.read(reg.ID)
+    c.lookup(0, c.random_key())
+    c.send(msg.null())
+    expect(c.owner_set(a, grant=0), Outcome.COMMITTED)
+    expect(c.insert(a, table[0], 0x0777), Outcome.COMMITTED)
+    c.sync()
+    c.lookups(table[:2])
+    return c
+
+
+# ---------------------------------------------------------------- registers
+
+def registers():
+    c = Case("registers", 111)
+    c.start()
+    for low in range(4):
+        c.read(reg.ID | low)
+    c.poll(reg.STATUS, reg.STATUS_SWEEP_DONE, reg.STATUS_SWEEP_DONE)
+    c.read(reg.STATUS)
+    unlisted = [0x018, 0x01C, 0x03C, 0x04C, 0x050, 0x100, 0x800, 0xFFC]
+    for address in unlisted:
+        c.write(address, 0xFFFFFFFF)
+        c.read(address)
+    read_only = [reg.ID, reg.STATUS, reg.UPD_STATUS, reg.UPD_COMMITS, reg.UPD_REJECTS,
+                 reg.HL_RESULT, reg.OWNER_INFO, reg.OWNER_SEQ]
+    for address in read_only:
+        c.write(address, 0xFFFFFFFF)
+        c.read(address)
+
+    c.comment("read and write fields")
+    c.write(reg.ERR_INJECT, 0xFFFFFFFE)
+    c.read(reg.ERR_INJECT)
+    c.write(reg.ERR_INJECT, 0)
+    c.read(reg.ERR_INJECT)
+    for index, value in enumerate([0xDEADBEEF, 0x01234567, 0x89ABCDEF, 0xFFFFFFFF, 0xFFFFFFFF]):
+        c.write(reg.HL_KEY0 + 4 * index, value)
+    for index in range(5):
+        c.read(reg.HL_KEY0 + 4 * index)
+    c.write(reg.OWNER_SEL, 0x1FF)
+    c.read(reg.OWNER_SEL)
+    c.read(reg.OWNER_INFO)
+    c.read(reg.HL_CMD)
+    c.write(reg.HL_KEY0 | 3, 0x5A5A5A5A)
+    c.read(reg.HL_KEY0)
+
+    c.comment("host lookups, owner rows and counters")
+    c.barrier()
+    a = 77
+    c.owner_set(a, grant=1, sequence=0x12345678)
+    key = c.random_key()
+    c.insert(a, key, 0x7ABC)
+    c.insert(a, key, 0x7ABD, tag_key=(0, 0))
+    c.sync()
+    c.host_lookup(key)
+    c.host_lookup(c.random_key())
+    c.host_lookup(key ^ 1)
+    for owner in (0, a, 255):
+        c.owner_info(owner)
+    c.read(reg.STATUS)
+    c.read(reg.ID)
+    return c
+
+
+CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files from the reference model.")
+    parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
+    parser.add_argument("--out", default=HERE, help="folder for the case files")
+    args = parser.parse_args()
+    stale = []
+    for build in CASES:
+        case = build()
+        path = os.path.join(args.out, case.name + ".txt")
+        text = case.text("generate.py")
+        if args.check:
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(path)
+        else:
+            with open(path, "w") as handle:
+                handle.write(text)
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
