@@ -11,8 +11,8 @@ buffers between. Flow control across an edge uses credits, so no ready
 signal has to cross and come back in one cycle. The sender holds a counter
 that starts at the receiver's buffer depth after core reset, takes one for
 each word sent and gets one back for each one-cycle credit pulse. Every
-partition receives ``core_clk`` and the raw ``core_rst_n`` from the top and
-synchronizes the reset itself.
+partition has the ports ``core_clk`` and ``core_rst_n``, receives the raw
+reset from the top and synchronizes it itself.
 
 The word layouts below are the packed structures of ``fte_pkg``.
 
@@ -98,8 +98,10 @@ with done and does not act on.
 
 The top holds the crossbar ``fte_xbar``, the register bridge, the mailbox
 register with its two-entry skid buffer next to the north pins, the result
-port registers with their two-entry skid buffers next to the south pins, and
-its own reset synchronizers. The crossbar writes each hashed lookup into the
+port buffers of ``RP_DEPTH`` entries next to the south pins (a port
+register, a skid register and a four-entry queue, because the credit loop
+from the reorder-buffer read is five cycles), and its own reset
+synchronizers. The crossbar writes each hashed lookup into the
 request queue of its slice, sends one request a cycle to each slice while it
 holds that slice's credit, returns ``hc_credit`` as it reads a queue, keeps
 two result queues per slice (one per lane), and gathers each lane's four

@@ -101,7 +101,7 @@ lookup is known only after hashing, so a lane may accept a few lookups after
 one that waits.
 
 The latency from the edge that accepts a lookup to the first edge at which
-its ``res*_valid`` is 1 is 16 core cycles when nothing contends.
+its ``res*_valid`` is 1 is 17 core cycles when nothing contends.
 
 3.3 Hash
 --------
@@ -398,7 +398,11 @@ core reset is held, with ``reg_ack`` 0, until every sweep has ended.
 
 A core reset alone during a register access completes the access with read
 data 0 and the write not done, and ``reg_ack`` rises once the core side has
-left reset. A management reset alone during an access drops it: ``reg_ack``
+left reset. The register bridge sees the core reset through a synchronizer,
+so an access whose ``reg_req`` rose less than three ``mgmt_clk`` periods
+before ``core_rst_n`` fell, or while it was low, may instead be held and
+served normally once the core side has left reset. Either way the access is
+done at most once and its read data is either 0 or the register's value. A management reset alone during an access drops it: ``reg_ack``
 is 0 during the reset, and the next request after the reset is served only
 when the core side has finished the dropped access, whose result is
 discarded. When both resets are asserted together, any access in flight is

@@ -37,7 +37,7 @@ package fte_pkg;
   localparam int XQ_DEPTH    = 8;    // crossbar request queue per slice
   localparam int SQ_DEPTH    = 8;    // slice request buffer
   localparam int RQ_DEPTH    = 4;    // crossbar result queue per slice and lane
-  localparam int RP_DEPTH    = 2;    // result port skid buffer per lane
+  localparam int RP_DEPTH    = 6;    // result port buffer per lane (covers the credit loop)
   localparam int MQ_DEPTH    = 4;    // front-end mailbox beat buffer
   localparam int OUTSTANDING = 64;   // lookups per lane, acceptance to delivery
 
