@@ -225,9 +225,10 @@ Outcome                     Condition
 7 bad message               reserved opcode or wrong length
 ==========================  =================================================================
 
-The checks are made in the order of the table. For an insert or delete of a
-configured owner the tag is checked, then the sequence number against the
-owner's commit sequence. The message then goes to its slice, and the owner's
+The checks are made in the order of the table, except that an insert or
+delete of an unconfigured owner is rejected as owner not configured without
+a tag check. For an insert or delete of a configured owner the tag is
+checked, then the sequence number against the owner's commit sequence. The message then goes to its slice, and the owner's
 commit sequence becomes the message's sequence number only when the slice
 reports the write (outcome 0).
 
@@ -354,7 +355,7 @@ ignored. Fields not listed read 0.
 Addr     Name             Acc   Fields
 =======  ===============  ====  ==============================================================
 0x000    ID               RO    [31:16] 0x4654, [7:4] ways per bucket, [3:0] revision (0)
-0x004    STATUS           RO    [0] sweep done, [1] update busy, [2] host lookup busy
+0x004    STATUS           RO    [0] every sweep done, [1] update busy, [2] host lookup busy
 0x008    UPD_STATUS       RO    [2:0] outcome of the last message, [15:8] its owner,
                                 [19:16] its opcode, [31] 1 once any message has ended
 0x00C    UPD_COMMITS      RO    count of committed messages
@@ -375,15 +376,22 @@ Addr     Name             Acc   Fields
 
 Counters are 32 bits and wrap. A core reset clears every register.
 
+STATUS bit 1 is 1 while a message is being processed or beats wait in the
+front end's mailbox buffer. Bit 2 is 1 from a write of HL_CMD until
+HL_RESULT is written.
+
+ERR_INJECT mode 3 is reserved and must not be written.
 ERR_INJECT inverts bit ``bit`` of code word ``word`` (0 or 1) of the next
 way that an insert writes, and in double mode also bit ``bit + 1`` modulo
 128. Bit numbers follow the code word layout ``{p, c[6:0], d[119:0]}``. The
 register returns to 0 when that insert is sent to its slice, whatever its
 outcome there.
 
-A host lookup hashes the key of HL_KEY0 to HL_KEY4 and reads its bucket as a
-lookup with ``host`` = 1 (section 3.4). A write to HL_CMD clears
-``HL_RESULT.done``, and the result is written with done = 1. Host lookups and
+A host lookup hashes the key of HL_KEY0 to HL_KEY4 at the write of HL_CMD
+and reads its bucket as a lookup with ``host`` = 1 (section 3.4). A write to
+HL_CMD clears ``HL_RESULT.done``, and the result is written with done = 1. A
+write to HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0,
+until that lookup has finished. Host lookups and
 update messages share one path to the slices and are served one at a time in
 the order in which they arrive at the front end.
 
