@@ -1,0 +1,108 @@
+# ============================================================================
+# flow.mk: implementation stages of every level
+# ============================================================================
+
+# Every level with a flow/<level>/config.mk gets the same targets, which
+# tools/README.rst lists. Each stage saves its database and depends only on
+# the stage before it and on its own scripts and settings, so make restarts
+# from the stage whose inputs changed.
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+FLOW_HOME   ?= /opt/orfs/flow
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_LEVELS  ?= $(sort $(notdir $(patsubst %/config.mk,%,$(wildcard $(FLOW_DIR)/*/config.mk))))
+FLOW_THREADS ?= 2
+
+# ---------------------------------------------------------------- stock flow of one level
+define stock_flow
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) \
+  $(FLOW_ARGS)
+endef
+
+# ---------------------------------------------------------------- stages of one level
+define level_stages
+$(1)_results  := $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_settings := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/stages.mk $(FLOW_DIR)/$(1)/config.mk
+$(1)_synth    := $(BUILD_DIR)/$(1)/results/1_synth.v
+$(1)_stamp    := $(BUILD_DIR)/$(1)/synth/synth.done
+$(1)_scripts  := $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1)
+
+synth-$(1): $$($(1)_results)/1_synth.odb
+floorplan-$(1): $$($(1)_results)/2_floorplan.odb
+place-$(1): $$($(1)_results)/3_place.odb
+repair-$(1): $$($(1)_results)/3_6_place_repair_timing.odb
+report-$(1): $(BUILD_DIR)/$(1)/reports/placed.txt
+def-$(1): $(BUILD_DIR)/$(1)/results/placed.def
+image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_placed.png
+views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
+
+# synthesis: the netlist keeps its date when a rebuild gives the same one
+$$($(1)_stamp): $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/constraints/$(1).func.sdc \
+                $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $$($(1)_settings)
+	$(call stock_flow,$(1)) do-synthesis
+	touch $$@
+
+$$($(1)_synth): $$($(1)_stamp) ;
+
+$$($(1)_results)/1_synth.odb: $$($(1)_synth)
+	$(call stock_flow,$(1)) do-1_synth
+
+# floorplan: outline and pins, scan flops, macros, taps, power grid
+$$($(1)_results)/2_1_floorplan.odb: $$($(1)_results)/1_synth.odb $$($(1)_settings) \
+                $(FLOW_DIR)/common/dont_use.tcl $(FLOW_DIR)/common/pins.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+                $$($(1)_scripts)
+	$(call stock_flow,$(1)) do-2_1_floorplan
+
+$$($(1)_results)/2_2_floorplan_macro.odb: $$($(1)_results)/2_1_floorplan.odb $$($(1)_scripts)
+	$(call stock_flow,$(1)) do-2_2_floorplan_macro
+
+$$($(1)_results)/2_3_floorplan_tapcell.odb: $$($(1)_results)/2_2_floorplan_macro.odb $(FLOW_DIR)/common/tapcell.tcl
+	$(call stock_flow,$(1)) do-2_3_floorplan_tapcell
+
+$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/common/pdn.tcl
+	$(call stock_flow,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# placement: global, scan chains, repair, legal
+$$($(1)_results)/3_2_place_iop.odb: $$($(1)_results)/2_floorplan.odb
+	$(call stock_flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/3_2_place_iop.odb $(FLOW_DIR)/common/scan_stitch.tcl
+	$(call stock_flow,$(1)) do-3_3_place_gp
+
+$$($(1)_results)/3_4_place_resized.odb: $$($(1)_results)/3_3_place_gp.odb
+	$(call stock_flow,$(1)) do-3_4_place_resized
+
+$$($(1)_results)/3_place.odb: $$($(1)_results)/3_4_place_resized.odb
+	$(call stock_flow,$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_results)/3_6_place_repair_timing.odb: $$($(1)_results)/3_place.odb $(FLOW_DIR)/common/dont_use.tcl
+	$(call stock_flow,$(1)) do-3_6_place_repair_timing
+
+$(BUILD_DIR)/$(1)/reports/placed.txt: $$($(1)_results)/3_6_place_repair_timing.odb $(FLOW_DIR)/common/report.tcl
+	$(call stock_flow,$(1)) do-placed-report
+
+# views of the placed partition
+$(BUILD_DIR)/$(1)/results/placed.def: $$($(1)_results)/3_6_place_repair_timing.odb $(FLOW_DIR)/common/write_def.tcl
+	$(call stock_flow,$(1)) do-placed-def
+
+$(BUILD_DIR)/$(1)/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/results/placed.def $(FLOW_DIR)/common/image.tcl
+	$(call stock_flow,$(1)) do-image
+
+$(BUILD_DIR)/$(1)/views/$(1).lef: $$($(1)_results)/3_6_place_repair_timing.odb \
+                $(PROJECT_DIR)/constraints/$(1).func.sdc $(FLOW_DIR)/common/views.tcl
+	$(call stock_flow,$(1)) do-views
+
+clean-$(1):
+	rm -rf $(addprefix $(BUILD_DIR)/$(1)/,orfs synth results reports views images)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_stages,$(level))))
