@@ -123,13 +123,17 @@ module fte_front
     .rst_sync_n (rst_n)
   );
 
+  // The sweep flags land on plain flops, and the slices hold them at 0
+  // during reset
+  always_ff @(posedge core_clk) begin
+    slices_swept <= sw_done;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      slices_swept <= '0;
-      init_done    <= 1'b0;
+      init_done <= 1'b0;
     end else begin
-      slices_swept <= sw_done;
-      init_done    <= sweep_done & (&slices_swept);
+      init_done <= sweep_done & (&slices_swept);
     end
   end
 

@@ -27,12 +27,10 @@ module fte_front_credit
   logic                lane1_first;
 
   // ---------------------------------------------------------------- returned credits
+  // The port lands on plain flops. The crossbar's credit flops are reset,
+  // so these hold 0 when the reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      returned <= '0;
-    end else begin
-      returned <= hc_credit;
-    end
+    returned <= hc_credit;
   end
 
   // ---------------------------------------------------------------- counters

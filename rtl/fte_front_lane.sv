@@ -27,7 +27,8 @@ module fte_front_lane
   localparam int SIDE_W  = CTX_W + 1;
   localparam int COUNT_W = $clog2(OUTSTANDING + 1);
 
-  logic                accept;
+  logic                lk_valid_q;
+  logic                ready_seen;
   logic                ready_q;
   logic [COUNT_W-1:0]  outstanding;
   logic [COUNT_W-1:0]  outstanding_next;
@@ -70,10 +71,24 @@ module fte_front_lane
 
   // ---------------------------------------------------------------- input register
   // The port is registered with no logic before the flops, because a port
-  // path has only 30% of the period in the partition. Its lookup always
-  // moves on at the next edge, into the mixing stage or the skid buffer.
-  assign lk_ready = ready_q & rst_n;
-  assign accept   = lk_valid & ready_q;
+  // path has only 30% of the period in the partition. A lookup was accepted
+  // when ready was high at the edge that took its valid, so the entry is
+  // valid when both flops are set. It always moves on at the next edge, into
+  // the mixing stage or the skid buffer.
+  assign lk_ready    = ready_q & rst_n;
+  assign entry_valid = lk_valid_q & ready_seen;
+
+  always_ff @(posedge clk) begin
+    lk_valid_q <= lk_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ready_q;
+    end
+  end
 
   fte_clock_gate u_entry_gate (
     .clk     (clk),
@@ -106,13 +121,11 @@ module fte_front_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid  <= 1'b0;
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
       mix_valid    <= 1'b0;
       hash_valid   <= 1'b0;
     end else begin
-      entry_valid  <= accept;
       first_valid  <= first_valid_next;
       second_valid <= second_valid_next;
       mix_valid    <= mix_valid_next;

@@ -40,27 +40,26 @@ module fte_front_mailbox
   logic [COUNT_W-1:0]   count;
 
   // ---------------------------------------------------------------- input register
+  // The port lands on plain flops, so that fm_valid drives no enable. The beat
+  // counts only when arrived is set, and the top's mailbox register is reset,
+  // so arrived is 0 when the reset ends.
+  always_ff @(posedge clk) begin
+    arrived      <= fm_valid;
+    arrived_last <= fm_last;
+    arrived_data <= fm_data;
+  end
+
   // A beat is a header when the beat before it ended a message. Nothing is
   // a header before the first last beat after reset, because that message
   // lost its header.
+  assign arrived_header = after_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived    <= 1'b0;
       after_last <= 1'b0;
-    end else begin
-      arrived <= fm_valid;
-      if (fm_valid) begin
-        after_last <= fm_last;
-      end
+    end else if (arrived) begin
+      after_last <= arrived_last;
     end
-  end
-
-  // The port is registered without an enable to keep fm_valid off the data
-  // path. The beat counts only when arrived is set.
-  always_ff @(posedge clk) begin
-    arrived_last   <= fm_last;
-    arrived_header <= after_last;
-    arrived_data   <= fm_data;
   end
 
   // ---------------------------------------------------------------- beat buffer

@@ -89,17 +89,10 @@ module fte_front_regs
   logic [REG_DATA_W-1:0] hl_result;
 
   // ---------------------------------------------------------------- request capture
-  // The port is registered without an enable, then held until the
-  // acknowledge. The bridge sends no other request before it.
+  // The port is registered on plain flops, then held until the acknowledge.
+  // The bridge sends no other request before it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrived <= 1'b0;
-    end else begin
-      arrived <= cr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    arrived       <= cr_valid;
     arrived_we    <= cr_we;
     arrived_word  <= cr_addr[REG_ADDR_W-1:2];
     arrived_wdata <= cr_wdata;

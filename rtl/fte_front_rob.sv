@@ -22,6 +22,9 @@ module fte_front_rob
 
   localparam int ENTRIES = 1 << LSEQ_W;
 
+  logic                arrived;
+  logic [LSEQ_W-1:0]   arrived_seq;
+  logic [RESULT_W-1:0] arrived_data;
   logic                written;
   logic [LSEQ_W-1:0]   written_seq;
   logic [ENTRIES-1:0]  filled;
@@ -30,20 +33,33 @@ module fte_front_rob
   logic [LSEQ_W-1:0]   head;
   logic                head_clk;
   logic [RP_DEPTH-1:0] credit;
-  logic                head_ready;
+  logic                head_stored;
+  logic                head_arrived;
   logic                read;
   logic                read_q;
+  logic                bypass_q;
+  logic [RESULT_W-1:0] bypass_data;
   logic [63:0]         read_data;
 
+  // ---------------------------------------------------------------- port registers
+  // Input ports land on plain flops. The macro's write pins need hold
+  // padding at the fast corner, which a port path has no room for. The
+  // sending registers in the top are reset, so these hold 0 when the reset
+  // ends.
+  always_ff @(posedge clk) begin
+    arrived      <= rw_valid;
+    arrived_seq  <= rw_seq;
+    arrived_data <= rw_data;
+    delivered    <= rr_credit;
+  end
+
   // ---------------------------------------------------------------- buffer
-  // Results are written straight from the port. The head can be read in the
-  // cycle after its write, before its filled flag is set.
   fte_regfile_64x64 u_buffer (
     .clk   (clk),
-    .we    (rw_valid),
-    .waddr (rw_seq),
-    .wdata ({{(64 - RESULT_W){1'b0}}, rw_data}),
-    .re    (read),
+    .we    (arrived),
+    .waddr (arrived_seq),
+    .wdata ({{(64 - RESULT_W){1'b0}}, arrived_data}),
+    .re    (read & ~head_arrived),
     .raddr (head),
     .rdata (read_data)
   );
@@ -53,8 +69,8 @@ module fte_front_rob
       written     <= 1'b0;
       written_seq <= '0;
     end else begin
-      written     <= rw_valid;
-      written_seq <= rw_seq;
+      written     <= arrived;
+      written_seq <= arrived_seq;
     end
   end
 
@@ -62,8 +78,13 @@ module fte_front_rob
   // The head is kept in binary for the macro and one-hot for the test of
   // its filled flag. A credit returned in this cycle is spent at once,
   // because the loop through the top's result port is five cycles long.
-  assign head_ready = (|(filled & head_select)) | (written & (written_seq == head));
-  assign read       = head_ready & (credit[0] | delivered);
+  // A head that was written at the last edge is read from the macro before
+  // its filled flag is set. A head still in the port register is taken
+  // from there, as the macro writes it only at the coming edge. This keeps
+  // the port register out of the latency.
+  assign head_stored  = (|(filled & head_select)) | (written & (written_seq == head));
+  assign head_arrived = arrived & (arrived_seq == head);
+  assign read         = (head_stored | head_arrived) & (credit[0] | delivered);
 
   fte_clock_gate u_head_gate (
     .clk     (clk),
@@ -107,15 +128,11 @@ module fte_front_rob
   // The count is a thermometer code, so that a held credit is one bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delivered <= 1'b0;
-      credit    <= '1;
-    end else begin
-      delivered <= rr_credit;
-      if (read && !delivered) begin
-        credit <= credit >> 1;
-      end else if (delivered && !read) begin
-        credit <= {credit[RP_DEPTH-2:0], 1'b1};
-      end
+      credit <= '1;
+    end else if (read && !delivered) begin
+      credit <= credit >> 1;
+    end else if (delivered && !read) begin
+      credit <= {credit[RP_DEPTH-2:0], 1'b1};
     end
   end
 
@@ -123,16 +140,22 @@ module fte_front_rob
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q   <= 1'b0;
+      bypass_q <= 1'b0;
       rr_valid <= 1'b0;
     end else begin
       read_q   <= read;
+      bypass_q <= head_arrived;
       rr_valid <= read_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    bypass_data <= arrived_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_q) begin
-      rr_data <= read_data[RESULT_W-1:0];
+      rr_data <= bypass_q ? bypass_data : read_data[RESULT_W-1:0];
     end
   end
 

@@ -507,16 +507,11 @@ module fte_front_update
   end
 
   // ---------------------------------------------------------------- slice status
+  // The port lands on plain flops. A status counts only in ST_WAIT, and a
+  // reset puts the sequencer in ST_IDLE.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_valid <= '0;
-    end else begin
-      status_valid <= us_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    status_data <= us_data;
+    status_valid <= us_valid;
+    status_data  <= us_data;
   end
 
   assign acked_next   = acked | (status_valid & needed);

@@ -48,6 +48,7 @@ module fte_slice
   );
 
   // ---------------------------------------------------------------- request buffer and issue
+  logic                lock_held;
   logic                lock_next;
   logic [BUCKET_W-1:0] update_bucket;
   logic                update_read;
@@ -66,6 +67,7 @@ module fte_slice
     .rq_data       (rq_data),
     .rq_credit     (rq_credit),
     .rs_credit     (rs_credit),
+    .lock_held     (lock_held),
     .lock_next     (lock_next),
     .lock_bucket   (update_bucket),
     .issue_enable  (lookup_enable),
@@ -102,6 +104,7 @@ module fte_slice
     .us_valid      (us_valid),
     .us_data       (us_data),
     .sw_done       (sw_done),
+    .lock_held     (lock_held),
     .lock_next     (lock_next),
     .bucket        (update_bucket),
     .sig           (update_sig),

@@ -14,6 +14,7 @@ module fte_slice_queue
   output logic                rq_credit,
   input  logic [1:0]          rs_credit,
 
+  input  logic                lock_held,
   input  logic                lock_next,
   input  logic [BUCKET_W-1:0] lock_bucket,
 
@@ -31,28 +32,30 @@ module fte_slice_queue
   endfunction
 
   // ---------------------------------------------------------------- port registers
-  logic                rq_valid_q;
-  sreq_t               rq_data_q;
-  logic                rq_locked_q;
-  logic [1:0]          rs_credit_q;
+  // Every input port lands on a flop with no logic before it and no reset,
+  // because a port path has only 30% of the period in the partition. The
+  // crossbar's own registers are reset, so these hold 0 when the reset ends.
+  logic       rq_valid_q;
+  sreq_t      rq_data_q;
+  logic [1:0] rs_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rq_valid_q  <= 1'b0;
-      rs_credit_q <= '0;
-    end else begin
-      rq_valid_q  <= rq_valid;
-      rs_credit_q <= rs_credit;
-    end
-  end
-
-  // Each request is checked against the lock of the next cycle as it is
-  // written, so the issue reads one flop per request and the bucket compare
-  // stays off the path to the macro address.
-  always_ff @(posedge clk) begin
+    rq_valid_q  <= rq_valid;
     rq_data_q   <= rq_data;
-    rq_locked_q <= lock_next & (rq_data.req.bucket == lock_bucket);
+    rs_credit_q <= rs_credit;
   end
+
+  // ---------------------------------------------------------------- lock check
+  // The request in the port register is compared with the lock of this
+  // cycle. The compare reads flops only and runs beside the entry selection,
+  // so the check stays within the issue cycle. The locked bucket cannot
+  // change while the lock is held, because the next operation arrives only
+  // after this one's status.
+  logic input_match;
+  logic input_locked;
+
+  assign input_match  = rq_data_q.req.bucket == lock_bucket;
+  assign input_locked = lock_held & input_match;
 
   // ---------------------------------------------------------------- result credits
   logic [CREDIT_W-1:0] lane_credit_q [2];
@@ -139,7 +142,7 @@ module fte_slice_queue
     assign entry_ready[i] = entry_valid_q[i] & !entry_locked_q[i] & lane_credit_ok[entry_q[i].lane];
   end
 
-  assign input_ready = rq_valid_q & !rq_locked_q & lane_credit_ok[rq_data_q.lane];
+  assign input_ready = rq_valid_q & !input_locked & lane_credit_ok[rq_data_q.lane];
 
   // Oldest ready entry wins. The input register is younger than every entry.
   always_comb begin
@@ -169,7 +172,7 @@ module fte_slice_queue
   always_ff @(posedge clk) begin
     for (int i = 0; i < SQ_DEPTH; i++) begin
       if (entry_write[i]) begin
-        entry_locked_q[i] <= lock_next & (rq_data_q.req.bucket == lock_bucket);
+        entry_locked_q[i] <= lock_next & input_match;
       end else begin
         entry_locked_q[i] <= lock_next & (entry_q[i].req.bucket == lock_bucket);
       end

@@ -18,6 +18,7 @@ module fte_slice_update
 
   input  logic                   sw_done,
 
+  output logic                   lock_held,
   output logic                   lock_next,
   output logic [BUCKET_W-1:0]    bucket,
   output logic [SIG_W-1:0]       sig,
@@ -39,23 +40,31 @@ module fte_slice_update
   input  logic [ACTION_W-1:0]    lookup_action
 );
 
-  // ---------------------------------------------------------------- port register
-  // The front end holds one operation at a time, so the port register also
-  // holds the operation until its status is sent.
+  // ---------------------------------------------------------------- port registers
+  // The port lands on plain flops, and the operation register behind them
+  // takes its enable from a flop. The front end holds one operation at a
+  // time, so the operation register also holds it until its status is sent.
+  logic arrived_valid;
+  up_t  arrived_data;
   logic up_valid_q;
   up_t  up_q;
+
+  always_ff @(posedge clk) begin
+    arrived_valid <= up_valid;
+    arrived_data  <= up_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_valid_q <= 1'b0;
     end else begin
-      up_valid_q <= up_valid;
+      up_valid_q <= arrived_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (up_valid) begin
-      up_q <= up_data;
+    if (arrived_valid) begin
+      up_q <= arrived_data;
     end
   end
 
@@ -145,6 +154,7 @@ module fte_slice_update
 
   assign update_write = write_pending_q;
   assign write_way    = write_way_q;
+  assign lock_held    = lock_valid;
 
   always_comb begin
     lock_next = lock_valid;
