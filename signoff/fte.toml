@@ -19,13 +19,13 @@ sdc = ["constraints/fte.shift.sdc"]
 name = "fte_slice"
 lef = "build/fte_slice/views/fte_slice.lef"
 gds = "build/fte_slice/results/final.gds"
-lib = { slow = "build/fte_slice/views/fte_slice_slow.lib", typical = "build/fte_slice/views/fte_slice_typical.lib", fast = "build/fte_slice/views/fte_slice_fast.lib" }
+lib = { slow = "build/fte_slice/views/fte_slice_slow.lib", typical = "build/fte_slice/views/fte_slice_typ.lib", fast = "build/fte_slice/views/fte_slice_fast.lib" }
 
 [[macro]]
 name = "fte_front"
 lef = "build/fte_front/views/fte_front.lef"
 gds = "build/fte_front/results/final.gds"
-lib = { slow = "build/fte_front/views/fte_front_slow.lib", typical = "build/fte_front/views/fte_front_typical.lib", fast = "build/fte_front/views/fte_front_fast.lib" }
+lib = { slow = "build/fte_front/views/fte_front_slow.lib", typical = "build/fte_front/views/fte_front_typ.lib", fast = "build/fte_front/views/fte_front_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -46,3 +46,10 @@ scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-stage reset synchronizer of its own clock"
+
+# Scan ports in shift, at 200 MHz from the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,51 @@
+# ============================================================================
+# config.mk: flow settings of the top level
+# ============================================================================
+
+export DESIGN_NAME = fte
+MACRO_NAMES        =
+PARTITION_NAMES    = fte_front fte_slice
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# ---------------------------------------------------------------- outline
+# The outline follows from the partitions' abstracts. Each channel between
+# partitions and along the die edges is at most FTE_CHANNEL_UM wide, and the
+# partition origins are snapped down onto the tracks, so no channel grows
+# past it.
+export FTE_CHANNEL_UM     = 12
+export FTE_CORE_MARGIN_UM = 0.5
+export PRE_FLOORPLAN_TCL  = $(FLOW_LEVEL_DIR)/outline.tcl
+
+# ---------------------------------------------------------------- pins
+export FTE_PIN_LAYER_HORIZONTAL = M4
+export FTE_PIN_LAYER_VERTICAL   = M5
+
+# ---------------------------------------------------------------- partitions
+# Rows keep 1 um from every partition, so that the top's wires reach the
+# partitions' pins, and a 12 um channel keeps 10 um of rows.
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# A port's registers are those within this many cells of its pins, and its
+# region reaches this far past the end pins of the interface
+export FTE_REGION_LOGIC_LEVELS   = 6
+export FTE_PORT_REGION_MARGIN_UM = 10
+
+# ---------------------------------------------------------------- scan
+# The top stitches its own chains alone: seven on core_clk and one on
+# mgmt_clk. Chains 8 to 47 pass straight to the partitions' own.
+export SCAN_CHAINS = 0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 mgmt_clk
+
+# ---------------------------------------------------------------- power grid
+export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- routing
+# The top routes up to M7. Partitions block M1 to M6, so the top crosses them
+# on M7 alone, upright, and runs across only in the channels.
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------- placement
+# The top's cells fill about a quarter of the channels' rows
+export PLACE_DENSITY = 0.55

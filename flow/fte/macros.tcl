@@ -1,0 +1,174 @@
+# ============================================================================
+# macros.tcl: partition placement and port register regions of the top
+# ============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set ::fte_layout [fte_plan]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- partitions
+# The plan puts every partition on the top's pin tracks, so each is placed
+# exactly there. Slices above the front end are flipped MX, so that every
+# slice's pin edge faces the front end.
+foreach name {u_slice1 u_slice2 u_front u_slice3 u_slice0} {
+  lassign [dict get $::fte_layout $name] x y orientation
+  place_macro -macro_name $name -exact -orientation $orientation \
+    -location [list [fte_microns $x] [fte_microns $y]]
+}
+
+# Every other macro in the netlist would be a fault of the top's RTL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macros: [$inst getName] ([[$inst getMaster] getName]) is not a partition of the plan"
+  }
+}
+
+# ---------------------------------------------------------------- port registers
+# The mailbox and the result lanes are registered in the channel beside
+# their pins, with their skid buffers, because their budgets leave no time
+# to cross a slice. A port's registers are those that its pins reach through
+# a few levels of logic, and those one register further on in the same
+# direction. A register that both ports reach stays free, as the reset
+# synchronizer does. The placer keeps every other cell out of a region that
+# holds cells, so each region spans only the channel beside its own pins.
+set ::fte_registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+  set name [get_full_name $cell]
+  if {![[[$block findInst $name] getMaster] isBlock]} {
+    dict set ::fte_registers $name 1
+  }
+}
+
+proc fte_names {objects} {
+  return [lmap object $objects {get_full_name $object}]
+}
+
+# Registers among the cells, as a dictionary from name to cell
+proc fte_registers_of {cells} {
+  set found {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $::fte_registers $name]} {
+      dict set found $name $cell
+    }
+  }
+  return $found
+}
+
+# Sources drive the top's logic (input ports, partition outputs), and sinks
+# are driven by it (output ports, partition inputs)
+proc fte_port_registers {sources sinks} {
+  set levels $::env(FTE_REGION_LOGIC_LEVELS)
+  set found {}
+  if {[llength $sources]} {
+    set first [fte_registers_of [get_fanout -from $sources -endpoints_only -only_cells -levels $levels]]
+    set found [dict merge $found $first]
+    if {[dict size $first]} {
+      set outward [get_pins -of_objects [dict values $first] -filter "direction == output"]
+      set found [dict merge $found [fte_registers_of [get_fanout -from $outward -endpoints_only -only_cells -levels $levels]]]
+    }
+  }
+  if {[llength $sinks]} {
+    set first [fte_registers_of [get_fanin -to $sinks -startpoints_only -only_cells -levels $levels]]
+    set found [dict merge $found $first]
+    if {[dict size $first]} {
+      set inward [get_pins -of_objects [dict values $first] -filter "direction == input"]
+      set found [dict merge $found [fte_registers_of [get_fanin -to $inward -startpoints_only -only_cells -levels $levels]]]
+    }
+  }
+  return [dict keys $found]
+}
+
+proc fte_port_region {name cells box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+    }
+  }
+  puts "macros: region $name holds [llength [$group getInsts]] registers in [lmap value $box {fte_microns $value}]"
+}
+
+# Channel on one side of a partition, up to the next partition or die edge,
+# less the partition halos
+proc fte_channel_box {name side} {
+  lassign [dict get $::fte_layout die]   die_w die_h
+  lassign [dict get $::fte_layout notch] notch_x notch_y
+  set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set obstacles [list [list $notch_x $notch_y $die_w $die_h]]
+  foreach other {u_front u_slice0 u_slice1 u_slice2 u_slice3} {
+    if {$other ne $name} {
+      set bbox [[[ord::get_db_block] findInst $other] getBBox]
+      lappend obstacles [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  if {$side eq "north"} {
+    set limit $die_h
+    foreach obstacle $obstacles {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1} { set limit [expr {min($limit, $oy0)}] }
+    }
+    return [list $x0 [expr {$y1 + $halo}] $x1 [expr {$limit - $halo}]]
+  }
+  set limit 0
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$ox0 < $x1 && $ox1 > $x0 && $oy1 <= $y0} { set limit [expr {max($limit, $oy1)}] }
+  }
+  return [list $x0 [expr {$limit + $halo}] $x1 [expr {$y0 - $halo}]]
+}
+
+# Stretch of an edge that a group of pins spans, widened by the region margin
+proc fte_pin_span {ports} {
+  set low ""
+  set high ""
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set at [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$low eq "" || $at < $low} { set low $at }
+    if {$high eq "" || $at > $high} { set high $at }
+  }
+  set margin [fte_dbu $::env(FTE_PORT_REGION_MARGIN_UM)]
+  return [list [expr {$low - $margin}] [expr {$high + $margin}]]
+}
+
+# Boxes and registers of each port
+set ports {}
+
+lassign [fte_channel_box u_slice0 north] x0 y0 x1 y1
+lassign [fte_pin_span [fte_names [get_ports mb_*]]] low high
+dict set ports mailbox_port box [list [expr {max($low, 0)}] $y0 [expr {min($high, $x1)}] $y1]
+dict set ports mailbox_port cells \
+  [fte_port_registers [get_ports {mb_valid mb_last mb_data[*]}] [get_ports mb_ready]]
+
+lassign [fte_channel_box u_slice1 south] x0 y0 x1 y1
+lassign [fte_pin_span [fte_names [get_ports res*]]] low high
+dict set ports result_port box [list [expr {max($low, $x0)}] $y0 [expr {min($high, $x1)}] $y1]
+dict set ports result_port cells \
+  [fte_port_registers [get_ports {res0_ready res1_ready}] \
+    [get_ports {res0_valid res0_data[*] res1_valid res1_data[*]}]]
+
+set reached {}
+dict for {name port} $ports {
+  foreach cell [dict get $port cells] {
+    dict incr reached $cell
+  }
+}
+dict for {name port} $ports {
+  set own {}
+  foreach cell [dict get $port cells] {
+    if {[dict get $reached $cell] == 1} {
+      lappend own $cell
+    }
+  }
+  fte_port_region $name $own [dict get $port box]
+}

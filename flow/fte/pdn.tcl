@@ -1,0 +1,36 @@
+# ============================================================================
+# pdn.tcl: top-level power grid, ending on M7
+# ============================================================================
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- channel grid
+# Rails on M1 and M2 and the M5 and M6 straps serve the top's own cells in
+# the channels. The M7 straps run over the whole L and are the block's
+# supply pins, fed by the chip where its M8 crosses them.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Vias from M6 to M7 are spread to 78 nm, because the deck's V6 spacing
+# refuses the grid's default array.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# ---------------------------------------------------------------- partitions
+# Each partition's M6 supply pins meet the M7 straps that cross it
+define_pdn_grid -name partitions -macro -cells {fte_slice fte_front} -voltage_domains CORE \
+  -halo [lindex $::env(MACRO_PLACE_HALO) 0] -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
