@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile: build, test and sign-off of Miramichi-FTE
+# ============================================================================
+
+SHELL  := /bin/bash
+LEVELS := fte_slice fte_front fte
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+-include model/model.mk
+
+PYTHON ?= python3
+
+# ---------------------------------------------------------------- help
+.PHONY: help
+help:
+	@echo "make test            checks that CI runs (reference model, bench, flow to placement, early sign-off)"
+	@echo "make ref-test        reference model tests"
+	@echo "make vectors         regenerate the bench's vector files from the reference model"
+	@echo "make bench           the sign-off bench check of every level"
+	@echo "make place           every level through placement"
+	@echo "make early           the early sign-off check on every placed level"
+	@echo "make floorplan-check the floorplan and scan targets on every placed level"
+	@echo "make model           the protocol models (outside CI)"
+	@echo "make signoff         every level to GDS and the whole sign-off (outside CI)"
+
+# ---------------------------------------------------------------- reference model
+.PHONY: ref-test vectors vectors-check
+ref-test:
+	$(PYTHON) -m pytest -q ref/tests
+
+vectors:
+	$(PYTHON) tests/cases/generate.py
+
+# The committed vectors must be what the generator gives today
+vectors-check:
+	$(PYTHON) tests/cases/generate.py --check
+
+# ---------------------------------------------------------------- sign-off checks on the sources
+BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: bench $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS)
+
+# ---------------------------------------------------------------- flow through placement
+# The top places against the partitions' placed views
+$(fte_stamp): $(BUILD_DIR)/fte_slice/views/fte_slice.lef $(BUILD_DIR)/fte_front/views/fte_front.lef
+
+.PHONY: place early floorplan-check floorplan-check-faults
+place: def-fte_slice views-fte_slice image-fte_slice def-fte_front views-fte_front image-fte_front def-fte image-fte
+
+early: $(addprefix early-,$(LEVELS))
+
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: def-%
+	signoff run signoff/$*.toml --early build/$*/results/placed.def --out build/signoff/early_$*
+
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-faults
+
+.PHONY: $(addprefix floorplan-check-,$(LEVELS))
+$(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: def-%
+	$(PYTHON) tests/scripts/check_floorplan.py --level $* --def build/$*/results/placed.def
+
+# Each spoiled copy of a placed level must fail the check
+FLOORPLAN_FAULTS = fte_slice:pin-edge fte_slice:pin-layer fte_slice:macro-turn fte_slice:keep-out \
+                   fte_slice:chain fte_slice:utilization fte:channel
+
+floorplan-check-faults: def-fte_slice def-fte
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  level=$${fault%%:*}; \
+	  if $(PYTHON) tests/scripts/check_floorplan.py --level $$level --def build/$$level/results/placed.def \
+	       --mutate $${fault#*:} > build/floorplan_fault.log 2>&1; then \
+	    echo "floorplan check passed a spoiled $$level ($${fault#*:})"; exit 1; \
+	  fi; \
+	  echo "floorplan check fails a spoiled $$level as it must ($${fault#*:})"; \
+	done
+
+# ---------------------------------------------------------------- CI
+.PHONY: test
+test: ref-test vectors-check bench place early floorplan-check
+
+# ---------------------------------------------------------------- full sign-off, outside CI
+.PHONY: signoff
+signoff:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
