@@ -13,13 +13,18 @@ module fte_tb;
   localparam realtime MGMT_PHASE_NS   = 1.3;
   localparam int      SWEEP_CYCLES    = 256;
   localparam int      OUTSTANDING_MAX = 64;
-  localparam int      LATENCY_CYCLES  = 16;
+  localparam int      LATENCY_CYCLES  = 17;
   localparam realtime WATCHDOG_NS     = 100000.0;
   localparam int      WAIT_CYCLES     = 40000;
   localparam int      POLL_LIMIT      = 400;
   localparam longint  ACCESS_LIMIT    = 1000;
   localparam int      ERROR_LIMIT     = 20;
-  localparam int      CROSSING_MGMT   = 3;
+  localparam int      WINDOW_PERIODS  = 3;
+
+  // Register addresses (interface specification, section 8.2)
+  localparam logic [11:0] STATUS    = 12'h004;
+  localparam logic [11:0] HL_CMD    = 12'h034;
+  localparam logic [11:0] HL_RESULT = 12'h038;
 
   localparam logic [2:0] RESET_CORE = 3'd1;
   localparam logic [2:0] RESET_MGMT = 3'd2;
@@ -168,6 +173,20 @@ module fte_tb;
     $display("NOTE longest register access without a reset: %0.1f ns, %0d core cycles from reg_req to reg_ack low; %0d accesses dropped by a management reset",
              access_max_ns, int'(access_max_ns / core_period), accesses_dropped);
     $display("FIGURE cycles %0d", core_cycle);
+    if (either_total > 0) begin
+      $display("NOTE %0d of %0d lookups that met an update of their bucket saw it done", either_after, either_total);
+      if (either_after == 0 || either_after == either_total) begin
+        errors++;
+        $display("ERROR no lookup landed on both sides of an update, so those lookups did not meet it");
+      end
+    end
+    if (host_trials > 0) begin
+      $display("NOTE STATUS showed host lookup busy in %0d of %0d host lookups", host_busy_seen, host_trials);
+      if (host_busy_seen == 0) begin
+        errors++;
+        $display("ERROR STATUS never showed host lookup busy, so the check of that bit did not run");
+      end
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -226,6 +245,7 @@ module fte_tb;
   int      sweeps_at_release = 0;
   int      resets_active = 0;
   int      lane_flushes = 0;
+  bit      lane_flush_hold = 0;
 
   // Both resets are driven low shortly after time 0, so that the
   // synchronizers see an asserting edge from any start state.
@@ -236,13 +256,15 @@ module fte_tb;
     core_assert_ns = $realtime;
   end
 
-  task automatic pulse_reset(input logic [2:0] kind, input realtime length_ns, input realtime delay_ns);
+  task automatic pulse_reset(input logic [2:0] kind, input realtime length_ns, input realtime delay_ns,
+                             input bit hold_lanes = 0);
     resets_active++;
     #(delay_ns);
     if ((kind & RESET_CORE) != 0) begin
       core_rst_n = 1'b0;
       core_resets++;
       core_assert_ns = $realtime;
+      lane_flush_hold = hold_lanes;
       lane_flushes++;
     end
     if ((kind & RESET_MGMT) != 0) begin
@@ -263,17 +285,22 @@ module fte_tb;
   endtask
 
   // ---------------------------------------------------------------- lookup lanes
+  // A lookup that meets an update on its bucket has a second allowed result
   typedef struct {
     logic [175:0] data;
     logic [47:0]  expected;
+    logic [47:0]  other;
     int           line;
   } lookup_t;
 
   lookup_t     lane_q [2][$];
   logic [47:0] expect_q [2][$];
+  logic [47:0] other_q [2][$];
   longint      accept_q [2][$];
   int          line_q [2][$];
   longint      delivered [2] = '{0, 0};
+  int          either_total = 0;
+  int          either_after = 0;
   logic [1:0]  head_seen = '0;
   int          ready_mode [2] = '{1, 1};
   int          flush_seen = 0;
@@ -327,23 +354,30 @@ module fte_tb;
 
   always @(posedge core_clk) begin
     logic [47:0] expected;
+    logic [47:0] other;
     longint      accepted_at;
     int          case_line;
     int          latency;
     bit          warm;
     bit          short_queue;
 
-    // A core reset loses every lookup in flight
+    // A core reset loses every lookup in flight. With the lanes held, the
+    // lookups not yet accepted stay valid across the reset and the sweep.
     if (flush_seen != lane_flushes) begin
       flush_seen = lane_flushes;
       for (int lane = 0; lane < 2; lane++) begin
-        lane_q[lane].delete();
+        if (!lane_flush_hold) begin
+          lane_q[lane].delete();
+        end
         expect_q[lane].delete();
+        other_q[lane].delete();
         accept_q[lane].delete();
         line_q[lane].delete();
       end
       head_seen = '0;
-      lk_valid <= '0;
+      if (!lane_flush_hold) begin
+        lk_valid <= '0;
+      end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
 
@@ -366,11 +400,19 @@ module fte_tb;
             fail($sformatf("lane %0d: result %s with no lookup outstanding", lane, result_text(lane_result(lane))));
           end else begin
             expected = expect_q[lane].pop_front();
+            other = other_q[lane].pop_front();
             accepted_at = accept_q[lane].pop_front();
             case_line = line_q[lane].pop_front();
-            if (lane_result(lane) !== expected) begin
-              fail($sformatf("lane %0d result %0d (case line %0d, accepted at cycle %0d): expected %s, seen %s (interface specification, sections 3.2 and 3.4)",
-                             lane, delivered[lane], case_line, accepted_at, result_text(expected), result_text(lane_result(lane))));
+            if (other !== expected) begin
+              either_total++;
+              if (lane_result(lane) === other) begin
+                either_after++;
+              end
+            end
+            if (lane_result(lane) !== expected && lane_result(lane) !== other) begin
+              fail($sformatf("lane %0d result %0d (case line %0d, accepted at cycle %0d): expected %s%s, seen %s (interface specification, sections 3.2 to 3.5)",
+                             lane, delivered[lane], case_line, accepted_at, result_text(expected),
+                             other === expected ? "" : {" or ", result_text(other)}, result_text(lane_result(lane))));
             end
           end
           delivered[lane]++;
@@ -380,6 +422,7 @@ module fte_tb;
         // Lookups
         if (lk_valid[lane] && lk_ready[lane] === 1'b1) begin
           expect_q[lane].push_back(lane_q[lane][0].expected);
+          other_q[lane].push_back(lane_q[lane][0].other);
           accept_q[lane].push_back(core_cycle);
           line_q[lane].push_back(lane_q[lane][0].line);
           void'(lane_q[lane].pop_front());
@@ -478,7 +521,9 @@ module fte_tb;
     REG_READ,
     REG_WRITE,
     REG_POLL,
-    REG_RESET
+    REG_RESET,
+    REG_HOST,
+    REG_AFTER
   } reg_kind_t;
 
   typedef struct {
@@ -495,6 +540,8 @@ module fte_tb;
 
   reg_op_t reg_q [$];
   bit      reg_busy = 0;
+  int      host_trials = 0;
+  int      host_busy_seen = 0;
   realtime access_max_ns = 0.0;
   int      accesses_dropped = 0;
 
@@ -504,6 +551,29 @@ module fte_tb;
     realtime     req_ns;
     realtime     ack_ns;
   } access_t;
+
+  // reg_ack is sampled a management edge late, so its rise is timed here
+  realtime ack_rise_ns = -1.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+  end
+
+  // Writes that a core reset met inside its window may or may not have been
+  // done. Each stays open until a read-back shows which, and a done one then
+  // replaces the case file's value until the register is written again.
+  logic [31:0] alternate_value [logic [11:0]];
+  bit          alternate_done [logic [11:0]];
+
+  // A core reset clears every register, so the case file holds again
+  always @(negedge core_rst_n) begin
+    alternate_value.delete();
+    alternate_done.delete();
+  end
+
+  function automatic logic [11:0] word_address(input logic [11:0] addr);
+    return {addr[11:2], 2'b00};
+  endfunction
 
   // One four-phase access. A management reset drops it at once.
   task automatic reg_access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
@@ -522,6 +592,16 @@ module fte_tb;
       end
     end
     waited = 0;
+
+    // A negative offset asserts the core reset that many management edges
+    // before reg_req rises, so the request starts while core_rst_n is low
+    if (reset_kind != 0 && offset < 0) begin
+      fork
+        pulse_reset(reset_kind, RESET_MIN_NS, 0.3 * core_period);
+      join_none
+      repeat (-offset) @(posedge mgmt_clk);
+    end
+
     mgmt_before = mgmt_resets;
     reg_req_q <= 1'b1;
     reg_we    <= we;
@@ -529,7 +609,7 @@ module fte_tb;
     reg_wdata <= wdata;
     result.req_ns = $realtime;
     reg_accesses++;
-    if (reset_kind != 0) begin
+    if (reset_kind != 0 && offset >= 0) begin
       fork
         pulse_reset(reset_kind, RESET_MIN_NS, (real'(offset) + 0.3) * core_period);
       join_none
@@ -550,7 +630,7 @@ module fte_tb;
       return;
     end
     result.rdata  = reg_rdata;
-    result.ack_ns = $realtime;
+    result.ack_ns = ack_rise_ns >= result.req_ns ? ack_rise_ns : $realtime;
     reg_req_q <= 1'b0;
 
     do begin
@@ -567,29 +647,77 @@ module fte_tb;
     end
   endtask
 
-  // Read data of an access that a core reset may have met (interface
-  // specification, section 8.3). The access completes with data 0 once the
-  // reset is seen; an acknowledge already crossing may still carry the data.
-  task automatic check_read(input string what, input access_t result, input logic [31:0] expected, input logic [31:0] mask);
-    bit met = core_assert_ns >= 0.0 && core_assert_ns <= result.ack_ns
-              && (core_release_ns < core_assert_ns || core_release_ns >= result.req_ns);
-    if (met && result.ack_ns <= core_assert_ns + CROSSING_MGMT * MGMT_PERIOD_NS) begin
-      if ((result.rdata & mask) !== (expected & mask) && result.rdata !== 32'd0) begin
-        fail($sformatf("%s: read %h, expected %h or 0 as a core reset met it", what, result.rdata, expected & mask));
-      end
-    end else if (met) begin
-      if (result.rdata !== 32'd0) begin
-        fail($sformatf("%s: read %h after a core reset met the access; expected 0 (interface specification, section 8.3)",
-                       what, result.rdata));
-      end
-      if (result.ack_ns < core_release_ns) begin
-        fail($sformatf("%s: reg_ack rose at %0.3f ns, before the core reset ended at %0.3f ns (interface specification, section 8.3)",
-                       what, result.ack_ns, core_release_ns));
-      end
-    end else if ((result.rdata & mask) !== (expected & mask)) begin
-      fail($sformatf("%s: read %h under mask %h, expected %h (interface specification, section 8.2); reg_req rose at %0.3f ns, reg_ack at %0.3f ns, last core reset %0.3f to %0.3f ns",
-                     what, result.rdata, mask, expected & mask, result.req_ns, result.ack_ns, core_assert_ns, core_release_ns));
+  // How the last core reset met an access (interface specification, section
+  // 8.3). Inside the window the reset fell less than three management periods
+  // after reg_req rose, or reg_req rose while core_rst_n was low.
+  typedef enum {
+    MET_NONE,
+    MET_WINDOW,
+    MET_LATE
+  } met_t;
+
+  function automatic met_t core_reset_met(input access_t result);
+    if (core_assert_ns < 0.0 || core_assert_ns >= result.ack_ns) begin
+      return MET_NONE;
     end
+    if (core_release_ns >= core_assert_ns && core_release_ns < result.req_ns) begin
+      return MET_NONE;
+    end
+    if (core_assert_ns - result.req_ns < WINDOW_PERIODS * MGMT_PERIOD_NS) begin
+      return MET_WINDOW;
+    end
+    return MET_LATE;
+  endfunction
+
+  task automatic check_met(input string what, input access_t result, output met_t met);
+    met = core_reset_met(result);
+    if (met != MET_NONE && result.ack_ns < core_release_ns) begin
+      fail($sformatf("%s: reg_ack rose at %0.3f ns, before the core reset ended at %0.3f ns (interface specification, section 8.3)",
+                     what, result.ack_ns, core_release_ns));
+    end
+  endtask
+
+  task automatic check_read(input string what, input access_t result, input logic [11:0] addr,
+                            input logic [31:0] expected, input logic [31:0] mask);
+    met_t        met;
+    logic [11:0] word = word_address(addr);
+    logic [31:0] seen = result.rdata & mask;
+    logic [31:0] other;
+    check_met(what, result, met);
+    case (met)
+      MET_WINDOW: begin
+        if (seen !== (expected & mask) && result.rdata !== 32'd0) begin
+          fail($sformatf("%s: read %h as a core reset met it %0.3f ns after reg_req rose; expected %h or 0 (interface specification, section 8.3)",
+                         what, result.rdata, core_assert_ns - result.req_ns, expected & mask));
+        end
+      end
+      MET_LATE: begin
+        if (result.rdata !== 32'd0) begin
+          fail($sformatf("%s: read %h as a core reset met it %0.3f ns after reg_req rose; expected 0 (interface specification, section 8.3)",
+                         what, result.rdata, core_assert_ns - result.req_ns));
+        end
+      end
+      default: begin
+        if (alternate_value.exists(word)) begin
+          other = alternate_value[word] & mask;
+          if (alternate_done[word]) begin
+            expected = alternate_value[word];
+          end else if (seen === other && seen !== (expected & mask)) begin
+            $display("NOTE %s: the write that a core reset met was done", what);
+            alternate_done[word] = 1;
+            expected = alternate_value[word];
+          end else if (seen === (expected & mask) && seen !== other) begin
+            $display("NOTE %s: the write that a core reset met was not done", what);
+            alternate_value.delete(word);
+            alternate_done.delete(word);
+          end
+        end
+        if (seen !== (expected & mask)) begin
+          fail($sformatf("%s: read %h under mask %h, expected %h (interface specification, section 8.2); reg_req rose at %0.3f ns, reg_ack at %0.3f ns, last core reset %0.3f to %0.3f ns",
+                         what, result.rdata, mask, expected & mask, result.req_ns, result.ack_ns, core_assert_ns, core_release_ns));
+        end
+      end
+    endcase
   endtask
 
   task automatic check_sweep_flags(input string what, input reg_op_t op, input access_t result, output bit compare);
@@ -613,6 +741,7 @@ module fte_tb;
     access_t result;
     string   what;
     bit      compare;
+    met_t    met;
     forever begin
       @(posedge mgmt_clk);
       if (reg_q.size() == 0) begin
@@ -626,12 +755,14 @@ module fte_tb;
           reg_access(1'b0, op.addr, '0, '0, 0, result);
           check_sweep_flags({"read of ", what}, op, result, compare);
           if (compare) begin
-            check_read({"read of ", what}, result, op.data, op.mask);
+            check_read({"read of ", what}, result, op.addr, op.data, op.mask);
           end
         end
         REG_WRITE: begin
           reg_access(1'b1, op.addr, op.data, '0, 0, result);
           check_sweep_flags({"write of ", what}, op, result, compare);
+          alternate_value.delete(word_address(op.addr));
+          alternate_done.delete(word_address(op.addr));
         end
         REG_POLL: begin
           int tries;
@@ -645,6 +776,50 @@ module fte_tb;
             end
           end while ((result.rdata & op.mask) !== (op.data & op.mask));
         end
+        // STATUS bit 2 is read between the HL_CMD write and the HL_RESULT
+        // read, so it must be 1 whenever HL_RESULT then shows done 0
+        REG_HOST: begin
+          logic [31:0] status;
+          int          tries;
+          what = $sformatf("host lookup (case line %0d)", op.line);
+          reg_access(1'b1, HL_CMD, 32'd1, '0, 0, result);
+          reg_access(1'b0, STATUS, '0, '0, 0, result);
+          status = result.rdata;
+          reg_access(1'b0, HL_RESULT, '0, '0, 0, result);
+          host_trials++;
+          if (status[2] === 1'b1) begin
+            host_busy_seen++;
+          end
+          if (status[0] !== 1'b1) begin
+            fail($sformatf("%s: STATUS read %h, sweep done must be 1 (interface specification, section 8.2)", what, status));
+          end
+          if (result.rdata[31] === 1'b0 && status[2] !== 1'b1) begin
+            fail($sformatf("%s: STATUS read %h while HL_RESULT still read %h without done; host lookup busy must be 1 (interface specification, section 8.2)",
+                           what, status, result.rdata));
+          end
+          tries = 0;
+          while (result.rdata[31] !== 1'b1) begin
+            reg_access(1'b0, HL_RESULT, '0, '0, 0, result);
+            tries++;
+            if (tries > POLL_LIMIT) begin
+              fatal($sformatf("%s: HL_RESULT read %h after %0d reads, never done", what, result.rdata, tries));
+            end
+          end
+          check_read({"HL_RESULT of ", what}, result, HL_RESULT, op.data, 32'hFFFFFFFF);
+        end
+
+        REG_AFTER: begin
+          longint waited;
+          waited = 0;
+          while (beats_sent < longint'(op.data)) begin
+            @(posedge mgmt_clk);
+            waited++;
+            if (waited > ACCESS_LIMIT) begin
+              fatal($sformatf("register port waited for mailbox beat %0d, but only %0d were taken", op.data, beats_sent));
+            end
+          end
+        end
+
         REG_RESET: begin
           reg_access(op.we, op.addr, op.data, op.reset_kind, op.offset, result);
           what = $sformatf("register %h (case line %0d) with reset %0d at core cycle %0d of the transfer",
@@ -655,7 +830,13 @@ module fte_tb;
               fail({what, ": dropped without a management reset"});
             end
           end else if (!op.we) begin
-            check_read(what, result, op.data, 32'hFFFFFFFF);
+            check_read(what, result, op.addr, op.data, 32'hFFFFFFFF);
+          end else begin
+            check_met(what, result, met);
+            if (met == MET_WINDOW) begin
+              alternate_value[word_address(op.addr)] = op.data;
+              alternate_done[word_address(op.addr)]  = 0;
+            end
           end
           while (resets_active > 0) begin
             @(posedge mgmt_clk);
@@ -670,17 +851,21 @@ module fte_tb;
   // ---------------------------------------------------------------- case file
   // Commands of a case file, one a line, numbers in hex where they are words:
   //
-  //   L lane lookup result          lookup and its expected result word
+  //   L lane lookup result [other]  lookup and its expected result word, or either
   //   M last beat                   mailbox beat
   //   K busy                        core reset after the previous beat
   //   R addr data mask flags        register read, compared under mask
   //   W addr data flags             register write
   //   P addr data mask              register read until it matches
-  //   Q kind offset we addr data    access with a reset offset cycles after reg_req
+  //   Q kind offset we addr data    access with a reset offset core cycles after
+  //                                 reg_req, or -offset management edges before
   //   H lane mode                   res_ready low, high or random (0, 1, 2)
   //   B mask                        wait until lanes, mailbox or registers are idle
   //   I cycles                      wait core cycles
-  //   X kind length_ps busy         reset pulse (1 core, 2 management, 3 both)
+  //   X kind length_ps flags        reset pulse (1 core, 2 management, 3 both);
+  //                                 flags 1 lanes busy, 2 lanes held valid
+  //   S result                      host lookup with STATUS read while it runs
+  //   A beats                       register port waits for that many mailbox beats
   //   E lane count cycles           lane stalls at count outstanding lookups
   //   F lanes warm tail min fig     throughput window, minimum in thousandths
   //   Y                             every latency must be the specified one
@@ -758,6 +943,7 @@ module fte_tb;
     int          kind;
     logic [175:0] lookup_word;
     logic [47:0]  result_word;
+    logic [47:0]  other_word;
     logic [63:0]  beat;
     logic [31:0]  address;
     logic [31:0]  data;
@@ -795,7 +981,10 @@ module fte_tb;
           if ($sscanf(line, "%s %d %h %h", command, lane, lookup_word, result_word) != 4 || lane < 0 || lane > 1) begin
             parse_error(line);
           end
-          lane_q[lane].push_back('{data: lookup_word, expected: result_word, line: line_number});
+          if ($sscanf(line, "%s %d %h %h %h", command, lane, lookup_word, result_word, other_word) != 5) begin
+            other_word = result_word;
+          end
+          lane_q[lane].push_back('{data: lookup_word, expected: result_word, other: other_word, line: line_number});
         end
 
         "M": begin
@@ -837,7 +1026,8 @@ module fte_tb;
         end
 
         "Q": begin
-          if ($sscanf(line, "%s %d %d %d %h %h", command, kind, offset, value, address, data) != 6 || kind < 1 || kind > 3) begin
+          if ($sscanf(line, "%s %d %d %d %h %h", command, kind, offset, value, address, data) != 6 || kind < 1 || kind > 3
+              || (offset < 0 && (kind != RESET_CORE || offset < -4))) begin
             parse_error(line);
           end
           op.kind       = REG_RESET;
@@ -846,6 +1036,24 @@ module fte_tb;
           op.we         = value[0];
           op.addr       = address[11:0];
           op.data       = data;
+          reg_q.push_back(op);
+        end
+
+        "A": begin
+          if ($sscanf(line, "%s %d", command, value) != 2 || value < 0) begin
+            parse_error(line);
+          end
+          op.kind = REG_AFTER;
+          op.data = value;
+          reg_q.push_back(op);
+        end
+
+        "S": begin
+          if ($sscanf(line, "%s %h", command, data) != 2) begin
+            parse_error(line);
+          end
+          op.kind = REG_HOST;
+          op.data = data;
           reg_q.push_back(op);
         end
 
@@ -871,13 +1079,14 @@ module fte_tb;
         end
 
         "X": begin
-          if ($sscanf(line, "%s %d %d %d", command, kind, number, value) != 4 || kind < 1 || kind > 3) begin
+          if ($sscanf(line, "%s %d %d %d", command, kind, number, value) != 4 || kind < 1 || kind > 3
+              || value < 0 || value > 3 || ((value & 2) != 0 && kind != RESET_CORE)) begin
             parse_error(line);
           end
-          if (value != 0) begin
+          if ((value & 1) != 0) begin
             check_busy("reset");
           end
-          pulse_reset(3'(kind), real'(number) / 1000.0, 0.3 * core_period);
+          pulse_reset(3'(kind), real'(number) / 1000.0, 0.3 * core_period, (value & 2) != 0);
         end
 
         "E": begin

@@ -43,6 +43,8 @@ class Case:
         self.pending = []
         self.unsynced = None
         self.registers_busy = False
+        self.concurrent = []
+        self.beats = 0
 
     # ------------------------------------------------------------ output
 
@@ -61,8 +63,9 @@ class Case:
     def random_key(self):
         return self.rng.getrandbits(144)
 
-    def key_in(self, slice_index, bucket):
-        return unmix(join(slice_index, bucket, self.rng.getrandbits(134)))
+    def key_in(self, slice_index, bucket, signature=None):
+        signature = self.rng.getrandbits(134) if signature is None else signature
+        return unmix(join(slice_index, bucket, signature))
 
     def random_tag_key(self):
         return (self.rng.getrandbits(64), self.rng.getrandbits(64))
@@ -72,20 +75,28 @@ class Case:
 
     # ------------------------------------------------------------ resets
 
-    def reset(self, kind, length_ps=RESET_LONG_PS, busy=False):
-        """A reset between register accesses, and for the core between messages."""
+    def reset(self, kind, length_ps=RESET_LONG_PS, busy=False, hold=False):
+        """A reset between register accesses, and for the core between messages.
+
+        With hold, the lanes keep their lookups valid across a core reset, so
+        each of them must give the same result before and after it.
+        """
         if self.registers_busy or kind & RESET_CORE:
             self.barrier(REGISTERS | (MAILBOX if kind & RESET_CORE else 0))
-        self.emit("X %d %d %d" % (kind, length_ps, int(busy)))
+        if hold and kind != RESET_CORE:
+            raise ValueError("only a core reset alone holds the lanes")
+        self.emit("X %d %d %d" % (kind, length_ps, int(busy) | (2 if hold else 0)))
         if kind & RESET_CORE:
-            self._core_reset()
+            self._core_reset(hold)
         if kind & RESET_MGMT:
             self.model.mgmt_reset()
 
-    def _core_reset(self):
-        self.pending = []
+    def _core_reset(self, hold=False):
+        held = self.pending if hold else []
+        self.pending = held
         self.model.core_reset()
         self.unsynced = None
+        self._check_pending()
 
     def start(self, length_ps=RESET_LONG_PS, kind=RESET_BOTH):
         """Power-up reset, then the null message that a sender owes after a core reset."""
@@ -125,22 +136,35 @@ class Case:
 
     # ------------------------------------------------------------ mailbox
 
+    def during_next_update(self, lanes_keys):
+        """Lookups (lane, key, host) that run with the next message, each allowed the table before or after it."""
+        self.concurrent = [(lane, key, host, self.ctx()) for lane, key, host in lanes_keys]
+
     def send(self, beats, trigger_after=None, busy=True):
         """Send a message; with trigger_after, a core reset follows that many beats."""
         # Register accesses before the message must not meet it
         if self.registers_busy:
             self.barrier(REGISTERS)
+        concurrent = [(lane, key, host, ctx, self.model.result_word(key, host, ctx))
+                      for lane, key, host, ctx in self.concurrent]
+        self.concurrent = []
         outcome = None
         for index, (last, data) in enumerate(beats):
             if trigger_after is not None and index == trigger_after:
                 self.emit("K %d" % int(busy))
                 self._core_reset()
             self.emit("M %d %016x" % (int(last), data))
+            self.beats += 1
             result = self.model.beat(last, data)
             if result is not None:
                 outcome = result
                 self.unsynced = result
         self._check_pending()
+        for lane, key, host, ctx, before in concurrent:
+            word = ((ctx & 0x7FFFFFFF) << 145) | ((host & 1) << 144) | key
+            self.emit("L %d %044x %012x %012x" % (lane, word, before, self.model.result_word(key, host, ctx)))
+        if concurrent:
+            self.barrier(LANES)
         return outcome
 
     def owner_set(self, owner, grant, sequence=None, new_key=None, tag_key=None):
@@ -204,18 +228,49 @@ class Case:
         self.read(reg.HL_RESULT)
         self.barrier(REGISTERS)
 
+    def host_key(self, key):
+        for index in range(5):
+            self.write(reg.HL_KEY0 + 4 * index, (key >> (32 * index)) & (0xFFFF if index == 4 else 0xFFFFFFFF))
+
+    def after_beats(self):
+        """The register port waits until every beat sent so far has been taken."""
+        self.emit("A %d" % self.beats)
+        self.registers_busy = True
+
+    def host_lookup_busy(self, key=None):
+        """Host lookup with STATUS read while it runs; of the key in HL_KEY0 to HL_KEY4 when key is None."""
+        if key is not None:
+            self.host_key(key)
+        self.model.reg_write(reg.HL_CMD, 1)
+        self.emit("S %08x" % self.model.hl_result)
+        self.registers_busy = True
+        return self.model.hl_result
+
     def owner_info(self, owner):
         self.write(reg.OWNER_SEL, owner)
         self.read(reg.OWNER_INFO)
         self.read(reg.OWNER_SEQ)
 
     def access_with_reset(self, kind, offset, address, we=0, data=None):
-        """One register access with a reset asserted offset core cycles after reg_req rises."""
+        """One register access with a reset asserted offset core cycles after reg_req rises.
+
+        A negative offset asserts a core reset that many management edges
+        before reg_req rises. A write that the reset meets may or may not be
+        done, and the testbench learns which from the next read of the same
+        register, so only registers that read back their own write are used.
+        """
+        if we and address not in (reg.HL_KEY0, reg.HL_KEY1, reg.HL_KEY2, reg.HL_KEY3):
+            raise ValueError("a write with a reset must go to a register that reads back the written value")
+        if offset < 0 and (kind != RESET_CORE or offset < -4):
+            raise ValueError("a request can start only inside a core reset alone, at most 4 management edges in")
         expected = self.model.reg_read(address) if data is None else data
         self.registers_busy = True
         self.emit("Q %d %d %d %03x %08x" % (kind, offset, we, address, expected))
         if kind & RESET_CORE:
             self._core_reset()
+            # A read may be served before or after the reset, so its value must survive it
+            if not we and self.model.reg_read(address) != expected:
+                raise TimingDependent("%s: register %03x changes at the core reset" % (self.name, address))
 
     # ------------------------------------------------------------ lanes
 

@@ -13,7 +13,8 @@ sys.path.insert(0, HERE)
 
 from ref import messages as msg            # noqa: E402
 from ref import registers as reg           # noqa: E402
-from ref.engine import Outcome             # noqa: E402
+from ref.engine import Outcome, entry_word  # noqa: E402
+from ref.secded import encode, DATA_MASK   # noqa: E402
 from case import (Case, LANES, LANE0, LANE1, MAILBOX, REGISTERS,          # noqa: E402
                   RESET_CORE, RESET_MGMT, RESET_BOTH, RESET_MIN_PS,
                   FLAG_IN_SWEEP, FLAG_HELD, FLAG_SWEEP_ONLY)
@@ -264,6 +265,43 @@ def updates():
     c.sync()
     c.lookups(shared)
 
+    c.comment("lookups of one bucket of slice 0 during each update of it, each seeing it wholly before or after")
+    c.set_err_inject(reg.INJ_DOUBLE, 1, 40)
+    busy = [c.key_in(0, 0x2B) for _ in range(6)]
+    nearby = [c.key_in(0, 0x2C + index % 3) for index in range(6)]
+    expect(c.insert(b, busy[5], 0x2B5), Outcome.COMMITTED)
+    for index, key in enumerate(nearby[:3]):
+        expect(c.insert(a, key, 0x2E0 + index), Outcome.COMMITTED)
+    c.sync()
+
+    elsewhere = [c.key_in(1 + index % 3, 0x2B) for index in range(6)]
+
+    def pick(lane):
+        if lane == 1:
+            return c.rng.choice(busy)
+        return c.rng.choice(elsewhere if c.rng.random() < 0.5 else nearby)
+
+    def hammer():
+        c.during_next_update([(lane, pick(lane), c.rng.getrandbits(1)) for _ in range(150) for lane in (0, 1)])
+
+    steps = [
+        lambda: c.insert(a, busy[0], 0x2B0),
+        lambda: c.insert(a, busy[0], 0x2C0),
+        lambda: c.insert(b, busy[1], 0x2B1),
+        lambda: c.insert(a, busy[2], 0x2B2),
+        lambda: c.insert(a, busy[3], 0x2B3),
+        lambda: c.insert(a, busy[4], 0x2B4),
+        lambda: c.delete(b, busy[1]),
+        lambda: c.insert(a, busy[4], 0x2B4),
+        lambda: c.delete(a, busy[0]),
+        lambda: c.delete(b, busy[5]),
+    ]
+    for step in steps:
+        hammer()
+        step()
+        c.sync()
+    c.lookups(busy)
+
     c.comment("bad messages; a good one after each shows the framing")
     k8 = c.key_in(2, 0xC3)
     good = msg.insert(a, c.model.owners[a].sequence + 1, k8, 0x88, c.model.owners[a].key)
@@ -330,6 +368,30 @@ def r1():
     for index in range(700):
         c.lookup(1, key_for(index % 4))
         c.lookup(0, key_for((index - 1) % 4))
+    c.barrier()
+
+    c.comment("every lookup of both lanes to slice 0, so both lanes wait for its request queue")
+    for index in range(600):
+        for lane in (0, 1):
+            c.lookup(lane, key_for(0), host=c.rng.getrandbits(1))
+    c.barrier()
+
+    c.comment("both lanes to slices 0 and 1 only, so both request queues run near full")
+    for index in range(600):
+        for lane in (0, 1):
+            c.lookup(lane, key_for(c.rng.randrange(2)), host=c.rng.getrandbits(1))
+    c.barrier()
+
+    c.comment("lane 1 to slice 0 and lane 0 mostly to slice 1, so both queues run out of credit")
+    for index in range(800):
+        c.lookup(1, key_for(0), host=c.rng.getrandbits(1))
+        c.lookup(0, key_for(1 if c.rng.random() < 0.7 else 0), host=c.rng.getrandbits(1))
+    c.barrier()
+
+    c.comment("lane 1 to slice 0 alone while lane 0 spreads over all four")
+    for index in range(600):
+        c.lookup(1, key_for(0), host=c.rng.getrandbits(1))
+        c.lookup(0, key_for(0 if c.rng.random() < 0.75 else c.rng.randrange(1, 4)), host=c.rng.getrandbits(1))
     c.barrier()
 
     c.comment("lane 1 stopped at its result port with lookups in every slice; lane 0 runs alone")
@@ -545,6 +607,33 @@ def r5():
     c.read(reg.ERR_INJECT)
     c.lookups(bucket[:6])
 
+    c.comment("every way of a bucket in each slice read with one error injected in either word")
+    # A bit that the read path loses turns the injected error into an
+    # uncorrectable one. Signatures of ones and of zeros, with both values of
+    # each word's overall parity, expose a bit lost either way.
+    ones = (1 << 134) - 1
+    for slice_index in range(4):
+        for pattern in (ones, 0):
+            chosen = {}
+            for variant in range(64):
+                signature = pattern ^ (variant & 7) ^ ((variant >> 3) << 126)
+                action = 0x7FFF ^ variant if pattern else variant
+                entry = entry_word(1, signature, a, action)
+                chosen.setdefault((encode(entry & DATA_MASK) >> 127, encode(entry >> 120) >> 127), (signature, action))
+            if len(chosen) != 4:
+                raise AssertionError("no four keys with every pair of word parities")
+            chosen = list(chosen.values())
+            keys = [(c.key_in(slice_index, 0x77, signature), action) for signature, action in chosen]
+            for word in ((0, 1) if pattern else (0,)):
+                for key, action in keys:
+                    c.set_err_inject(reg.INJ_SINGLE, word, 122 - 61 * word)
+                    expect(c.insert(a, key, action), Outcome.COMMITTED)
+                    c.sync()
+                c.lookups([key for key, _ in keys], hosts=(0,))
+            for key, _ in keys:
+                expect(c.delete(a, key), Outcome.COMMITTED)
+            c.sync()
+
     c.comment("a faulty way never matches its own key, which is written again into it")
     other = [c.key_in(0, 0x11) for _ in range(2)]
     c.set_err_inject(reg.INJ_DOUBLE, 0, 0)
@@ -611,6 +700,42 @@ def r6():
         if offset < 8 or offset % 8 == 3:
             c.access_with_reset(RESET_CORE, offset, reg.HL_KEY0, we=1, data=0xA5A5A5A5)
             c.read(reg.HL_KEY0)
+            c.read(reg.HL_KEY0)
+
+    c.comment("register access that starts while core_rst_n is low")
+    for edges in range(1, 5):
+        c.access_with_reset(RESET_CORE, -edges, reg.ID)
+        c.access_with_reset(RESET_CORE, -edges, reg.HL_KEY1, we=1, data=0x5A5A0000 + edges)
+        c.read(reg.HL_KEY1)
+        c.read(reg.HL_KEY1)
+
+    c.comment("lookups held valid across a core reset and its sweep, none taken while ready is 0")
+    c.barrier()
+    misses = [c.random_key() for _ in range(64)]
+    for _ in range(300):
+        for lane in (0, 1):
+            c.lookup(lane, c.rng.choice(misses), host=c.rng.getrandbits(1))
+    c.idle(40)
+    c.reset(RESET_CORE, RESET_MIN_PS, busy=True, hold=True)
+    c.barrier(LANES)
+
+    c.comment("core reset with both result ports held and both lanes stalled, ready kept low after it, then full rate")
+    c.result_ready(0, 0)
+    c.result_ready(1, 0)
+    for _ in range(80):
+        for lane in (0, 1):
+            c.lookup(lane, c.random_key(), host=c.rng.getrandbits(1))
+    c.stall(0, 64, 8)
+    c.stall(1, 64, 8)
+    c.reset(RESET_CORE, RESET_MIN_PS)
+    c.idle(40)
+    c.result_ready(0, 1)
+    c.result_ready(1, 1)
+    c.window(3, 128, 128, minimum=1.98)
+    for _ in range(700):
+        for lane in (0, 1):
+            c.lookup(lane, c.random_key(), host=c.rng.getrandbits(1))
+    c.barrier()
 
     c.comment("core reset alone at its minimum length, with every port used in the first cycle after it")
     c.barrier()
@@ -760,6 +885,36 @@ def registers():
         c.owner_info(owner)
     c.read(reg.STATUS)
     c.read(reg.ID)
+
+    c.comment("STATUS busy bits while a backlog of inserts and host lookups run")
+    steady = c.key_in(0, 0x10)
+    expect(c.insert(a, steady, 0x1357), Outcome.COMMITTED)
+    c.sync()
+    before = c.model.lookup(steady, 1)
+    for index in range(40):
+        key = c.key_in(1 + index % 3, c.rng.randrange(256))
+        expect(c.insert(a, key, c.rng.getrandbits(15)), Outcome.COMMITTED)
+    if c.model.lookup(steady, 1) != before:
+        raise AssertionError("the backlog must not touch the host lookup's bucket")
+    c.poll(reg.STATUS, reg.STATUS_UPDATE_BUSY, reg.STATUS_UPDATE_BUSY)
+    for _ in range(8):
+        c.host_lookup_busy(steady)
+    c.sync()
+    c.read(reg.STATUS)
+    c.host_lookup_busy(steady)
+    c.read(reg.STATUS)
+
+    c.comment("host lookup started once an insert of its key is in the front end behind two others")
+    for trial in range(3):
+        key = c.key_in(trial, 0x33)
+        c.host_key(key)
+        c.barrier(REGISTERS)
+        for slice_index in range(1, 3):
+            c.insert(a, c.key_in((trial + slice_index) % 4, c.rng.randrange(256)), c.rng.getrandbits(15))
+        expect(c.insert(a, key, 0x3300 + trial), Outcome.COMMITTED)
+        c.after_beats()
+        c.host_lookup_busy()
+        c.sync()
     return c
 
 
