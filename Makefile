@@ -51,7 +51,9 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 $(fte_stamp): $(BUILD_DIR)/fte_slice/views/fte_slice.lef $(BUILD_DIR)/fte_front/views/fte_front.lef
 
 .PHONY: place early floorplan-check floorplan-check-faults
-place: def-fte_slice views-fte_slice image-fte_slice def-fte_front views-fte_front image-fte_front def-fte image-fte
+place: def-fte_slice views-fte_slice image-fte_slice report-fte_slice \
+       def-fte_front views-fte_front image-fte_front report-fte_front \
+       def-fte image-fte report-fte
 
 early: $(addprefix early-,$(LEVELS))
 

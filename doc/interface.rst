@@ -144,7 +144,8 @@ SRAM. It is removed only when the way is written again.
 
 An update locks its bucket in its slice from its read to its write-back. A
 lookup of a locked bucket waits in the slice, and lookups of other buckets
-may pass it. A lookup therefore sees the bucket either wholly before or
+may pass it. The slice's single SRAM port serves the sweep first, then an
+update's write-back, then an update's read, then lookups. A lookup therefore sees the bucket either wholly before or
 wholly after an update. Which one is not specified relative to the lookup's
 acceptance at ``lk*``, because updates reach the slices through the mailbox
 path with its own latency. Every lookup accepted after the update's status is
@@ -228,9 +229,12 @@ Outcome                     Condition
 The checks are made in the order of the table, except that an insert or
 delete of an unconfigured owner is rejected as owner not configured without
 a tag check. For an insert or delete of a configured owner the tag is
-checked, then the sequence number against the owner's commit sequence. The message then goes to its slice, and the owner's
-commit sequence becomes the message's sequence number only when the slice
-reports the write (outcome 0).
+checked, then the sequence number against the owner's commit sequence. The
+message then goes to its slice. When the slice has answered, the owner's
+commit sequence becomes the message's sequence number, whatever the slice's
+outcome (0, 4, 5 or 6). A message refused in its bucket therefore uses up
+its sequence number, and a copy of it sent later is stale. Only outcome 0
+is counted in ``UPD_COMMITS``.
 
 An owner set of an unconfigured owner needs no tag: the tag beat is present
 but not checked. It configures the owner with the message's key and host
@@ -243,7 +247,9 @@ acknowledged it. Lookups in flight at that time see either grant.
 
 A sequence number of 0xFFFFFFFF is accepted once. No later update of that
 owner can pass the sequence check, so the owner stays fixed until a core
-reset.
+reset. A core reset makes every owner unconfigured again, so the protection
+against replay holds between core resets. The security processor must
+configure each owner afresh after a core reset.
 
 4.4 Insert and delete in the bucket
 -----------------------------------
@@ -267,8 +273,9 @@ the chosen way is written. Each outcome releases the bucket.
 
 After a core reset the front end discards beats up to and including the
 first beat with ``mb_last``, because a reset in mid-message loses the
-message's header. A sender that starts afresh after a core reset must first
-send a null message. ``mb_ready`` is 0 during reset and during the table
+message's header. A beat that waits at the port when the core reset begins
+belongs to the interrupted message and is discarded with it. A sender that
+starts afresh after a core reset must first send a null message. ``mb_ready`` is 0 during reset and during the table
 sweep (section 7).
 
 5 Entry and ECC

@@ -29,7 +29,8 @@ endef
 # ---------------------------------------------------------------- stages of one level
 define level_stages
 $(1)_results  := $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
-$(1)_settings := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/stages.mk $(FLOW_DIR)/$(1)/config.mk
+$(1)_settings := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/stages.mk $(FLOW_DIR)/$(1)/config.mk \
+                 $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
 $(1)_synth    := $(BUILD_DIR)/$(1)/results/1_synth.v
 $(1)_stamp    := $(BUILD_DIR)/$(1)/synth/synth.done
 $(1)_scripts  := $(wildcard $(FLOW_DIR)/$(1)/*.tcl)

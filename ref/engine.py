@@ -249,8 +249,8 @@ class Engine:
             outcome = self._slice_insert(owner_index, key, argument & 0x7FFF, inject)
         else:
             outcome = self._slice_delete(owner_index, key)
-        if outcome == Outcome.COMMITTED:
-            owner.sequence = sequence
+        # A message refused in its bucket uses up its sequence number too
+        owner.sequence = sequence
         return outcome
 
     # ------------------------------------------------------------ registers

@@ -279,9 +279,17 @@ module fte
   );
 
   // ---------------------------------------------------------------- mailbox port, north edge
+  logic mb_rst_sync_n;
+  fte_reset_sync u_mb_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (mb_rst_sync_n)
+  );
+
   fte_mb_port u_mb_port (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (mb_rst_sync_n),
     .mb_valid  (mb_valid),
     .mb_ready  (mb_ready),
     .mb_last   (mb_last),
@@ -294,9 +302,17 @@ module fte
   );
 
   // ---------------------------------------------------------------- result ports, south edge
+  logic res0_rst_sync_n;
+  fte_reset_sync u_res0_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (res0_rst_sync_n)
+  );
+
   fte_res_port u_res_port0 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (res0_rst_sync_n),
     .rr_valid  (rr0_valid),
     .rr_data   (rr0_data),
     .rr_credit (rr0_credit),
@@ -305,9 +321,17 @@ module fte
     .res_data  (res0_data)
   );
 
+  logic res1_rst_sync_n;
+  fte_reset_sync u_res1_rst_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (res1_rst_sync_n)
+  );
+
   fte_res_port u_res_port1 (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (res1_rst_sync_n),
     .rr_valid  (rr1_valid),
     .rr_data   (rr1_data),
     .rr_credit (rr1_credit),

@@ -356,31 +356,31 @@ module fte_front_update
           if (all_acked && host_active) begin
             state <= ST_IDLE;
           end else if (all_acked && is_owner_set) begin
-            state <= ST_COMMIT;
+            outcome <= UPD_COMMITTED;
+            state   <= ST_COMMIT;
           end else if (all_acked) begin
+            state <= ST_COMMIT;
             case (slice_status.status)
               US_DONE: begin
-                state <= ST_COMMIT;
+                outcome <= UPD_COMMITTED;
               end
               US_FULL: begin
                 outcome <= UPD_FULL;
-                state   <= ST_REPORT;
               end
               US_NOT_FOUND: begin
                 outcome <= UPD_NOT_FOUND;
-                state   <= ST_REPORT;
               end
               default: begin
                 outcome <= UPD_CONFLICT;
-                state   <= ST_REPORT;
               end
             endcase
           end
         end
 
+        // A message refused in its bucket still takes its sequence number,
+        // so that a copy of it can never commit later
         ST_COMMIT: begin
-          outcome <= UPD_COMMITTED;
-          state   <= ST_REPORT;
+          state <= ST_REPORT;
         end
 
         ST_DISCARD: begin

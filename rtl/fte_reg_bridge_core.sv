@@ -124,4 +124,11 @@ module fte_reg_bridge_core
     end
   end
 
+  // Read data changes only together with the answer toggle, so the word
+  // is steady while the toggle crosses to the management half
+  a_response_word_stable : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !$stable(rsp_rdata) |-> !$stable(ack_toggle) || !$past(link_rst_n)
+  );
+
 endmodule

@@ -103,4 +103,12 @@ module fte_reg_bridge_mgmt
 
   assign reg_ack = acking & rst_n;
 
+  // The core half samples these words after the toggle crosses, so they
+  // must hold until its answer is back. The maximum-delay bound on the
+  // register crossing in the constraints rests on this.
+  a_request_words_stable : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    waiting |=> $stable({req_we, req_addr, req_wdata})
+  );
+
 endmodule

@@ -41,7 +41,7 @@ module fte_xbar
   for (genvar n = 0; n < SLICES; n++) begin : g_request
     fte_xbar_req_queue u_queue (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_in_n    (rst_n),
       .scan_en     (scan_en),
       .lane_active (hl0_valid | hl1_valid),
       .lane0_valid (hl0_valid & (hl0_slice == SLICE_W'(n))),
@@ -65,7 +65,7 @@ module fte_xbar
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       fte_xbar_res_queue u_queue (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_in_n    (rst_n),
         .push        (rs_valid[n] & (rs_data[n].lane == 1'(lane))),
         .push_seq    (rs_data[n].seq),
         .push_result (rs_data[n].result),
@@ -81,7 +81,7 @@ module fte_xbar
   // ---------------------------------------------------------------- gathers
   fte_xbar_gather u_gather0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_in_n    (rst_n),
     .rh_head     (rh0_head),
     .head_valid  (head_valid[0]),
     .head_seq    (head_seq[0]),
@@ -94,7 +94,7 @@ module fte_xbar
 
   fte_xbar_gather u_gather1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_in_n    (rst_n),
     .rh_head     (rh1_head),
     .head_valid  (head_valid[1]),
     .head_seq    (head_seq[1]),

@@ -6,7 +6,7 @@ module fte_xbar_gather
   import fte_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                           rst_in_n,
 
   input  logic [LSEQ_W-1:0]              rh_head,
 
@@ -19,6 +19,11 @@ module fte_xbar_gather
   output logic [LSEQ_W-1:0]              rw_seq,
   output result_t                        rw_data
 );
+
+  logic rst_n;
+  always_ff @(posedge clk) begin
+    rst_n <= rst_in_n;
+  end
 
   logic [LSEQ_W-1:0]             base;
   logic [SLICES-1:0]             below;

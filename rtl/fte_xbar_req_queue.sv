@@ -6,7 +6,7 @@ module fte_xbar_req_queue
   import fte_pkg::*;
 (
   input  logic  clk,
-  input  logic  rst_n,
+  input  logic  rst_in_n,
   input  logic  scan_en,
 
   input  logic  lane_active,
@@ -20,6 +20,11 @@ module fte_xbar_req_queue
   output sreq_t rq_data,
   input  logic  rq_credit
 );
+
+  logic rst_n;
+  always_ff @(posedge clk) begin
+    rst_n <= rst_in_n;
+  end
 
   // XQ_DEPTH is a power of two, so the pointers wrap by overflow
   localparam int PTR_W    = $clog2(XQ_DEPTH);

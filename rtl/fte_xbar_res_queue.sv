@@ -6,7 +6,7 @@ module fte_xbar_res_queue
   import fte_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_in_n,
 
   input  logic              push,
   input  logic [LSEQ_W-1:0] push_seq,
@@ -18,6 +18,11 @@ module fte_xbar_res_queue
   output result_t           head_result,
   output logic              rs_credit
 );
+
+  logic rst_n;
+  always_ff @(posedge clk) begin
+    rst_n <= rst_in_n;
+  end
 
   // The gather sees only the head register. The buffer behind it holds the
   // rest of RQ_DEPTH, and none of its enables depends on the late pop.

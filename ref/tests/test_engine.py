@@ -91,14 +91,18 @@ def test_full_conflict_not_found(engine):
     for index, key in enumerate(keys[:4]):
         assert engine.message(msg.insert(1, 11 + index, key, index, KEY_A)) == Outcome.COMMITTED
     assert engine.message(msg.insert(1, 20, keys[4], 9, KEY_A)) == Outcome.FULL
-    assert engine.owners[1].sequence == 14
+    # A refused message uses up its sequence number, so its copy is stale
+    assert engine.owners[1].sequence == 20
+    assert engine.message(msg.insert(1, 20, keys[4], 9, KEY_A)) == Outcome.STALE_SEQ
     assert engine.message(msg.insert(2, 11, keys[0], 9, KEY_B)) == Outcome.CONFLICT
+    assert engine.owners[2].sequence == 11
     assert engine.message(msg.delete(2, 12, keys[0], KEY_B)) == Outcome.CONFLICT
     assert engine.lookup(keys[0], 0) == (1, 0, 0)
-    assert engine.message(msg.delete(1, 20, keys[5], KEY_A)) == Outcome.NOT_FOUND
-    assert engine.message(msg.delete(1, 20, keys[1], KEY_A)) == Outcome.COMMITTED
+    assert engine.message(msg.delete(1, 21, keys[5], KEY_A)) == Outcome.NOT_FOUND
+    assert engine.message(msg.delete(1, 21, keys[1], KEY_A)) == Outcome.STALE_SEQ
+    assert engine.message(msg.delete(1, 22, keys[1], KEY_A)) == Outcome.COMMITTED
     assert engine.lookup(keys[1], 0) == (0, 0, 0)
-    assert engine.message(msg.insert(1, 21, keys[4], 9, KEY_A)) == Outcome.COMMITTED
+    assert engine.message(msg.insert(1, 23, keys[4], 9, KEY_A)) == Outcome.COMMITTED
     assert engine.table[1][0x2A][1].read()[1]["action"] == 9
 
 

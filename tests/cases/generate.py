@@ -155,7 +155,7 @@ def updates():
     c.lookups([k4])
     c.owner_info(unconfigured)
 
-    c.comment("bucket full; the commit sequence stays, so the same sequence commits elsewhere")
+    c.comment("bucket full; the refused message uses up its sequence, so its copy and the same sequence are stale")
     full = [c.key_in(1, 0x80) for _ in range(5)]
     for index, key in enumerate(full[:4]):
         expect(c.insert(a, key, 0x500 + index), Outcome.COMMITTED)
@@ -165,8 +165,12 @@ def updates():
     c.sync()
     c.lookups(full)
     c.owner_info(a)
+    expect(c.insert(a, full[4], 0x504, sequence=sequence), Outcome.STALE_SEQ)
+    c.sync()
     k5 = c.key_in(2, 0x80)
-    expect(c.insert(a, k5, 0x55, sequence=sequence), Outcome.COMMITTED)
+    expect(c.insert(a, k5, 0x55, sequence=sequence), Outcome.STALE_SEQ)
+    c.sync()
+    expect(c.insert(a, k5, 0x55, sequence=sequence + 1), Outcome.COMMITTED)
     c.sync()
     c.lookups([k5])
 
@@ -266,6 +270,7 @@ def updates():
     c.lookups(shared)
 
     c.comment("lookups of one bucket of slice 0 during each update of it, each seeing it wholly before or after")
+    # The bucket starts with a faulty way, which the first insert takes over
     c.set_err_inject(reg.INJ_DOUBLE, 1, 40)
     busy = [c.key_in(0, 0x2B) for _ in range(6)]
     nearby = [c.key_in(0, 0x2C + index % 3) for index in range(6)]
@@ -294,7 +299,7 @@ def updates():
         lambda: c.delete(b, busy[1]),
         lambda: c.insert(a, busy[4], 0x2B4),
         lambda: c.delete(a, busy[0]),
-        lambda: c.delete(b, busy[5]),
+        lambda: c.delete(a, busy[2]),
     ]
     for step in steps:
         hammer()
@@ -391,7 +396,7 @@ def r1():
     c.comment("lane 1 to slice 0 alone while lane 0 spreads over all four")
     for index in range(600):
         c.lookup(1, key_for(0), host=c.rng.getrandbits(1))
-        c.lookup(0, key_for(0 if c.rng.random() < 0.75 else c.rng.randrange(1, 4)), host=c.rng.getrandbits(1))
+        c.lookup(0, key_for(c.rng.randrange(4)), host=c.rng.getrandbits(1))
     c.barrier()
 
     c.comment("lane 1 stopped at its result port with lookups in every slice; lane 0 runs alone")
