@@ -8,8 +8,8 @@ Miramichi-FTE design review
 The plan was worked through concrete cases before design work, and the
 faults found were fixed in the plan. Rows R1 to R9 come from the review of the
 first plan, rows R10 to R15 from a second reading of the plan against its own
-rules, and row R16 from the derivation of the queue depths in the
-specification, section 10.7. The faults are listed in the following table,
+rules, row R16 from the derivation of the queue depths in the
+specification, section 10.7, and rows R17 to R19 from the protocol models. The faults are listed in the following table,
 with the fix and the test or run that covers each.
 
 .. list-table::
@@ -187,9 +187,44 @@ with the fix and the test or run that covers each.
        more than the credit loop.
      - ``+test=workload`` (``FIGURE lookups_per_cycle`` against 1.98).
 
+   * - R17
+     - A message refused in its bucket (full, not found, owner conflict) left
+       its sequence number open, so a recorded copy of a delete that found
+       nothing could commit after a later insert of the same key. Found by
+       the model of the update messages.
+     - high
+     - Every insert or delete that passes the tag and sequence checks takes
+       its sequence number, whatever the slice's outcome.
+     - ``+test=updates``: the copy of a refused insert ends as stale
+       sequence; the message model.
+   * - R18
+     - A header that waits at the mailbox when a core reset begins cannot be
+       withdrawn, so the sender cannot send its null message first. Found by
+       the message model.
+     - low
+     - The waiting beat belongs to the interrupted message and is discarded
+       with it; the interface specification says so.
+     - Open: no bench run holds a header through a core reset yet.
+   * - R19
+     - A request whose lane has no result credit could hold the slice's
+       issue stage, and with updates back to back a lookup of the locked
+       bucket could starve. Found by the model of the lock pipeline.
+     - medium
+     - The slice issues the oldest request that is unlocked and whose lane
+       holds a credit, so the first case cannot occur. The starvation needs
+       updates to one bucket closer than the front end can send them (one
+       message takes more than 28 cycles of SipHash); a rule that keeps a
+       lane's last credit for its oldest waiting request is proposed.
+     - Open: the lock-pipeline model shows the starvation at full update
+       rate; no bench run covers it.
+
 2 Status of the runs
 ====================
 
-The RTL, the testbench and the layouts are still being written, and none of
-the runs in the table has been made yet. The testbench runs are named as
-planned, and each row stays open until its run passes.
+Every testbench run named in the table passes on the RTL of commit 9bb5e19
+at every level, through the sign-off command's bench check. The placed
+timing at SS in ``func`` and the early sign-off pass at every level (run P2
+in the run table). The sign-off's slack, port budgets, routing layer limit,
+static drop and gate-level simulation need a routed layout and have not
+been run. The project's floorplan check passes on the partitions and fails
+the top's channel limit west of the front end, which stays open.

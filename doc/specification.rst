@@ -119,26 +119,34 @@ and no result is recorded here.
 3 Pipeline
 ==========
 
-The planned stages from the lookup ports to the result ports are listed in
-the following table. Cycle 1 begins at the edge that accepts the lookup, and
-the latency is counted as in the interface specification, section 3.2.
+The stages as built from the lookup ports to the result ports are listed in
+the following table. Edge 0 is the edge that accepts the lookup, and
+``res*_valid`` is first seen at edge 17, so the latency is 17 cycles as the
+interface specification, section 3.2, gives it. The limit is 18 cycles.
 
-===============================================================  ===============  ======  ========
-Stage                                                            Level            Cycles  Cycle
-                                                                                          numbers
-===============================================================  ===============  ======  ========
-Lane input register, hash, sequence and credit, output register  front end        4       1 to 4
-Queue write and read, slice input register                       top, slice       2       5, 6
-Lock check and SRAM address, SRAM read and output register       slice            2       7, 8
-ECC correction, compare and mask, result register                slice            3       9 to 11
-Result gather, reorder-buffer write, read, output register       top, front end   4       12 to 15
-Result port register                                             top              1       16
-Total                                                                             16
-===============================================================  ===============  ======  ========
+=================================================================  ===============  ======  =======
+Stage                                                              Level            Cycles  Edges
+=================================================================  ===============  ======  =======
+Lane input register, two hash stages, ``hl`` output register       front end        4       0 to 3
+Request queue and ``rq`` register                                  top              1       4
+Slice input register                                               slice            1       5
+Lock check and SRAM address                                        slice            1       6
+SRAM read register                                                 slice            1       7
+ECC correction, compare and mask, result register                  slice            3       8 to 10
+Result-queue head register                                         top              1       11
+Gather and ``rw`` register                                         top              1       12
+Reorder-buffer port register                                       front end        1       13
+Reorder-buffer read, or bypass from the port register              front end        1       14
+``rr`` output register                                             front end        1       15
+Result port register                                               top              1       16
+Total                                                                               17
+=================================================================  ===============  ======  =======
 
-The count of 16 cycles is the planned one. The limit is 18 cycles port to
-port without contention, and the latency run of the testbench measures the
-built design against it.
+The plan had 16 cycles. The head register in front of each gather adds one,
+so that the gather's modulo-64 age compare starts from a flop and not from a
+wire that crosses from a slice. The register on the reorder buffer's write
+port keeps every partition input registered, and the read bypass takes its
+cycle back.
 
 The front end gives each lookup a 6-bit sequence number of its lane and sends
 the hashed lanes to the crossbar. The crossbar holds one request queue per
@@ -369,6 +377,27 @@ S2 at 184 um, well below half the height (316 um), and the notch therefore
 contains the northeast quarter. The outline is fixed from the first synthesis
 and the utilization targets.
 
+The outline as built follows from the first synthesis, and its figures are
+listed in the following table. The partitions came out smaller than the
+first pass, and the channels are 11.8 to 12 um wide, except one.
+
+=======================================  ==================  ==========
+Item                                     Size (um)           Area (um2)
+=======================================  ==================  ==========
+Slice                                    168.48 x 112.32     18,924
+Front end                                120.96 x 92.88      11,235
+Bounding box                             372.82 x 489.24     182,396
+Notch, from (180.43, 136.13)             192.38 x 353.11     67,933
+Die (L)                                                      114,463
+=======================================  ==================  ==========
+
+At its 63% utilization target the front end is 121 um wide, against 168 um
+for the slices above and below it. The front end must meet the notch at the
+inner corner, so a strip 59.5 um wide is left between its west edge and the
+die edge. The strip holds the crossbar, next to the front end's ``hl*`` and
+``rw*`` pins. It exceeds the 12 um channel limit and stands as an open item.
+A front end as wide as the slices would fall to about 35% utilization.
+
 7.2 Partitions
 --------------
 
@@ -555,7 +584,27 @@ WAYS    Flows  Macros per       Macros in     Row width
 ======  =====  ===============  ============  ============
 
 The block adds two owner-table macros and two reorder buffers to the slices'
-macros. The row width counts each macro with its 2 um halos (20.72 um). The
+macros.
+
+The first synthesis of each level gave the cell counts in the following
+table (slow corner, scan flops not yet inserted). The placed counts include
+scan flops, taps, port buffers and repair.
+
+==========  ===================  ==============  ====================
+Level       First synthesis      Placed          Plan
+==========  ===================  ==============  ====================
+fte_slice   14,135 cells         18,801          55,000
+fte_front   17,769 cells         24,810          40,000
+fte         22,695 cells         37,831          18,000
+Block                                            about 280,000
+==========  ===================  ==============  ====================
+
+The block places at about 137,800 instances, half the plan's estimate,
+because the logic that the function needs is smaller than the plan assumed.
+A trial synthesis of the slice gave 10,863 cells at 2 ways, 14,041 at 4 and
+17,195 at 6. ``WAYS`` is set to 4, because it is the only setting that gives
+the 36 macros, and 6 ways would add about 3,000 cells a slice, 16 macros and
+a slice wider than its column. No logic is added to reach a size. The row width counts each macro with its 2 um halos (20.72 um). The
 outline is drawn for 4 ways. A row of 10 or 12 macros does not fit a 180 um
 slice, and 5 or 6 ways would need a new outline.
 
@@ -692,7 +741,7 @@ two entries of the first plan.
 Each lane counts its lookups between acceptance and delivery on its result
 port, and ``lk*_ready`` falls at 64. The 6-bit lane sequence number and the
 64-entry reorder buffer therefore never wrap onto an unread result. At one
-lookup a cycle and a latency of 16 cycles, a lane holds 16 lookups in steady
+lookup a cycle and a latency of 17 cycles, a lane holds 17 lookups in steady
 state. The limit of 64 leaves 48 cycles for lock waits, slices that fall
 behind and a held result port before the lane stops.
 
