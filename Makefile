@@ -38,7 +38,7 @@ vectors-check:
 	$(PYTHON) tests/cases/generate.py --check
 
 # ---------------------------------------------------------------- sign-off checks on the sources
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
