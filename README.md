@@ -46,7 +46,7 @@ section 10, gives the counts.
 `make test` is the test command. CI runs it through `.ci/run`. It runs the
 reference model's tests, checks that the committed bench vectors are what
 the generator gives, runs the sign-off command's lock, design and bench
-checks on every level, takes every level through placement at full size,
+checks and the mutant check on every level, takes every level through placement at full size,
 runs the sign-off command's early check on each placed level, and holds each
 placed level to its floorplan and scan targets with a script that must also
 fail on spoiled copies.
@@ -56,7 +56,7 @@ fail on spoiled copies.
 | Bench, ten runs on the RTL | all pass at every level |
 | Early sign-off (constraints, exceptions, taps) | passes at every level |
 | Floorplan and scan check | passes on the partitions; the top's channel west of the front end is open |
-| Mutants | run outside CI so far, see `signoff/pending` |
+| Mutants, in CI | slice 27 of 30 and top 29 of 30 pass; front end 23 or 24 of 30, open in `signoff/pending` |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
 | Clock tree, routing, GDS, full sign-off, equivalence, coverage | not run yet |
 
