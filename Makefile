@@ -9,6 +9,7 @@ LEVELS := fte_slice fte_front fte
 
 include flow/flow.mk
 -include model/model.mk
+include $(wildcard tests/*.mk)
 
 PYTHON ?= python3
 
