@@ -5,7 +5,7 @@
 // The project's own simulations use these. Sign-off builds its models of the
 // same cells from the Liberty.
 
-module DFFASRHQNx1_ASAP7_75t_R (
+module DFFASRHQNx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic D,
   input  logic RESETN,

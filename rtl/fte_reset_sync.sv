@@ -14,7 +14,7 @@ module fte_reset_sync (
 
   // Stage one is cleared by the reset (QN high) and stage two is set (QN
   // low), so the chain needs no inverter between the stages.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
     .CLK    (clk),
     .D      (1'b1),
     .RESETN (rst_n),
@@ -22,7 +22,7 @@ module fte_reset_sync (
     .QN     (stage1_qn)
   );
 
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
     .CLK    (clk),
     .D      (stage1_qn),
     .RESETN (1'b1),

@@ -13,7 +13,7 @@ module fte_sync (
 
   // Both stages clear to a synchronized 0. Each QN feeds the next D, so the
   // two inversions cancel.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
     .CLK    (clk),
     .D      (d),
     .RESETN (rst_n),
@@ -21,7 +21,7 @@ module fte_sync (
     .QN     (stage1_qn)
   );
 
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
     .CLK    (clk),
     .D      (stage1_qn),
     .RESETN (1'b1),
