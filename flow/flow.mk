@@ -17,6 +17,9 @@ include $(PROJECT_DIR)/tools/tools.mk
 FLOW_LEVELS  ?= $(sort $(notdir $(patsubst %/config.mk,%,$(wildcard $(FLOW_DIR)/*/config.mk))))
 FLOW_THREADS ?= 2
 
+# The top's GDS takes in its partitions' own
+PARTITIONS_OF_fte = fte_slice fte_front
+
 # ---------------------------------------------------------------- stock flow of one level
 define stock_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,13 +37,20 @@ $(1)_settings := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/stages.mk $(FLO
 $(1)_synth    := $(BUILD_DIR)/$(1)/results/1_synth.v
 $(1)_stamp    := $(BUILD_DIR)/$(1)/synth/synth.done
 $(1)_scripts  := $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
+$(1)_gds_inputs := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/results/final.gds)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1) \
+        cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1)
 
 synth-$(1): $$($(1)_results)/1_synth.odb
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
-place-$(1): $$($(1)_results)/3_place.odb
+place-$(1): $$($(1)_results)/3_6_place_repair_timing.odb
 repair-$(1): $$($(1)_results)/3_6_place_repair_timing.odb
+cts-$(1): $$($(1)_results)/4_cts.odb
+grt-$(1): $$($(1)_results)/5_1_grt.odb
+route-$(1): $$($(1)_results)/5_route.odb
+final-$(1): $(BUILD_DIR)/$(1)/results/final.def
+routed-image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_routed.png
 report-$(1): $(BUILD_DIR)/$(1)/reports/placed.txt
 def-$(1): $(BUILD_DIR)/$(1)/results/placed.def
 image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_placed.png
@@ -72,7 +82,8 @@ $$($(1)_results)/2_3_floorplan_tapcell.odb: $$($(1)_results)/2_2_floorplan_macro
 $$($(1)_results)/2_floorplan.odb: $$($(1)_results)/2_3_floorplan_tapcell.odb $(FLOW_DIR)/common/pdn.tcl
 	$(call stock_flow,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-# placement: global, scan chains, repair, legal
+# placement: global, scan chains, repair, legal. The clock tree starts from
+# the stock flow's 3_place.odb, which is made the repaired database here.
 $$($(1)_results)/3_2_place_iop.odb: $$($(1)_results)/2_floorplan.odb
 	$(call stock_flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop
 
@@ -82,23 +93,53 @@ $$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/3_2_place_iop.odb $(FLOW_DIR
 $$($(1)_results)/3_4_place_resized.odb: $$($(1)_results)/3_3_place_gp.odb
 	$(call stock_flow,$(1)) do-3_4_place_resized
 
-$$($(1)_results)/3_place.odb: $$($(1)_results)/3_4_place_resized.odb
-	$(call stock_flow,$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+$$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_4_place_resized.odb
+	$(call stock_flow,$(1)) do-3_5_place_dp do-3_place.sdc
 
-$$($(1)_results)/3_6_place_repair_timing.odb: $$($(1)_results)/3_place.odb $(FLOW_DIR)/common/dont_use.tcl
+$$($(1)_results)/3_6_place_repair_timing.odb: $$($(1)_results)/3_5_place_dp.odb $(FLOW_DIR)/common/dont_use.tcl
 	$(call stock_flow,$(1)) do-3_6_place_repair_timing
+	cp $$@ $$($(1)_results)/3_place.odb
 
 $(BUILD_DIR)/$(1)/reports/placed.txt: $$($(1)_results)/3_6_place_repair_timing.odb $(FLOW_DIR)/common/report.tcl
 	$(call stock_flow,$(1)) do-placed-report
 
-# views of the placed partition
+# clock tree, with the port budgets read again before timing repair
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_6_place_repair_timing.odb \
+                $(FLOW_DIR)/common/cts_pre.tcl $(FLOW_DIR)/common/cts_post.tcl $(FLOW_DIR)/common/scan_reorder.tcl
+	$(call stock_flow,$(1)) do-4_1_cts do-4_cts
+
+# routing: global with repair, detailed, fillers
+$$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
+	$(call stock_flow,$(1)) do-5_1_grt
+
+$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb
+	$(call stock_flow,$(1)) do-5_2_route
+
+$$($(1)_results)/5_route.odb: $$($(1)_results)/5_2_route.odb
+	$(call stock_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist, DEF, parasitics and GDS
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_route.odb
+	$(call stock_flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/6_final.odb $$($(1)_gds_inputs)
+	$(call stock_flow,$(1)) do-gds
+
+$(BUILD_DIR)/$(1)/results/final.def: $$($(1)_results)/6_final.gds $(FLOW_DIR)/common/route_report.tcl
+	$(call stock_flow,$(1)) do-final-files do-routed-report
+
+# views of the placed level, for the early check
 $(BUILD_DIR)/$(1)/results/placed.def: $$($(1)_results)/3_6_place_repair_timing.odb $(FLOW_DIR)/common/write_def.tcl
 	$(call stock_flow,$(1)) do-placed-def
 
 $(BUILD_DIR)/$(1)/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/results/placed.def $(FLOW_DIR)/common/image.tcl
-	$(call stock_flow,$(1)) do-image
+	$(call stock_flow,$(1)) do-image IMAGE_STAGE=placed
 
-$(BUILD_DIR)/$(1)/views/$(1).lef: $$($(1)_results)/3_6_place_repair_timing.odb \
+$(BUILD_DIR)/$(1)/images/$(1)_routed.png: $(BUILD_DIR)/$(1)/results/final.def $(FLOW_DIR)/common/image.tcl
+	$(call stock_flow,$(1)) do-image IMAGE_STAGE=routed
+
+# views of the routed partition, for the top
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/results/final.def \
                 $(PROJECT_DIR)/constraints/$(1).func.sdc $(FLOW_DIR)/common/views.tcl
 	$(call stock_flow,$(1)) do-views
 

@@ -56,12 +56,12 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # ---------------------------------------------------------------- cells barred
 # The platform's own list, the flops that have no scan twin, latches,
-# negative-edge scan flops, and every flop of another flavour than LVT. The
-# reset synchronizers keep the RVT flop that their wrapper names. The
-# platform sets this variable itself, so the project's list overrides it.
+# negative-edge scan flops, and every flop of another flavour than LVT, the
+# synchronizers' flops included. The platform sets this variable itself, so
+# the project's list overrides it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*DC* \
   DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
-  DFFASRHQN*_ASAP7_75t_L DFFASRHQN*_ASAP7_75t_SL
+  DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- synthesis
 # Synthesis maps plain flops only. Scan flops replace them after the
@@ -96,6 +96,29 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON_DIR)/dont_use.tcl
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export TNS_END_PERCENT                  = 100
+
+# ---------------------------------------------------------------- clock tree
+# The tree is built of LVT buffers with a bound on skew, because the port
+# registers of every level must stay within 30 ps of their mean arrival, and
+# the 5% derates grow with the insertion delay. Timing repair waits
+# until the constraints are read again over the built tree.
+export PARTITION_NAMES
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Hold repair keeps a margin for the flat timing across the levels, which
+# reads hold inside a partition a few picoseconds worse than the partition
+# alone
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 0
+
+# ---------------------------------------------------------------- routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ---------------------------------------------------------------- reports
 export SKIP_REPORT_METRICS = 1

@@ -5,10 +5,12 @@
 # These run inside the stock flow's make, so that they see its libraries,
 # folders and commands. The placed database is the one after timing repair.
 
-PLACED_ODB = $(RESULTS_DIR)/3_6_place_repair_timing.odb
+PLACED_ODB   = $(RESULTS_DIR)/3_6_place_repair_timing.odb
+FINAL_ODB    = $(RESULTS_DIR)/6_final.odb
 VIEW_CORNERS = slow fast typ
+IMAGE_STAGE ?= placed
 
-.PHONY: do-placed-def do-image do-views do-placed-report
+.PHONY: do-placed-def do-image do-views do-placed-report do-final-files do-routed-report
 
 # ---------------------------------------------------------------- placed DEF
 do-placed-def:
@@ -24,15 +26,37 @@ VIEWER_EXE ?= openroad
 
 do-image:
 	mkdir -p $(IMAGES_DIR) $(LOG_DIR)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HANDOFF_DIR)/placed.def IMAGE_FILE=$(IMAGES_DIR)/$(DESIGN_NAME)_placed.png \
-	  $(VIEWER_EXE) -no_init -no_splash -gui $(FLOW_COMMON_DIR)/image.tcl > $(LOG_DIR)/image.log 2>&1 \
-	  || { tail -n 20 $(LOG_DIR)/image.log; exit 1; }
-	test -s $(IMAGES_DIR)/$(DESIGN_NAME)_placed.png
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HANDOFF_DIR)/$(if $(filter placed,$(IMAGE_STAGE)),placed,final).def \
+	  IMAGE_FILE=$(IMAGES_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png \
+	  $(VIEWER_EXE) -no_init -no_splash -gui $(FLOW_COMMON_DIR)/image.tcl > $(LOG_DIR)/image_$(IMAGE_STAGE).log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/image_$(IMAGE_STAGE).log; exit 1; }
+	test -s $(IMAGES_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png
+
+# ---------------------------------------------------------------- hand-off files
+# The routed level's files under build/<level>/results. The kit has one set
+# of extraction rules, so one SPEF serves every corner.
+do-final-files:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/6_final.def $(HANDOFF_DIR)/final.def
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/final.gds
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/final.v
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/final.spef
+	cp $(RESULTS_DIR)/6_final.sdc $(HANDOFF_DIR)/final.sdc
+	for corner in $(VIEW_CORNERS); do ln -sfn final.spef $(HANDOFF_DIR)/final_$$corner.spef; done
+
+# ---------------------------------------------------------------- routed report
+do-routed-report:
+	mkdir -p $(LEVEL_REPORTS_DIR) $(LOG_DIR)
+	$(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/route_report.tcl > $(LOG_DIR)/routed_report.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/routed_report.log; exit 1; }
+	sed -n '/^die /,$$p' $(LOG_DIR)/routed_report.log > $(LEVEL_REPORTS_DIR)/routed.txt
+	grep -q 'setup WNS' $(LEVEL_REPORTS_DIR)/routed.txt
 
 # ---------------------------------------------------------------- partition views
 # Each corner's Liberty is written by a tool run of its own, from the
 # constraints without their driving cells, which would otherwise count in
-# every arc of the model.
+# every arc of the model. The views come from the routed database and its
+# extracted parasitics.
 do-views:
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(OBJECTS_DIR)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $(OBJECTS_DIR)/views.sdc
@@ -42,7 +66,7 @@ do-views:
 	    fast) libs='$(FAST_LIB_FILES)' ;; \
 	    typ)  libs='$(TYP_LIB_FILES)' ;; \
 	  esac; \
-	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" ODB_FILE=$(PLACED_ODB) VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
+	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" ODB_FILE=$(FINAL_ODB) VIEW_SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
 	    $(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib || exit 1; \
@@ -56,3 +80,9 @@ do-placed-report:
 	  || { tail -n 20 $(LOG_DIR)/placed_report.log; exit 1; }
 	sed -n '/^die /,$$p' $(LOG_DIR)/placed_report.log > $(LEVEL_REPORTS_DIR)/placed.txt
 	grep -q 'setup WNS' $(LEVEL_REPORTS_DIR)/placed.txt
+
+# ---------------------------------------------------------------- any script
+# Runs RUN_SCRIPT with the flow's libraries and folders, for analysis
+.PHONY: do-script
+do-script:
+	$(OPENROAD_CMD) $(RUN_SCRIPT)

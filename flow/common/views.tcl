@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl: abstract and timing views of a placed partition
+# views.tcl: abstract and timing views of a routed partition
 # ============================================================================
 
 # One run serves one corner, because a timing model written with several
@@ -9,9 +9,12 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF_FILE)
 
 # The model holds the clock's own latency in its arcs, so the source latency
 # is taken off
