@@ -1,0 +1,131 @@
+# ============================================================================
+# cts_post.tcl: macro clock pins, port budgets and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- macro clock pins
+# Each macro clock pin gets a buffer of its own beside it, a copy of the leaf
+# buffer of the nearest register whose clock comes from the same net through
+# buffers and an even number of inverters. The macro is then clocked with
+# its registers. Hung on the leaf net itself, a pin at the far end of a
+# macro's edge was clocked up to 140 ps late, and hold repair then padded
+# every input of the macro.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {[$master getType] ne "CORE"} break
+    set name [$master getName]
+    if {![regexp {^(BUF|INV|HB)} $name]} break
+    if {[string match INV* $name]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input ""
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set input [$term getNet]
+      }
+    }
+    if {$input eq ""} break
+    set net $input
+  }
+  list $net $inverted
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc signal_iterm {inst output} {
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {$output ? [$term isOutputSignal] : [$term isInputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [clock_root $iterm] root inverted
+  if {$root eq "NULL" || $inverted} continue
+  dict lappend register_pins [$root getName] $iterm
+}
+
+set copies 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {![dict exists $register_pins $net_name]} {
+    error "no register tree under $net_name for $inst_name/$pin_name"
+  }
+  lassign [pin_centre $iterm] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach candidate [dict get $register_pins $net_name] {
+    lassign [inst_centre [$candidate getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+  }
+
+  # A register clocked straight from the root leaves no leaf buffer to copy
+  set leaf_net [$nearest getNet]
+  set leaf [$leaf_net getFirstOutput]
+  if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+    $iterm connect $leaf_net
+    puts "$inst_name/$pin_name on [$leaf_net getName]"
+    continue
+  }
+
+  set leaf_inst [$leaf getInst]
+  set feed [[signal_iterm $leaf_inst 0] getNet]
+  set name clkbuf_macro_[incr copies]
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [signal_iterm $buffer 0] connect $feed
+  [signal_iterm $buffer 1] connect $net
+  $iterm connect $net
+  # Beside the pin, outside the macro's halo; legal placement finds the site
+  set side [expr {$x <= [[[$iterm getInst] getBBox] xMin] ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 3.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, a copy of %s from %s" $inst_name $pin_name [$net getName] \
+    [$leaf_inst getName] [$feed getName]]
+}
+global_connect
+
+# ---------------------------------------------------------------- scan order
+source $::env(FLOW_COMMON_DIR)/scan_reorder.tcl
+
+# ---------------------------------------------------------------- port budgets
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints can only find once the tree stands.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,111 @@
+# ============================================================================
+# route_report.tcl: timing, area, wiring and supplies of the routed design
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- area
+set cell_area 0.0
+set cells     0
+set flavours  {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  if {[string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+
+set die [$block getDieArea]
+puts [format "die            %.2f x %.2f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+puts [format "cells          %d, taps and fillers aside" $cells]
+puts [format "cell area      %.1f um2" $cell_area]
+puts [format "utilization    %.1f %%" [expr {100.0 * $cell_area / $row_area}]]
+dict for {flavour count} $flavours {
+  puts [format "flavour %-6s %d cells, %.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+# ---------------------------------------------------------------- wiring and supplies
+# A signal net with two or more pins and no wire is unrouted. A cell pin of
+# either supply without a net is unconnected.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$unrouted <= 10} {
+      puts "unrouted net [$net getName]"
+    }
+  }
+}
+puts "unrouted nets  $unrouted"
+
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+puts "unconnected supply pins $unconnected"
+
+# ---------------------------------------------------------------- placement
+set illegal [catch {check_placement -verbose} message]
+puts "placement check [expr {$illegal ? "failed: $message" : "passed"}]"
+
+# ---------------------------------------------------------------- router faults
+set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set violations 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+puts "router DRC violations $violations"
+
+# ---------------------------------------------------------------- constraints
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+set endpoints 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^\s*\S+} $line] && ![regexp -nocase {warning|unconstrained endpoints|^\s*$} $line]} {
+    incr endpoints
+  }
+}
+puts "unconstrained endpoints $endpoints"
+puts $unconstrained
+
+# ---------------------------------------------------------------- timing
+foreach corner $::env(CORNERS) {
+  puts [format "%-6s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
