@@ -43,7 +43,8 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 set_layout_estimate -figures {latency 0 latency_growth 0}
 
 # ---------------------------------------------------------------- build
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $::env(SYNTH_STAGES_DIR)
 
 set reports $::env(SYNTH_REPORTS_DIR)
 report_results              > $reports/synth_results.txt
