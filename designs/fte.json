@@ -83,7 +83,8 @@
       "+test=r4",
       "+test=r5",
       "+test=r6",
-      "+test=registers"
+      "+test=registers",
+      "+test=r18"
     ]
   },
   "spec": "doc/specification.rst",

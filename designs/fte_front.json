@@ -71,7 +71,8 @@
       "+test=r4",
       "+test=r5",
       "+test=r6",
-      "+test=registers"
+      "+test=registers",
+      "+test=r18"
     ],
     "instance": "dut.u_front"
   },

@@ -153,6 +153,7 @@ module fte_tb;
   int      latency_max = 0;
   int      core_resets = 0;
   int      mgmt_resets = 0;
+  int      beats_at_reset = 0;
 
   function automatic int total_errors();
     return errors + monitor_errors;
@@ -172,6 +173,8 @@ module fte_tb;
              test_name, accepted[0], accepted[1], beats_sent, reg_accesses, core_resets, mgmt_resets, core_cycle);
     $display("NOTE longest register access without a reset: %0.1f ns, %0d core cycles from reg_req to reg_ack low; %0d accesses dropped by a management reset",
              access_max_ns, int'(access_max_ns / core_period), accesses_dropped);
+    $display("NOTE longest latency: %0d core cycles from acceptance to the first res*_valid; %0d mailbox beats waited at the port as a core reset began",
+             latency_max, beats_at_reset);
     $display("FIGURE cycles %0d", core_cycle);
     if (either_total > 0) begin
       $display("NOTE %0d of %0d lookups that met an update of their bucket saw it done", either_after, either_total);
@@ -484,6 +487,8 @@ module fte_tb;
   } beat_t;
 
   beat_t  mb_q [$];
+  bit     beat_must_wait = 0;
+  longint beats_at_trigger = 0;
 
   task automatic check_busy(input string what);
     if (lane_q[0].size() == 0 || lane_q[1].size() == 0) begin
@@ -496,7 +501,7 @@ module fte_tb;
       void'(mb_q.pop_front());
       beats_sent++;
 
-      // A core reset right after this beat, in mid-message
+      // A core reset right after this beat, with the next beat waiting at the port
       if (mb_q.size() > 0 && mb_q[0].trigger) begin
         if (mb_q[0].busy) begin
           check_busy("core reset after a mailbox beat");
@@ -505,6 +510,8 @@ module fte_tb;
           pulse_reset(RESET_CORE, RESET_MIN_NS, 0.3 * core_period);
         join_none
         void'(mb_q.pop_front());
+        beat_must_wait = mb_q.size() > 0;
+        beats_at_trigger = beats_sent;
       end
     end
     if (mb_q.size() > 0 && !mb_q[0].trigger) begin
@@ -514,6 +521,20 @@ module fte_tb;
     end else begin
       mb_valid <= 1'b0;
     end
+  end
+
+  // A beat held at the port as a core reset begins is lost with its message
+  // (interface specification, section 4.5)
+  always @(negedge core_rst_n) begin
+    if (mb_valid) begin
+      beats_at_reset++;
+      $display("NOTE %0.3f ns: mailbox beat %h with mb_last %b waits at the port as core_rst_n falls",
+               $realtime, mb_data, mb_last);
+    end
+    if (beat_must_wait && (!mb_valid || beats_sent != beats_at_trigger)) begin
+      fail("the mailbox beat after a core reset trigger was meant to wait at the port as core_rst_n fell");
+    end
+    beat_must_wait = 0;
   end
 
   // ---------------------------------------------------------------- register port

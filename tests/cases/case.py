@@ -232,9 +232,9 @@ class Case:
         for index in range(5):
             self.write(reg.HL_KEY0 + 4 * index, (key >> (32 * index)) & (0xFFFF if index == 4 else 0xFFFFFFFF))
 
-    def after_beats(self):
-        """The register port waits until every beat sent so far has been taken."""
-        self.emit("A %d" % self.beats)
+    def after_beats(self, count=None):
+        """The register port waits until count beats, or every beat sent so far, have been taken."""
+        self.emit("A %d" % (self.beats if count is None else count))
         self.registers_busy = True
 
     def host_lookup_busy(self, key=None):

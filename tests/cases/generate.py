@@ -923,7 +923,108 @@ def registers():
     return c
 
 
-CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers]
+# ---------------------------------------------------------------- mailbox across a core reset
+
+def r18():
+    c = Case("r18", 118)
+    a, b = 1, 2
+
+    c.comment("an owner set as the first message after power-up, with no null before it, is discarded")
+    c.reset(RESET_BOTH)
+    first = msg.owner_set(a, 10, 1, c.random_tag_key())
+    expect(c.send(first), None)
+    c.barrier(MAILBOX)
+    c.poll(reg.STATUS, 0, reg.STATUS_UPDATE_BUSY)
+    c.read(reg.UPD_STATUS)
+    c.read(reg.UPD_COMMITS)
+    c.read(reg.UPD_REJECTS)
+    c.owner_info(a)
+    c.comment("the same owner set again commits")
+    expect(c.send(first), Outcome.COMMITTED)
+    c.sync()
+    c.owner_info(a)
+
+    c.comment("insert by an unconfigured owner with a tag that is not valid under key 0")
+    orphan = c.key_in(1, 0x21)
+    expect(c.insert(b, orphan, 0x0321, sequence=3, tag_key=c.random_tag_key()), Outcome.UNCONFIGURED)
+    c.sync()
+    c.lookups([orphan])
+
+    def after_reset(lost):
+        """Nothing ended, then an owner set and an insert with no null between commit."""
+        c.barrier(MAILBOX)
+        c.poll(reg.STATUS, 0, reg.STATUS_UPDATE_BUSY)
+        c.read(reg.UPD_STATUS)
+        c.read(reg.UPD_COMMITS)
+        c.read(reg.UPD_REJECTS)
+        c.owner_info(a)
+        expect(c.owner_set(b, grant=1), Outcome.COMMITTED)
+        kept = c.random_key()
+        expect(c.insert(b, kept, c.rng.getrandbits(15)), Outcome.COMMITTED)
+        c.sync()
+        c.lookups(lost + [kept])
+        c.owner_info(b)
+
+    c.comment("an insert header waits at the mailbox as a core reset begins, and its message is discarded")
+    expect(c.insert(a, c.random_key(), 0x0101), Outcome.COMMITTED)
+    c.sync()
+    c.send(msg.null())
+    lost = c.random_key()
+    c.send(msg.insert(a, c.model.owners[a].sequence + 1, lost, 0x0444, c.model.owners[a].key),
+           trigger_after=0, busy=False)
+    after_reset([lost])
+
+    c.comment("a null waits at the mailbox as a core reset begins, and it ends the discard")
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    c.sync()
+    c.send(msg.null())
+    c.send(msg.null(a), trigger_after=0, busy=False)
+    after_reset([])
+
+    c.comment("an owner set header waits behind three whole inserts that fill the mailbox path")
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    c.sync()
+    lost = [c.random_key() for _ in range(3)]
+    for key in lost:
+        c.insert(a, key, c.rng.getrandbits(15))
+    c.send(msg.owner_set(a, c.model.owners[a].sequence + 1, 0, c.random_tag_key(), c.model.owners[a].key),
+           trigger_after=0, busy=False)
+    after_reset(lost)
+
+    c.comment("an insert header waits at the mailbox as a core reset begins, in mid-traffic")
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    table = [c.random_key() for _ in range(8)]
+    for key in table:
+        c.insert(a, key, c.rng.getrandbits(15))
+    c.sync()
+    for _ in range(300):
+        for lane in (0, 1):
+            c.lookup(lane, c.rng.choice(table), host=c.rng.getrandbits(1))
+    c.send(msg.null())
+    lost = c.random_key()
+    c.send(msg.insert(a, c.model.owners[a].sequence + 1, lost, 0x0555, c.model.owners[a].key),
+           trigger_after=0, busy=True)
+    after_reset([lost] + table[:2])
+
+    c.comment("an insert header waits through the reset, and HL_CMD is written in the sweep that follows")
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    c.sync()
+    c.send(msg.null())
+    taken = c.beats
+    lost = c.random_key()
+    c.send(msg.insert(a, c.model.owners[a].sequence + 1, lost, 0x0666, c.model.owners[a].key),
+           trigger_after=0, busy=False)
+    c.after_beats(taken)
+    c.barrier(REGISTERS)
+    c.idle(48)
+    c.write(reg.HL_CMD, 1, flags=FLAG_IN_SWEEP | FLAG_HELD)
+    c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
+    c.read(reg.HL_RESULT)
+    after_reset([lost])
+    return c
+
+
+CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers, r18]
 
 
 def main():
