@@ -84,7 +84,8 @@
       "+test=r5",
       "+test=r6",
       "+test=registers",
-      "+test=r18"
+      "+test=r18",
+      "+test=r19"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,8 @@
       "+test=r5",
       "+test=r6",
       "+test=registers",
-      "+test=r18"
+      "+test=r18",
+      "+test=r19"
     ],
     "instance": "dut.u_front"
   },

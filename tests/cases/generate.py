@@ -1024,7 +1024,78 @@ def r18():
     return c
 
 
-CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers, r18]
+# ---------------------------------------------------------------- slice issue with a lane out of credits
+
+def r19():
+    c = Case("r19", 119)
+    c.start()
+    a, b = 1, 2
+    c.owner_set(a, grant=1)
+    c.owner_set(b, grant=0)
+
+    # The held key stays in the locked bucket, and the moving keys change
+    # around it, so every lookup of the held key has one result.
+    bucket = 0x5C
+    held = c.key_in(0, bucket)
+    moving = [c.key_in(0, bucket) for _ in range(4)]
+    neighbours = [c.key_in(0, bucket + 1 + index) for index in range(6)]
+    elsewhere = [c.key_in(1 + index % 3, c.rng.randrange(256)) for index in range(6)]
+    expect(c.insert(a, held, 0x15C0), Outcome.COMMITTED)
+    for index, key in enumerate(neighbours[:4] + elsewhere[:4]):
+        expect(c.insert(a if index % 2 else b, key, 0x1600 + index), Outcome.COMMITTED)
+    c.sync()
+    slice0 = [held] + neighbours
+
+    def churn(count):
+        """Updates of the locked bucket back to back, as fast as the mailbox takes them.
+
+        Refused updates (owner conflict, not found, bucket full) release the
+        lock without a write-back, and the last update of each burst is one.
+        """
+        for index in range(count):
+            key = c.rng.choice(moving)
+            step = c.rng.randrange(5)
+            if step < 2:
+                c.insert(a, key, c.rng.getrandbits(15))
+            elif step == 2:
+                c.delete(a, key)
+            elif step == 3:
+                c.insert(b, held, 0x0BBB)
+            else:
+                c.delete(b, held)
+        expect(c.delete(b, held), Outcome.CONFLICT)
+
+    c.comment("lane 1 sends every lookup to slice 0, so its result credits there run out; lane 0 shares slice 0 half the time")
+    for _ in range(700):
+        c.lookup(1, held if c.rng.random() < 0.5 else c.rng.choice(neighbours), host=c.rng.getrandbits(1))
+        c.lookup(0, c.rng.choice(slice0 if c.rng.random() < 0.5 else elsewhere), host=c.rng.getrandbits(1))
+    churn(24)
+    c.host_lookup(held)
+    c.sync()
+    c.lookups([held] + moving)
+
+    c.comment("both lanes send every lookup to slice 0 while its bucket is updated back to back")
+    for _ in range(600):
+        for lane in (0, 1):
+            c.lookup(lane, held if c.rng.random() < 0.3 else c.rng.choice(neighbours), host=c.rng.getrandbits(1))
+    churn(18)
+    c.sync()
+    c.lookups([held] + moving)
+
+    c.comment("lane 0 sends every lookup to slice 0 and lane 1 spreads over the others")
+    for _ in range(600):
+        c.lookup(0, held if c.rng.random() < 0.5 else c.rng.choice(neighbours), host=c.rng.getrandbits(1))
+        c.lookup(1, c.rng.choice(elsewhere + [held]), host=c.rng.getrandbits(1))
+    churn(18)
+    c.sync()
+
+    c.comment("the bucket after the updates")
+    c.lookups([held] + moving + neighbours)
+    c.host_lookup(held)
+    return c
+
+
+CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers, r18, r19]
 
 
 def main():
