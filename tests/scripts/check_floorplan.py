@@ -158,7 +158,8 @@ class Def:
         self.nets = {}
         self.special_layers = set()
         self.signal_route_layers = set()
-        tokens = re.findall(r'"[^"]*"|\S+', Path(path).read_text())
+        text = re.sub(r"(?m)(^|\s)#.*$", r"\1", Path(path).read_text())
+        tokens = re.findall(r'"[^"]*"|\S+', text)
         statements, current = [], []
         for token in tokens:
             if token == ";":
@@ -405,8 +406,8 @@ def check_routing_layers(design, report):
     report.item("routing/supply", ok, f"supply pins on {sorted(supply_pins)}, grid on {grid}, limit {supply}")
 
 
-def check_utilization(design, report):
-    target = UTILIZATION_TARGET.get(design.level)
+def utilization_of(design):
+    """Standard-cell area, fill left out, over the core less the macros and their halos: (percent, cells, free)."""
     cell_area = sum(design.lef.macros[c.master]["width"] * design.lef.macros[c.master]["height"]
                     for c in design.cells.values() if design.lef.macros[c.master]["kind"] != "CORE SPACER")
     core = design.core()
@@ -421,7 +422,12 @@ def check_utilization(design, report):
         free = polygon_area(design.layout.die) - union_area(blocked)
     else:
         free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
-    percent = 100.0 * cell_area / free
+    return 100.0 * cell_area / free, cell_area, free
+
+
+def check_utilization(design, report):
+    target = UTILIZATION_TARGET.get(design.level)
+    percent, cell_area, free = utilization_of(design)
     if target is None:
         report.info(f"utilization {percent:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2), no target at this level")
         return
