@@ -38,6 +38,7 @@ $(1)_synth    := $(BUILD_DIR)/$(1)/results/1_synth.v
 $(1)_stamp    := $(BUILD_DIR)/$(1)/synth/synth.done
 $(1)_scripts  := $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
 $(1)_gds_inputs := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/results/final.gds)
+$(1)_views    := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/views/$(level).lef)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1) \
         cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1)
@@ -64,7 +65,8 @@ $$($(1)_stamp): $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/constraints/$
 
 $$($(1)_synth): $$($(1)_stamp) ;
 
-$$($(1)_results)/1_synth.odb: $$($(1)_synth)
+# The database takes in the partitions' abstracts, so it follows them too
+$$($(1)_results)/1_synth.odb: $$($(1)_synth) $$($(1)_views)
 	$(call stock_flow,$(1)) do-1_synth
 
 # floorplan: outline and pins, scan flops, macros, taps, power grid

@@ -90,6 +90,10 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
+# A partition's abstract blocks each layer that it uses over its whole area,
+# except the layers named here, which hold only its supply pins
+export ABSTRACT_OPEN_LAYERS =
+
 # ---------------------------------------------------------------- placement
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON_DIR)/dont_use.tcl

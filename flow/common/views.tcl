@@ -25,5 +25,34 @@ set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
+  set lef $::env(VIEWS_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # A layer left to the top keeps only the supply pins on it, so its
+  # obstruction over the whole block is taken out
+  set open_layers $::env(ABSTRACT_OPEN_LAYERS)
+  if {[llength $open_layers]} {
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept {}
+    set in_obs 0
+    set skip 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set skip 0
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer in $open_layers}]
+      }
+      if {!$skip} {
+        lappend kept $line
+      }
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+  }
 }

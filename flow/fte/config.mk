@@ -14,6 +14,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 # partition origins are snapped down onto the tracks, so no channel grows
 # past it.
 export FTE_CHANNEL_UM     = 12
+
+# The channels above and below the front end carry its north and south
+# ports, the ports of S3 and S1, and those of S2 on their way west. At 12 um
+# they offer about 1,700 tracks where global routing asked for 2,250, so
+# they are wider.
+export FTE_FRONT_CHANNEL_UM = 30
+
+# The channel between S1 and S2 holds the result ports, whose wires from the
+# front end above and to the pins below asked for 1,250 tracks across its
+# edges where 12 um gives 1,040
+export FTE_RESULT_CHANNEL_UM = 24
 export FTE_CORE_MARGIN_UM = 0.5
 export PRE_FLOORPLAN_TCL  = $(FLOW_LEVEL_DIR)/outline.tcl
 
@@ -33,13 +44,17 @@ export MACRO_ROWS_HALO_Y = 1
 export FTE_REGION_LOGIC_LEVELS   = 6
 export FTE_PORT_REGION_MARGIN_UM = 10
 
+# Rows along the south edge of the east arm that keep room for cells
+export FTE_EAST_STRIP_UM = 0
+
 # ---------------------------------------------------------------- scan
 # The top stitches its own chains alone: seven on core_clk and one on
 # mgmt_clk. Chains 8 to 47 pass straight to the partitions' own.
 export SCAN_CHAINS = 0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 mgmt_clk
 
 # ---------------------------------------------------------------- power grid
-export PDN_TCL = $(FLOW_LEVEL_DIR)/pdn.tcl
+export PDN_TCL      = $(FLOW_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LEVEL_DIR)/pdn_post.tcl
 
 # ---------------------------------------------------------------- routing
 # The top routes up to M7. Partitions block M1 to M6, so the top crosses them
@@ -48,4 +63,17 @@ export MAX_ROUTING_LAYER = M7
 
 # ---------------------------------------------------------------- placement
 # The top's cells fill about a quarter of the channels' rows
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.60
+
+# ---------------------------------------------------------------- GDS
+# The partitions' own GDS goes into the top's
+export ADDITIONAL_GDS = $(foreach level,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(level)/results/final.gds)
+
+# ---------------------------------------------------------------- global routing
+export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
+
+# Design repair at global routing buffered 9,600 nets at the top for
+# crosstalk and wire length, which no limit of the specification asks for,
+# and the buffers overflowed the channels. Slew and load are repaired at
+# placement and after the tree, and timing after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1

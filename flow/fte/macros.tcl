@@ -80,13 +80,27 @@ proc fte_port_registers {sources sinks} {
   return [dict keys $found]
 }
 
+# Every register of the port's own modules, so that a queue is not split
+# between the region and the channels outside it
+proc fte_module_registers {modules} {
+  set found {}
+  foreach name [dict keys $::fte_registers] {
+    foreach module $modules {
+      if {[string match "$module.*" $name]} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
 proc fte_port_region {name cells box} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
-  foreach cell $cells {
+  foreach cell [lsort -unique $cells] {
     set inst [$block findInst $cell]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
@@ -147,28 +161,87 @@ set ports {}
 lassign [fte_channel_box u_slice0 north] x0 y0 x1 y1
 lassign [fte_pin_span [fte_names [get_ports mb_*]]] low high
 dict set ports mailbox_port box [list [expr {max($low, 0)}] $y0 [expr {min($high, $x1)}] $y1]
-dict set ports mailbox_port cells \
-  [fte_port_registers [get_ports {mb_valid mb_last mb_data[*]}] [get_ports mb_ready]]
+dict set ports mailbox_port cells [concat \
+  [fte_port_registers [get_ports {mb_valid mb_last mb_data[*]}] [get_ports mb_ready]] \
+  [fte_module_registers {u_mb_port u_mb_rst_sync}]]
 
-lassign [fte_channel_box u_slice1 south] x0 y0 x1 y1
+# The result ports fill the channel between S1 and S2, which runs from the
+# south edge up to the front end's result reads, and its foot in the south
+# channel under their pins
+set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+set s1_box [[$block findInst u_slice1] getBBox]
+set s2_box [[$block findInst u_slice2] getBBox]
 lassign [fte_pin_span [fte_names [get_ports res*]]] low high
-dict set ports result_port box [list [expr {max($low, $x0)}] $y0 [expr {min($high, $x1)}] $y1]
-dict set ports result_port cells \
+dict set ports result_port box [list [expr {[$s1_box xMax] + $halo}] $halo \
+  [expr {[$s2_box xMin] - $halo}] [expr {[$s1_box yMax] - $halo}]]
+dict set ports result_port cells [concat \
   [fte_port_registers [get_ports {res0_ready res1_ready}] \
-    [get_ports {res0_valid res0_data[*] res1_valid res1_data[*]}]]
+    [get_ports {res0_valid res0_data[*] res1_valid res1_data[*]}]] \
+  [fte_module_registers {u_res_port0 u_res_port1 u_res0_rst_sync u_res1_rst_sync}]]
 
 set reached {}
 dict for {name port} $ports {
-  foreach cell [dict get $port cells] {
+  foreach cell [lsort -unique [dict get $port cells]] {
     dict incr reached $cell
   }
 }
 dict for {name port} $ports {
   set own {}
-  foreach cell [dict get $port cells] {
+  foreach cell [lsort -unique [dict get $port cells]] {
     if {[dict get $reached $cell] == 1} {
       lappend own $cell
     }
   }
   fte_port_region $name $own [dict get $port box]
 }
+
+# ---------------------------------------------------------------- east arm
+# Every wire from the east arm to the rest of the top crosses the channel
+# south of the notch or the die's south channel, about 750 tracks in all. The
+# top's logic stays out of the east arm, so that only the ports of the slice
+# there take those tracks. Its rows end at S2's west edge.
+lassign [dict get $::fte_layout notch] notch_x notch_y
+set strip [fte_dbu $::env(FTE_EAST_STRIP_UM)]
+set east_x [expr {[$s2_box xMin] - $halo}]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip || [$box yMax] > $notch_y || [$box xMax] <= $east_x} continue
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set pitch [$row getSpacing]
+  set sites [expr {($east_x - [lindex $origin 0]) / $pitch}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $pitch
+  }
+  incr trimmed
+}
+puts "macros: $trimmed rows end at [fte_microns $east_x] between [fte_microns $strip] and [fte_microns $notch_y]"
+
+# ---------------------------------------------------------------- south channel
+# Under the east half of S1 the south channel holds no cells either. The
+# result ports' logic then stays in the channel between S1 and S2 with their
+# registers, instead of spreading west along the south edge, and the west
+# half keeps room for the buffers of the test pins.
+set south_x [expr {([$s1_box xMin] + [$s1_box xMax]) / 2}]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [$s1_box yMin] || [$box xMax] <= $south_x} continue
+  set origin [$row getOrigin]
+  set pitch [$row getSpacing]
+  set sites [expr {($south_x - [lindex $origin 0]) / $pitch}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $pitch
+  }
+  incr trimmed
+}
+puts "macros: $trimmed rows of the south channel end at [fte_microns $south_x]"
+

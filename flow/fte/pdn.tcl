@@ -9,6 +9,29 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ---------------------------------------------------------------- partitions left open
+# A partition whose abstract leaves M6 open gets a temporary obstruction
+# there, so that the top's straps stop at its edge instead of crossing its
+# own. The obstruction goes again after the grid is built, and the top's
+# signals then run over the partition on M6.
+set ::fte_open_obstructions {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set blocked 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      set blocked 1
+    }
+  }
+  if {$blocked} continue
+  set box [$inst getBBox]
+  lappend ::fte_open_obstructions [odb::dbObstruction_create [ord::get_db_block] $m6 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  puts "pdn: M6 straps kept off [$inst getName] while the grid is built"
+}
+
 # ---------------------------------------------------------------- channel grid
 # Rails on M1 and M2 and the M5 and M6 straps serve the top's own cells in
 # the channels. The M7 straps run over the whole L and are the block's

@@ -49,17 +49,20 @@ foreach port $lane_ports {
 }
 
 # ---------------------------------------------------------------- result lanes
-# On the south edge under S1, lane 0 to the west
+# On the south edge about the foot of the channel between S1 and S2, which
+# holds the result ports, lane 0 to the west
+set south_middle [expr {[um $s1_x] + [um $slice_w] / 2}]
 set results [concat res0_valid res0_ready [bus_pins res0_data] res1_valid res1_ready [bus_pins res1_data]]
-place_pin_row south [expr {[um $s1_x] + 1.0}] [expr {[um [expr {$s1_x + $slice_w}]] - 1.0}] $results
+place_pin_row south [expr {[um [expr {$s1_x + $slice_w}]] + 1.0}] [expr {[um $s2_x] + 70.0}] $results
 
 # ---------------------------------------------------------------- test
-# On the south edge under S2, each chain's ends side by side
+# On the south edge under the west half of S1, each chain's ends side by
+# side. The east arm holds no cells of the top, so the pins stay west of it.
 set test [list scan_en scan_mode]
 foreach scan_input [bus_pins scan_in] scan_output [bus_pins scan_out] {
   lappend test $scan_input $scan_output
 }
-place_pin_row south [expr {[um $s2_x] + 1.0}] [expr {[um [expr {$s2_x + $slice_w}]] - 1.0}] $test
+place_pin_row south [expr {[um $s1_x] + 1.0}] [expr {$south_middle - 1.0}] $test
 
 # ---------------------------------------------------------------- mailbox and register port
 # On the north edge of the west arm, the mailbox to the west. The management

@@ -31,3 +31,11 @@ export CORE_AREA = 1.08 1.08 119.88 91.8
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.68
+
+# ---------------------------------------------------------------- routing
+# The front end routes its signals on M2 to M5, and its abstract leaves M6
+# open but for its supply straps. The top then runs horizontal wires over it on M6, which
+# the channels above and below it, full of slice and front-end ports, could
+# not carry alone.
+export MAX_ROUTING_LAYER = M5
+export ABSTRACT_OPEN_LAYERS = M6

@@ -7,7 +7,9 @@
 # edge faces S3, and over it S0, the mailbox and the register port. The south
 # edge faces S1 and S2 and the result ports. The per-slice bits of the update
 # channel go to the edge of their slice. North and south pins stand over the
-# logic, west of the owner tables.
+# logic, west of the owner tables. The result reads come last on the south
+# edge, nearest the channel between S1 and S2 that takes them down to the
+# result ports.
 
 source $::env(FLOW_COMMON_DIR)/pins.tcl
 source $::env(FLOW_LEVEL_DIR)/geometry.tcl
@@ -45,8 +47,8 @@ set south [concat scan_en scan_mode [bus_pins up_data] \
                   [bits up_valid 2 2] [bits us_valid 2 2] [bits us_data 38 56] [bits sw_done 2 2] \
                   init_done \
                   rw0_valid [bus_pins rw0_seq] [bus_pins rw0_data] [bus_pins rh0_head] \
-                  rr0_valid [bus_pins rr0_data] rr0_credit \
                   rw1_valid [bus_pins rw1_seq] [bus_pins rw1_data] [bus_pins rh1_head] \
+                  rr0_valid [bus_pins rr0_data] rr0_credit \
                   rr1_valid [bus_pins rr1_data] rr1_credit]
 set south [interleave_chains $south 8]
 place_pin_row south [expr {$x0 + 1.0}] $logic_x1 $south
