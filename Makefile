@@ -24,6 +24,12 @@ help:
 	@echo "make early           the early sign-off check on every placed level"
 	@echo "make floorplan-check the floorplan and scan targets on every placed level"
 	@echo "make model           the protocol models (outside CI)"
+	@echo "make route           every level through routing, GDS and views"
+	@echo "make route-check     the routed databases against the CI bars"
+	@echo "make eq              equivalence of every level's routed netlist with its RTL"
+	@echo "make scan-check      a shift through every scan chain of every level"
+	@echo "make four-state      the four-state reset simulation"
+	@echo "make own-checks      flat timing, port skew, SLVT share, utilization and IR drop"
 	@echo "make signoff         every level to GDS and the whole sign-off (outside CI)"
 
 # ---------------------------------------------------------------- reference model
@@ -39,7 +45,8 @@ vectors-check:
 	$(PYTHON) tests/cases/generate.py --check
 
 # ---------------------------------------------------------------- sign-off checks on the sources
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Coverage counts from RTL freeze on
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
@@ -82,11 +89,40 @@ floorplan-check-faults: def-fte_slice def-fte
 	  echo "floorplan check fails a spoiled $$level as it must ($${fault#*:})"; \
 	done
 
+# ---------------------------------------------------------------- routing
+# The partitions route side by side, then the top on their views
+.PHONY: route route-partitions route-check route-check-faults $(addprefix route-check-,$(LEVELS))
+route-partitions:
+	$(MAKE) -j2 final-fte_slice final-fte_front
+	$(MAKE) -j2 views-fte_slice views-fte_front routed-image-fte_slice routed-image-fte_front
+
+route: route-partitions
+	$(MAKE) final-fte routed-image-fte
+
+route-check: $(addprefix route-check-,$(LEVELS)) route-check-faults
+
+$(addprefix route-check-,$(LEVELS)): route-check-%: final-%
+	$(PYTHON) tests/scripts/check_routed.py --level $* --report build/$*/reports/routed.txt \
+	  --log build/$*/orfs/logs/asap7/$*/base/routed_report.log
+
+# A spoiled copy of the slice's routed report, with one router fault, must fail
+route-check-faults: final-fte_slice
+	sed 's/^router DRC violations 0$$/router DRC violations 1/' build/fte_slice/reports/routed.txt > build/route_fault.txt
+	if $(PYTHON) tests/scripts/check_routed.py --level fte_slice --report build/route_fault.txt \
+	     --log build/fte_slice/orfs/logs/asap7/fte_slice/base/routed_report.log > build/route_fault.log 2>&1; then \
+	  echo "routed check passed a spoiled report"; exit 1; \
+	fi
+	echo "routed check fails a spoiled report as it must"
+
 # ---------------------------------------------------------------- CI
 .PHONY: test
-test: ref-test vectors-check bench place early floorplan-check
+test: ref-test vectors-check bench place early floorplan-check four-state four-state-faults \
+      route route-check eq eq-faults scan-check scan-check-faults
 
 # ---------------------------------------------------------------- full sign-off, outside CI
+# Every level from a clean checkout to GDS, the command on each, then the
+# project's own checks
 .PHONY: signoff
-signoff:
+signoff: route
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	$(MAKE) own-checks own-checks-faults

@@ -9,7 +9,8 @@ The plan was worked through concrete cases before design work, and the
 faults found were fixed in the plan. Rows R1 to R9 come from the review of the
 first plan, rows R10 to R15 from a second reading of the plan against its own
 rules, row R16 from the derivation of the queue depths in the
-specification, section 10.7, and rows R17 to R19 from the protocol models. The faults are listed in the following table,
+specification, section 10.7, rows R17 to R19 from the protocol models, and
+row R20 from the first routing of the top. The faults are listed in the following table,
 with the fix and the test or run that covers each.
 
 .. list-table::
@@ -204,7 +205,8 @@ with the fix and the test or run that covers each.
      - low
      - The waiting beat belongs to the interrupted message and is discarded
        with it; the interface specification says so.
-     - Open: no bench run holds a header through a core reset yet.
+     - Bench run ``+test=r18``: headers and beats wait at the port while a
+       minimum-length core reset starts, and no outcome is recorded.
    * - R19
      - A request whose lane has no result credit could hold the slice's
        issue stage, and with updates back to back a lookup of the locked
@@ -215,16 +217,31 @@ with the fix and the test or run that covers each.
        updates to one bucket closer than the front end can send them (one
        message takes more than 28 cycles of SipHash); a rule that keeps a
        lane's last credit for its oldest waiting request is proposed.
-     - Open: the lock-pipeline model shows the starvation at full update
-       rate; no bench run covers it.
+     - Bench run ``+test=r19``: one lane runs out of credits in slice 0
+       while its bucket is updated back to back, and every lookup completes
+       with the right result (longest latency 51 cycles). The specification
+       states no bound on the wait, so the run checks results and completion
+       only.
+   * - R20
+     - With the plan's 12 um channels, global routing of the top overflowed
+       by about 111,000 edges. The channels beside the front end carry its
+       1,400 ports and the slices' 470 each, and the cut west of S2 offered
+       1,700 tracks where 2,250 were asked for. The crossbar also spread
+       into the east arm, so that 1,086 of the top's own nets crossed into
+       it.
+     - high
+     - The front end routes its signals up to M5 and leaves M6 to the top;
+       the channels beside the front end are 30 um and the one between S1
+       and S2 36 um, holding the result ports; the east arm holds no cells
+       of the top (specification, sections 7.1 and 7.5). The wider channels
+       stand as open items against the 12 um target.
+     - Runs R3 to R6 (global and detailed routing of the top).
 
 2 Status of the runs
 ====================
 
-Every testbench run named in the table passes on the RTL of commit 9bb5e19
-at every level, through the sign-off command's bench check. The placed
-timing at SS in ``func`` and the early sign-off pass at every level (run P2
-in the run table). The sign-off's slack, port budgets, routing layer limit,
-static drop and gate-level simulation need a routed layout and have not
-been run. The project's floorplan check passes on the partitions and fails
-the top's channel limit west of the front end, which stays open.
+Every testbench run named in the table passes on the RTL of the freeze
+(commit c45f747) at every level, through the sign-off command's bench check,
+and the runs together reach 100% of the lines and branches. The routed
+results of each level and the sign-off runs are recorded in the run records
+under ``runs/``.

@@ -210,6 +210,17 @@ Clocks and resets       ``core_clk``, ``core_rst_n``,                           
 Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs are loaded with
 10 fF. SLVT cells are limited to 35% of the instances at each level.
 
+Each level's clock tree is built of LVT buffers with a skew bound of 25 ps,
+because the registers on port paths must lie within 5% of the period of
+their mean arrival and the 5% derates grow with the insertion delay. The
+SRAMs are not sinks of the tree. After it is built, each SRAM clock pin gets
+a copy of the leaf buffer of its nearest register, placed beside the pin, so
+that the SRAM is clocked with the registers that it exchanges data with.
+The port budgets are read again over the built tree, before timing repair,
+because they count from the mean clock arrival. At the top the partitions
+are sinks whose insertion delay the tree allows for, from their timing
+views.
+
 5 Resets
 ========
 
@@ -377,26 +388,49 @@ S2 at 184 um, well below half the height (316 um), and the notch therefore
 contains the northeast quarter. The outline is fixed from the first synthesis
 and the utilization targets.
 
-The outline as built follows from the first synthesis, and its figures are
-listed in the following table. The partitions came out smaller than the
-first pass, and the channels are 11.8 to 12 um wide, except one.
+The outline as built follows from the first synthesis and from the first
+routing of the top, and its figures are listed in the following table.
 
 =======================================  ==================  ==========
 Item                                     Size (um)           Area (um2)
 =======================================  ==================  ==========
 Slice                                    168.48 x 112.32     18,924
 Front end                                120.96 x 92.88      11,235
-Bounding box                             372.82 x 489.24     182,396
-Notch, from (180.43, 136.13)             192.38 x 353.11     67,933
-Die (L)                                                      114,463
+Bounding box                             396.90 x 525.42     208,539
+Notch, from (180.43, 154.18)             216.47 x 371.24     80,362
+Die (L)                                                      128,177
 =======================================  ==================  ==========
+
+The channels as built are listed in the following table. Four of them are
+wider than the 12 um target, and each stands as an open item.
+
+=============================  ==========  ==============================================
+Channel                        Width (um)  Reason
+=============================  ==========  ==============================================
+Die edges, S3 to S0            11.9 to 12
+West of the front end          59.5        the front end is narrower than the slices
+Front end to S1, front end     30.0        the ports of the front end, S1, S3 and S2
+to S3                                      need about 2,250 tracks across the cut west of S2
+S1 to S2                       36.0        the result ports (section 7.3)
+=============================  ==========  ==============================================
 
 At its 63% utilization target the front end is 121 um wide, against 168 um
 for the slices above and below it. The front end must meet the notch at the
 inner corner, so a strip 59.5 um wide is left between its west edge and the
 die edge. The strip holds the crossbar, next to the front end's ``hl*`` and
-``rw*`` pins. It exceeds the 12 um channel limit and stands as an open item.
-A front end as wide as the slices would fall to about 35% utilization.
+``rw*`` pins. A front end as wide as the slices would fall to about 35%
+utilization.
+
+With 12 um channels, global routing of the top overflowed by about 111,000
+edges. The front end's 1,400 ports and the slices' 470 each leave through the
+channels beside the front end, and every wire between the east arm and the
+rest of the top crosses the channel south of the notch or the south channel.
+The 30 um channels, the top's M6 over the front end and the empty east arm
+(section 7.5) brought the overflow to about 1,000 edges, all at the top of
+the channel between S1 and S2, where the result reads turn down across the
+westward ports of S2. Detailed routing left 40 to 46 faults there, and a
+36 um channel between S1 and S2 took the overflow to 19 edges (runs R3 to
+R6 in the run records).
 
 7.2 Partitions
 --------------
@@ -404,16 +438,16 @@ A front end as wide as the slices would fall to about 35% utilization.
 The placement of the partitions is listed in the following table. Positions
 are the lower left corners of the partitions' outlines.
 
-============  ==========  ==========  ===========  ==============
-Partition     Instance    Origin      Orientation  Pin edge
-============  ==========  ==========  ===========  ==============
-S1            u_slice1    (12, 12)    R0           north
-S2            u_slice2    (204, 12)   R0           north
-FE            u_front     (12, 184)   R0           west, north,
-                                                   south
-S3            u_slice3    (12, 288)   MX           south
-S0            u_slice0    (12, 460)   MX           south
-============  ==========  ==========  ===========  ==============
+============  ==========  ===============  ===========  ==============
+Partition     Instance    Origin (um)      Orientation  Pin edge
+============  ==========  ===============  ===========  ==============
+S1            u_slice1    (11.95, 11.88)   R0           north
+S2            u_slice2    (216.43, 11.88)  R0           north
+FE            u_front     (59.47, 154.18)  R0           west, north,
+                                                        south
+S3            u_slice3    (11.95, 277.02)  MX           south
+S0            u_slice0    (11.95, 401.22)  MX           south
+============  ==========  ===============  ===========  ==============
 
 The front end sits in the inner corner of the L, with its southeast corner at
 the notch's southwest corner. S3 and S1 are its neighbours above and
@@ -434,14 +468,16 @@ Ports                                  Edge    Position
 ``core_clk``, ``core_rst_n``           west    next to the lookup lanes
 ``mb_*``, ``reg_*``                    north   north edge of the west arm, above S0
 ``mgmt_clk``, ``mgmt_rst_n``           north   next to the register port
-``res0_*``, ``res1_*``                 south   below S1
-``scan_*``                             south   below S2
+``res0_*``, ``res1_*``                 south   below the channel between S1 and S2
+``scan_*``                             south   below the west half of S1
 =====================================  ======  ==========================================
 
 The lookup lanes enter the front end's west edge directly. The mailbox and
 the result lanes are registered in the top's channels next to their pins,
 each with a buffer, so that ``mb_ready`` and ``res*_ready`` meet a flop
-directly (section 10.6).
+directly (section 10.6). The result ports, queues included, fill the channel
+between S1 and S2, which runs from the south edge up to the front end's
+result reads at the east end of its south edge.
 
 7.4 Macros
 ----------
@@ -462,10 +498,17 @@ end's south edge, above the result path.
 7.5 Routing
 -----------
 
-Partitions route on M1 to M6 only. The top routes up to M7. It crosses the
-partitions vertically on M7 and runs horizontal wires only in the channels.
+The slices route on M1 to M6. The front end routes its signals on M1 to M5,
+and M6 over it carries only its supply straps, so its abstract leaves M6
+open and the top runs horizontal wires over the front end on M6 between
+those straps. The top routes up to M7. It crosses the slices vertically on
+M7 and runs horizontal wires only in the channels and over the front end.
 The signals of S0 and of the top's north ports cross S3 on M7, which has
 about 2,800 tracks over a 180 um slice at its 64 nm pitch.
+
+The top's cells stay out of the east arm and out of the south channel under
+the east half of S1, which have no rows, so that only the ports of S2 cross
+into the east arm and the result ports keep to their own channel.
 
 Note that the channel between S2 and the notch is the short horizontal path
 from S2 to the west arm. In 12 um it holds 250 M4 and 187 M6 tracks, fewer
@@ -504,6 +547,9 @@ The grid layers are listed in the following table.
 Level       Grid layers                  Supply pins
 ==========  ===========================  =====================================
 Partition   M1, M2, M5, M6               M6
+Front end   as a partition, and M5 over  M6
+            its register files at a
+            1.08 um pitch
 Top         channel grid and M7 straps   M7 straps, which are the block's pins
 ==========  ===========================  =====================================
 
@@ -557,6 +603,14 @@ of a synchronizer, because that stage samples another clock and its value is
 not repeatable. Clock gates are ICG cells behind the wrapper
 ``fte_clock_gate``, with their test enable on ``scan_en``. Chains shift at
 200 MHz in ``shift``.
+
+The chains are stitched by location after global placement. After the clock
+tree is built, each chain is reordered so that flops under one leaf buffer
+follow each other, keeping the chain's flops and path. A shift between two
+leaves sees the skew and the derates of both branches and misses hold on
+ASAP7's scan flops. ``scan_en`` and ``scan_mode`` get a buffer tree from
+design repair after the clock tree, with their case analysis lifted.
+
 
 A front-end register (``ERR_INJECT``) inverts one or two bits of the next way
 that an insert writes, so that correction and detection can be tested from

@@ -114,8 +114,10 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_6_place_repair_timing.odb \
 $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
 	$(call stock_flow,$(1)) do-5_1_grt
 
-$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb
-	$(call stock_flow,$(1)) do-5_2_route
+# A scripted ECO then reroutes the nets of any faults that detailed routing
+# left
+$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $(FLOW_DIR)/common/route_eco.tcl
+	$(call stock_flow,$(1)) do-5_2_route do-route-eco
 
 $$($(1)_results)/5_route.odb: $$($(1)_results)/5_2_route.odb
 	$(call stock_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -141,9 +143,12 @@ $(BUILD_DIR)/$(1)/images/$(1)_routed.png: $(BUILD_DIR)/$(1)/results/final.def $(
 	$(call stock_flow,$(1)) do-image IMAGE_STAGE=routed
 
 # views of the routed partition, for the top
-$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/results/final.def \
+$(BUILD_DIR)/$(1)/views/views.done: $(BUILD_DIR)/$(1)/results/final.def \
                 $(PROJECT_DIR)/constraints/$(1).func.sdc $(FLOW_DIR)/common/views.tcl
 	$(call stock_flow,$(1)) do-views
+	touch $$@
+
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.done ;
 
 clean-$(1):
 	rm -rf $(addprefix $(BUILD_DIR)/$(1)/,orfs synth results reports views images)

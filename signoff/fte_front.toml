@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["cr_addr[0]", "cr_addr[1]"]
+reason = "the byte offset of a register address; registers are whole 32-bit words, so the low two bits select nothing"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

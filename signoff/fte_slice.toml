@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["up_data[11]", "up_data[12]", "up_data[13]", "up_data[14]"]
+reason = "the owner epoch of the update word, which the base revision drives as 0 and does not read; the owner revocation revision reads it"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

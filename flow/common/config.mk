@@ -116,8 +116,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 
 # Hold repair keeps a margin for the flat timing across the levels, which
 # reads hold inside a partition a few picoseconds worse than the partition
-# alone
-export HOLD_SLACK_MARGIN  = 6
+# alone, and for sign-off's own extraction, which read one SRAM input of the
+# slice 6 ps worse than the flow
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ---------------------------------------------------------------- routing

@@ -121,6 +121,20 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- scan controls
+# The functional constraints hold scan_en and scan_mode by case analysis, so
+# design repair would leave their nets as synthesis drew them. Their slew
+# and load are repaired with the case analysis lifted, which gives scan_en
+# its buffer tree, and the case analysis then comes back. Later repairs skip
+# these nets again, so this one keeps a fifth of each slew limit in hand for
+# routing: without it the slice's scan_en reached 345 ps at flops whose limit
+# is 320.
+estimate_parasitics -placement
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+repair_design -slew_margin 20
+set_case_analysis 0 $scan_controls
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_timing_helper

@@ -88,15 +88,21 @@ if {[file exists $drc_file]} {
 puts "router DRC violations $violations"
 
 # ---------------------------------------------------------------- constraints
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
-set endpoints 0
-foreach line [split $unconstrained "\n"] {
-  if {[regexp {^\s*\S+} $line] && ![regexp -nocase {warning|unconstrained endpoints|^\s*$} $line]} {
-    incr endpoints
+# The timer lists each unconstrained endpoint below its count. An input port
+# that reaches nothing (a field that the level does not read) shows there
+# too, so those ports are listed apart for the check that reads this report.
+set unread {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 0} {
+    lappend unread [$bterm getName]
   }
 }
-puts "unconstrained endpoints $endpoints"
-puts $unconstrained
+puts "unread input ports [llength $unread]: [join $unread { }]"
+puts "unconstrained endpoints listed below"
+check_setup -verbose -unconstrained_endpoints
+puts "end of unconstrained endpoints"
 
 # ---------------------------------------------------------------- timing
 foreach corner $::env(CORNERS) {

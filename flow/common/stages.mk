@@ -44,6 +44,17 @@ do-final-files:
 	cp $(RESULTS_DIR)/6_final.sdc $(HANDOFF_DIR)/final.sdc
 	for corner in $(VIEW_CORNERS); do ln -sfn final.spef $(HANDOFF_DIR)/final_$$corner.spef; done
 
+# ---------------------------------------------------------------- routing ECO
+ROUTE_ECO_ROUNDS ?= 3
+export ROUTE_ECO_ROUNDS
+
+.PHONY: do-route-eco
+do-route-eco:
+	mkdir -p $(LOG_DIR)
+	$(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/route_eco.tcl > $(LOG_DIR)/5_2_route_eco.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/5_2_route_eco.log; exit 1; }
+	grep 'route eco:' $(LOG_DIR)/5_2_route_eco.log
+
 # ---------------------------------------------------------------- routed report
 do-routed-report:
 	mkdir -p $(LEVEL_REPORTS_DIR) $(LOG_DIR)
@@ -56,9 +67,10 @@ do-routed-report:
 # Each corner's Liberty is written by a tool run of its own, from the
 # constraints without their driving cells, which would otherwise count in
 # every arc of the model. The views come from the routed database and its
-# extracted parasitics.
+# extracted parasitics. A view passes to the views folder only when it
+# differs, so that an unchanged partition leaves the top as it is.
 do-views:
-	mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(OBJECTS_DIR)
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(OBJECTS_DIR)/views
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $(OBJECTS_DIR)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  case $$corner in \
@@ -66,12 +78,15 @@ do-views:
 	    fast) libs='$(FAST_LIB_FILES)' ;; \
 	    typ)  libs='$(TYP_LIB_FILES)' ;; \
 	  esac; \
-	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" ODB_FILE=$(FINAL_ODB) VIEW_SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
+	  VIEWS_DIR=$(OBJECTS_DIR)/views VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" ODB_FILE=$(FINAL_ODB) VIEW_SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
 	    $(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	  test -s $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib || exit 1; \
+	  test -s $(OBJECTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done
-	test -s $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	test -s $(OBJECTS_DIR)/views/$(DESIGN_NAME).lef
+	for view in $(OBJECTS_DIR)/views/*; do \
+	  cmp -s $$view $(VIEWS_DIR)/$$(basename $$view) || cp $$view $(VIEWS_DIR)/; \
+	done
 
 # ---------------------------------------------------------------- placed report
 do-placed-report:

@@ -23,8 +23,12 @@ export FTE_FRONT_CHANNEL_UM = 30
 
 # The channel between S1 and S2 holds the result ports, whose wires from the
 # front end above and to the pins below asked for 1,250 tracks across its
-# edges where 12 um gives 1,040
-export FTE_RESULT_CHANNEL_UM = 24
+# edges where 12 um gives 1,040. At 24 um detailed routing still left 40 to
+# 46 faults where it meets the channel south of the front end.
+export FTE_RESULT_CHANNEL_UM = 36
+
+# Height of the result ports' region above the south edge
+export FTE_RESULT_REGION_UM = 40
 export FTE_CORE_MARGIN_UM = 0.5
 export PRE_FLOORPLAN_TCL  = $(FLOW_LEVEL_DIR)/outline.tcl
 

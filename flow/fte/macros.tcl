@@ -165,15 +165,16 @@ dict set ports mailbox_port cells [concat \
   [fte_port_registers [get_ports {mb_valid mb_last mb_data[*]}] [get_ports mb_ready]] \
   [fte_module_registers {u_mb_port u_mb_rst_sync}]]
 
-# The result ports fill the channel between S1 and S2, which runs from the
-# south edge up to the front end's result reads, and its foot in the south
-# channel under their pins
+# The result ports fill the foot of the channel between S1 and S2, over their
+# pins. res*_ready fans out to the enables of about 100 output flops within
+# the 30% of the period that its budget leaves, so the flops stay by the
+# pins, and the result reads from the front end take the channel down.
 set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
 set s1_box [[$block findInst u_slice1] getBBox]
 set s2_box [[$block findInst u_slice2] getBBox]
 lassign [fte_pin_span [fte_names [get_ports res*]]] low high
 dict set ports result_port box [list [expr {[$s1_box xMax] + $halo}] $halo \
-  [expr {[$s2_box xMin] - $halo}] [expr {[$s1_box yMax] - $halo}]]
+  [expr {[$s2_box xMin] - $halo}] [fte_dbu $::env(FTE_RESULT_REGION_UM)]]
 dict set ports result_port cells [concat \
   [fte_port_registers [get_ports {res0_ready res1_ready}] \
     [get_ports {res0_valid res0_data[*] res1_valid res1_data[*]}]] \

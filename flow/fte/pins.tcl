@@ -49,11 +49,11 @@ foreach port $lane_ports {
 }
 
 # ---------------------------------------------------------------- result lanes
-# On the south edge about the foot of the channel between S1 and S2, which
+# On the south edge at the foot of the channel between S1 and S2, which
 # holds the result ports, lane 0 to the west
 set south_middle [expr {[um $s1_x] + [um $slice_w] / 2}]
 set results [concat res0_valid res0_ready [bus_pins res0_data] res1_valid res1_ready [bus_pins res1_data]]
-place_pin_row south [expr {[um [expr {$s1_x + $slice_w}]] + 1.0}] [expr {[um $s2_x] + 70.0}] $results
+place_pin_row south [expr {[um [expr {$s1_x + $slice_w}]] + 1.0}] [expr {[um $s2_x] - 1.0}] $results
 
 # ---------------------------------------------------------------- test
 # On the south edge under the west half of S1, each chain's ends side by

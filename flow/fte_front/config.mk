@@ -39,3 +39,6 @@ export PLACE_DENSITY = 0.68
 # not carry alone.
 export MAX_ROUTING_LAYER = M5
 export ABSTRACT_OPEN_LAYERS = M6
+
+# ---------------------------------------------------------------- power grid
+export DENSE_GRID_MACROS = fakeregfile_64x64
