@@ -41,6 +41,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
+# The raw reset enters each partition, which releases it through its own
+# two-stage synchronizer; that crossing is signed off at the partition
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_front.core_rst_n", "u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes core_rst_n itself, with the two-stage reset synchronizer that its own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.u_core.ack_toggle", "u_reg_bridge.u_mgmt.req_toggle"]
+reason = "request and acknowledge toggles of the register bridge, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.u_core.rsp_rdata"]
+to = ["u_reg_bridge.u_mgmt.reg_rdata"]
+reason = "read data held from before the acknowledge toggles until the next request; the management side loads it only once the synchronized toggle has arrived (assertion a_response_word_stable)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.u_mgmt.req_we", "u_reg_bridge.u_mgmt.req_wdata", "u_reg_bridge.u_mgmt.req_addr"]
+to = ["u_reg_bridge.u_core.cr_we", "u_reg_bridge.u_core.cr_wdata", "u_reg_bridge.u_core.cr_addr"]
+reason = "request words held from before the request toggles until it is acknowledged; the core side loads them only once the synchronized toggle has arrived (assertion a_request_words_stable)"
+
+# In func mode scan_en holds every scan flop on its functional input, so
+# nothing samples the scan inputs that pass to the partitions' chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_front.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, unused in func mode; shift mode times them against the shift clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]

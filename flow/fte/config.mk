@@ -81,3 +81,4 @@ export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 # and the buffers overflowed the channels. Slew and load are repaired at
 # placement and after the tree, and timing after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl

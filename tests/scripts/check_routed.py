@@ -19,6 +19,12 @@ ZERO_ITEMS = {
     "drc": r"^router DRC violations (\d+)$",
 }
 
+# Endpoints that the functional constraints leave untimed on purpose: scan
+# inputs of flops and partitions, reached only from the scan_in ports, which
+# those constraints declare false, and the partitions' raw reset inputs,
+# whose hold the constraints declare false after the reset's bound
+UNTIMED_ON_PURPOSE = re.compile(r"(/SI$)|(^u_\w+/scan_in\[\d+\]$)|(^u_\w+/core_rst_n$)")
+
 # Messages of the timer when a constraint names nothing
 UNMATCHED = re.compile(r"(STA-\d+\].*(not found|matched nothing|no objects))|(Warning: .* not found)", re.I)
 
@@ -49,9 +55,15 @@ def judge(report_text, log_text, report):
     total = int(re.search(r"\d+", counted[0]).group()) if counted else 0
     if total != len(listed):
         raise CheckError(f"the timer counts {total} unconstrained endpoints but lists {len(listed)}")
-    real = [name for name in listed if name not in unread_ports]
-    report.item("unconstrained", not real, f"{len(real)}" + (f", first {real[0]}" if real else "")
-                + (f"; {len(listed) - len(real)} unread input ports left out" if len(listed) > len(real) else ""))
+    unread_count = sum(1 for name in listed if name in unread_ports)
+    purposed = [name for name in listed if name not in unread_ports and UNTIMED_ON_PURPOSE.search(name)]
+    real = [name for name in listed if name not in unread_ports and name not in purposed]
+    detail = f"{len(real)}" + (f", first {real[0]}" if real else "")
+    if unread_count:
+        detail += f"; {unread_count} unread input ports left out"
+    if purposed:
+        detail += f"; {len(purposed)} scan and partition reset inputs left out"
+    report.item("unconstrained", not real, detail)
 
     placement = [line for line in lines if line.startswith("placement check")]
     if len(placement) != 1:
