@@ -45,6 +45,10 @@ interface specification*, and the ports between the levels in *Miramichi-FTE
 partition ports*. Those two documents are binding for the ports, and this
 specification gives the plan of the design behind them.
 
+The RTL of the base revision is frozen at commit c45f747, the last commit
+that changed ``rtl/``. Later changes of the base are made to the layout and
+its scripts only. The owner-revocation revision is built on this RTL.
+
 2 Function
 ==========
 

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Clock trees and routing of every level
-=====================================
+======================================
 
 1 Partitions, runs R1 to R3
 ===========================

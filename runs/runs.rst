@@ -6,11 +6,12 @@ Miramichi-FTE runs
 ===============
 
 Each run of the flow that decided something is listed in the following
-table. Timing is at placement, at the slow corner in ``func``, with scan
-flops, clock gates, 5% derates, 20 ps setup uncertainty, placement
-parasitics and ideal clocks. Hold is at the fast corner. No level has been
-routed yet, so overflow and DRC counts are not measured (n/m). Area is the
-standard-cell area, taps included.
+table. Runs P1 and P2 are timed at placement with placement parasitics and
+ideal clocks; the R runs after routing, with extracted parasitics and
+propagated clocks, in the flow's own timing. Setup is at the slow corner in
+``func`` and hold at the fast corner, in ps. Overflow is that of global
+routing, in edges. Area is the standard-cell area with taps, in um2. Not
+measured is marked n/m.
 
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 Run   Commit     Level       Stage      WNS (ps)   TNS (ps)   Hold      DRC    Area (um2)   Record
@@ -21,6 +22,19 @@ P1    55ddfbe    fte         placement  -166.5     -1,529.6   +15.2     n/m    5
 P2    9bb5e19    fte_slice   placement  +32.6      0          +0.6      n/m    3,086.9      first placement
 P2    9bb5e19    fte_front   placement  +16.0      0          +1.9      n/m    3,824.4      first placement
 P2    9bb5e19    fte         placement  +25.9      0          +15.2     n/m    5,802.9      first placement
+R1    2de67ec    fte_slice   routed     +0.2       0          -3.4      0      n/m          ``routing.rst`` 1
+R1    2de67ec    fte_front   routed     -8.8       -14.4      +1.0      0      n/m          ``routing.rst`` 1
+R3    c45f747    fte_slice   routed     +5.2       0          +0.1      0      n/m          ``routing.rst`` 1
+R3    c45f747    fte_front   routed     +10.6      0          +4.6      0      n/m          ``routing.rst`` 1
+R4    2de67ec    fte         global     n/m        n/m        n/m       n/m    n/m          overflow 111,163
+R5    3fb87ae    fte         routed     n/m        n/m        n/m       40     n/m          overflow 901
+R6    3fb87ae    fte         routed     n/m        n/m        n/m       46     n/m          overflow 1,109
+R7    86123b1    fte         routed     -235.5     n/m        -2.1      0      n/m          overflow 19
+R8    86123b1    fte         routed     +3.8       0          +5.5      0      n/m          ``routing.rst`` 2
+R11   80b87eb    fte_slice   routed     +5.6       0          +9.2      0      3,369        ``signoff.rst``
+R11   80b87eb    fte_front   routed     +9.5       0          +9.0      0      4,032        ``signoff.rst``
+R11   80b87eb    fte         routed     +23.5      0          +6.1      0      6,266        ``signoff.rst``
+R12   n/m        fte         routed     +5.5       0          +10.3     0      n/m          ``signoff.rst`` 3
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

@@ -1,0 +1,93 @@
+====================================
+Sign-off runs of the routed levels
+====================================
+
+1 Runs S1 to S4
+===============
+
+The sign-off command was run in full on every level, one run at a time,
+after the layouts of runs R3 (partitions) and R8 to R11 (top). Each run's
+findings were mended in the layout and its scripts, and the next run was
+made on the rebuilt levels. The RTL did not change after commit c45f747.
+
+S1 and S2 judged the partitions of R3. The slice failed three checks:
+
+.. code-block:: text
+
+   fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+        up_data[11], up_data[12], up_data[13], up_data[14]
+   fail slew/func/SS: 5 pins over; worst u_compare.done_action[1]$_DFF_P_/SE 0.3486 ns (at most 0.32)
+   fail hold/func/FF: -5.1e-05 ns (at least 0), u_update.write_data[86]$_DFF_P_/QN to
+        u_array.g_way[3].g_word[0].u_sram.u_macro/wd_in[86]
+
+The four bits are the owner epoch of the update word, which the base
+revision drives as 0 and does not read, and the front end's ``cr_addr[1:0]``
+select no register; both are now listed with their reason. Design repair
+never saw ``scan_en``, which the functional constraints hold by case
+analysis, and one of its branches ran 90 um to three flops that placement had
+moved. It is now repaired after the clock tree with the case analysis lifted,
+a fifth of each slew limit in hand and wires cut at 50 um. The hold margin
+of repair went from 6 to 10 ps. The front end also dropped 1.61% of its supply
+at its register files, which met only one or two of the core's M5 straps;
+they now get straps of their own at 1.08 um.
+
+S3 judged the top of R8 for the first time. Its crossings check found the
+register bridge's toggles and words, the raw reset into each partition and
+the scan inputs unlisted; they are now listed with their reasons. The
+``scan_en`` tree missed the slew limit at the crossbar's flops (484 ps at
+SS), and VSS dropped 2.45% against the top's 2% share, at the centre of S2.
+
+2 Last runs
+===========
+
+The runs on commit 80b87eb (layout R11) gave the verdicts in the following
+table. The top of that layout had M7 straps 1.088 um wide.
+
+===========  ==================  =========================================================
+Level        Verdict             Checks failed or open
+===========  ==================  =========================================================
+fte_slice    FAIL                record (no recorded figures yet)
+fte_front    FAIL                record; mutants 23 of 30, open in ``signoff/pending``
+fte          FAIL                ir (VSS 2.24% at the centre of S2, at most 2%); drc (65
+                                 markers of M7.W.2, M7 wider than 0.64 um, on those straps);
+                                 levels (the partitions' verdicts); record
+===========  ==================  =========================================================
+
+Every other check passed at every level (the top ran 35 minutes in 12.6 GB):
+timing at SS, TT and FF in both
+modes, clocks, port budgets, electrical, crossings, equivalence, gate-level
+simulation, routing, DRC, LVS (the kit has no LVS deck, so the GDS's metal
+and vias were traced to the cells' pins), placement, grid and static drop in
+the partitions. The main figures are listed in the following table.
+
+===========  ==========  ==========  ==========  ============  ===========
+Level        Setup (ps)  Hold (ps)   Power (mW)  Cell area     Drop VDD /
+                                                 (um2)         VSS (%)
+===========  ==========  ==========  ==========  ============  ===========
+fte_slice    +4.0        +8.7        71.0        3,282         0.40 / 0.42
+fte_front    +10.2       +9.8        46.9        3,968         0.67 / 0.76
+fte          +27.1       +5.6        345.9       6,079         1.83 / 2.24
+===========  ==========  ==========  ==========  ============  ===========
+
+Slack is sign-off's worst over every mode and corner. Figures that rest on
+the SRAMs' typical-only views are estimates.
+
+3 Open after these runs
+=======================
+
+The M7 straps went back to 0.544 um, the width of S3, whose DRC passed. The
+top was routed again (run R12: setup +5.5 ps at SS, hold +10.3 ps at FF, no
+router fault), and only the ``ir`` check was run on it, which read VSS
+2.455% at the centre of S2. The full sign-off of that last top layout, DRC
+included, has not been run.
+
+The top's static drop on VSS stays over its share. Doubling the width of the
+M7 straps took it only from 2.45% to 2.24%, and VDD from 1.96% to 1.83%, so
+most of the drop does not lie in the top's straps or in the vias down to the
+partitions' M6 pins. The worst point of every partition is its centre, where
+the command draws the partition's current; the partitions' own grids, which
+pass at 0.4 to 0.8%, and the way the top's analysis reaches that point have
+not been looked into yet.
+
+The record check needs a run with ``--record`` on the final layout, whose
+figures are then committed in ``runs/signoff.csv``.
