@@ -34,7 +34,7 @@ R8    86123b1    fte         routed     +3.8       0          +5.5      0      n
 R11   80b87eb    fte_slice   routed     +5.6       0          +9.2      0      3,369        ``signoff.rst``
 R11   80b87eb    fte_front   routed     +9.5       0          +9.0      0      4,032        ``signoff.rst``
 R11   80b87eb    fte         routed     +23.5      0          +6.1      0      6,266        ``signoff.rst``
-R12   n/m        fte         routed     +5.5       0          +10.3     0      n/m          ``signoff.rst`` 3
+R12   c9d6a86    fte         routed     +5.5       0          +10.3     0      n/m          ``signoff.rst`` 3
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each
