@@ -25,17 +25,14 @@ The ports of the front end are listed in the following table.
 Port               Dir   Width  Function
 =================  ====  =====  =============================================================
 ``lk0_*, lk1_*``   in    178    lookup lanes, straight from the top-level ports
-``hl0_valid``      out   1      hashed lookup of lane 0 for the crossbar
-``hl0_slice``      out   2      its slice
-``hl0_data``       out   180    ``hreq_t``: {ctx, host, seq, signature, bucket}
-``hl1_*``          out          lane 1, as lane 0
-``hc_credit``      in    4      a request queue slot of slice n was freed (``XQ_DEPTH``)
-``rw0_valid``      in    1      result of lane 0 for the reorder buffer
-``rw0_seq``        in    6      its lane sequence number
-``rw0_data``       in    48     ``result_t``
-``rw1_*``          in           lane 1, as lane 0
-``rh0_head``       out   6      oldest sequence number of lane 0 not yet read out
-``rh1_head``       out   6      the same for lane 1
+``rq_valid``       out   4      lookup for slice n, from its request queue
+``rq_data``        out   724    four ``sreq_t``: {lane, hreq_t}, slice n in bits [181n+180:181n]
+``rq_credit``      in    4      a request buffer slot of slice n was freed (``SQ_DEPTH``)
+``rs_valid``       in    4      result from slice n
+``rs_data``        in    220    four ``sres_t``: {lane, seq, result_t}, slice n in bits
+                                [55n+54:55n]
+``rs_credit``      out   8      a result queue slot of slice n, lane m was freed
+                                (``RQ_DEPTH``), in bit 2n+m
 ``rr0_valid``      out   1      result of lane 0 in order, for the top's result port
 ``rr0_data``       out   48     ``result_t``
 ``rr0_credit``     in    1      a result port slot of lane 0 was freed (``RP_DEPTH``)
@@ -72,7 +69,7 @@ The ports of a slice are listed in the following table.
 =================  ====  =====  =============================================================
 Port               Dir   Width  Function
 =================  ====  =====  =============================================================
-``rq_valid``       in    1      lookup from the crossbar
+``rq_valid``       in    1      lookup from the front end's request queue
 ``rq_data``        in    181    ``sreq_t``: {lane, hreq_t}
 ``rq_credit``      out   1      a slot of the slice's request buffer was freed (``SQ_DEPTH``)
 ``rs_valid``       out   1      result of a lookup
@@ -87,7 +84,7 @@ Port               Dir   Width  Function
 =================  ====  =====  =============================================================
 
 A slice issues a lookup only while it holds a result credit for the lookup's
-lane, so the crossbar's result queues never overflow. The operations on
+lane, so the front end's result queues never overflow. The operations on
 ``up_*`` are insert, delete, grant (the owner's host grant into the slice's
 grant flops), lookup (a host lookup from the register port, answered in
 ``us_*`` with hit, fault and action) and epoch, which this revision answers
@@ -101,9 +98,7 @@ register with its two-entry skid buffer next to the north pins, the result
 port buffers of ``RP_DEPTH`` entries next to the south pins (a port
 register, a skid register and a four-entry queue, because the credit loop
 from the reorder-buffer read is five cycles), and its own reset
-synchronizers. The crossbar writes each hashed lookup into the
-request queue of its slice, sends one request a cycle to each slice while it
-holds that slice's credit, returns ``hc_credit`` as it reads a queue, keeps
-two result queues per slice (one per lane), and gathers each lane's four
-queues oldest first, by sequence number counted from ``rh*_head``, into one
-``rw*`` write a cycle.
+synchronizers. The crossbar is wiring only. It joins the front end's
+``rq*`` and ``rs*`` ports of slice n to the ports of the same names on
+``u_slice<n>``, with repeaters and no registers, so that each bus runs flop
+to flop between the two partitions' port registers.

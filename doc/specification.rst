@@ -9,9 +9,10 @@ Miramichi-FTE is the flow-table lookup engine of one 800 Gb/s virtual-switch
 pipeline of the DPU. It is built in ASAP7 for 1.49 GHz at the slow corner
 (SS, 0.63 V, 100 C). It holds 4,096 flows in four slices of 256 buckets with
 four ways each, and it answers two lookups per core cycle, one on each of two
-lookup lanes. A lookup is hashed in the front end, steered by the
-top-level crossbar to one slice, compared against the ways of one bucket and
-returned on the result lane of its lookup lane, in that lane's order.
+lookup lanes. A lookup is hashed and queued for its slice in the front end,
+carried over the top-level crossbar to that slice, compared against the ways
+of one bucket and returned on the result lane of its lookup lane, in that
+lane's order.
 
 Each flow belongs to an owner, which is a confidential VM. Flows are written
 only by update messages from the security processor on the mailbox, and a
@@ -28,8 +29,10 @@ Level      Module         Instances               Contents                      
                                                                                                               placed
                                                                                                               instances
 =========  =============  ======================  ==========================================================  =========
-Top        ``fte``                                crossbar, register bridge, port registers, clock and reset  18,000
-Front end  ``fte_front``  ``u_front``             hash, owner table, mailbox and SipHash, reorder buffers,    40,000
+Top        ``fte``                                crossbar buses, mailbox and result port registers,          18,000
+                                                  register bridge, clock and reset
+Front end  ``fte_front``  ``u_front``             hash, request queue per slice, result queues and gather,    40,000
+                                                  reorder buffers, owner table, mailbox and SipHash,
                                                   registers
 Slice      ``fte_slice``  ``u_slice0`` to         request issue, bucket lock, 8 SRAMs, ECC, compare, owner    55,000
                           ``u_slice3``            mask                                                        each
@@ -45,9 +48,12 @@ interface specification*, and the ports between the levels in *Miramichi-FTE
 partition ports*. Those two documents are binding for the ports, and this
 specification gives the plan of the design behind them.
 
-The RTL of the base revision is frozen at commit c45f747, the last commit
-that changed ``rtl/``. Later changes of the base are made to the layout and
-its scripts only. The owner-revocation revision is built on this RTL.
+The RTL of the base revision was first frozen at commit c45f747. It was
+reopened for one change, which moved the crossbar's request and result
+queues from the top into the front end (section 7.1), and it is frozen
+again at the commit that ends that change. Later changes of the base are
+made to the layout and its scripts only. The owner-revocation revision is
+built on this RTL.
 
 2 Function
 ==========
@@ -131,40 +137,49 @@ interface specification, section 3.2, gives it. The limit is 18 cycles.
 =================================================================  ===============  ======  =======
 Stage                                                              Level            Cycles  Edges
 =================================================================  ===============  ======  =======
-Lane input register, two hash stages, ``hl`` output register       front end        4       0 to 3
-Request queue and ``rq`` register                                  top              1       4
+Lane input register, two hash stages, issue register               front end        4       0 to 3
+Request queue and ``rq`` output register                           front end        1       4
 Slice input register                                               slice            1       5
 Lock check and SRAM address                                        slice            1       6
 SRAM read register                                                 slice            1       7
 ECC correction, compare and mask, result register                  slice            3       8 to 10
-Result-queue head register                                         top              1       11
-Gather and ``rw`` register                                         top              1       12
-Reorder-buffer port register                                       front end        1       13
-Reorder-buffer read, or bypass from the port register              front end        1       14
+``rs`` input register                                              front end        1       11
+Result-queue head register                                         front end        1       12
+Gather and reorder-buffer write register                           front end        1       13
+Reorder-buffer read, or bypass from the write register             front end        1       14
 ``rr`` output register                                             front end        1       15
 Result port register                                               top              1       16
 Total                                                                               17
 =================================================================  ===============  ======  =======
 
 The plan had 16 cycles. The head register in front of each gather adds one,
-so that the gather's modulo-64 age compare starts from a flop and not from a
-wire that crosses from a slice. The register on the reorder buffer's write
-port keeps every partition input registered, and the read bypass takes its
-cycle back.
+so that the gather's modulo-64 age compare starts from a flop and not from
+the input register of a bus that crossed the top. The gather's write
+register drives the reorder buffer's write port, and the read bypass takes
+that cycle back. No bus between the front end and a slice carries a pipeline
+register in the top, because each would add two cycles to every lookup
+(design review, row R22).
 
-The front end gives each lookup a 6-bit sequence number of its lane and sends
-the hashed lanes to the crossbar. The crossbar holds one request queue per
-slice, which both lanes can write in one cycle and the slice reads once a
-cycle. The front end holds a credit counter for each queue and stalls a lane
-whose target queue has no credit.
+The front end gives each lookup a 6-bit sequence number of its lane and
+writes it into the request queue of its slice. There is one request queue
+per slice, which both lanes can write in one cycle and which sends one
+request a cycle to its slice's request buffer while it holds a credit of
+that buffer. The lanes' issue stage holds a credit counter for each queue
+and stalls a lane whose target queue has no credit.
 
 A slice issues one bucket access a cycle and returns at most one result a
-cycle. The crossbar holds two result queues for each slice, one per lane, and
-a slice issues a lookup only while it holds a credit for a slot in the queue
-of that lookup's lane. A single result queue per slice would block one lane
-behind the other's head. For each lane, the crossbar gathers the heads of the
-four queues oldest first, by sequence number counted from the lane's reorder
-head, into one write a cycle into that lane's reorder buffer.
+cycle. The front end holds two result queues for each slice, one per lane,
+and a slice issues a lookup only while it holds a credit for a slot in the
+queue of that lookup's lane. A single result queue per slice would block one
+lane behind the other's head. For each lane, the front end gathers the heads
+of the four queues oldest first, by sequence number counted from the lane's
+reorder head, into one write a cycle into that lane's reorder buffer.
+
+The crossbar in the top (``fte_xbar``) is the set of buses between the front
+end's queues and the slices: a request bus ``rq*`` to each slice, a result
+bus ``rs*`` from each slice, and their credits. Every bus runs flop to flop
+between partition port registers, with only the top's wires and repeaters
+between them.
 
 4 Clocks and modes
 ==================
@@ -222,8 +237,10 @@ a copy of the leaf buffer of its nearest register, placed beside the pin, so
 that the SRAM is clocked with the registers that it exchanges data with.
 The port budgets are read again over the built tree, before timing repair,
 because they count from the mean clock arrival. At the top the partitions
-are sinks whose insertion delay the tree allows for, from their timing
-views.
+are sinks, and the top's tree balances its own registers to the insertion
+delay at each partition's clock pin, taken from the partition's timing
+view. The clock arrival at the port registers of two levels that meet then
+spreads by no more than 5% of the period.
 
 5 Resets
 ========
@@ -353,9 +370,9 @@ layouts are given in the interface specification, section 5.
 -----------
 
 The die is an L around the inline crypto engine, which sits in a notch that
-covers the whole northeast quarter of the bounding box. The partitions are
-stacked in the west arm as S0, S3, FE and S1 from north to south, with S2
-east of S1 in the south arm.
+covers the northeast quarter of the bounding box. The partitions are stacked
+in the west arm as S0, S3, FE and S1 from north to south, with S2 east of S1
+in the south arm.
 
 .. code-block:: text
 
@@ -369,72 +386,41 @@ east of S1 in the south arm.
       |   S1   |   S2   |
       +--------+--------+   results on the south edge below S1
 
-The first-pass dimensions are listed in the following table. Channels are 12
-um wide between the partitions and along the outer edges, and 6 um between
-the west arm and the notch, so that the notch's west edge lies on the
-bounding box's vertical centre line.
+Every channel of the top, between partitions and along the die edges, is
+11.88 um wide, within the 12 um limit. The west arm and the notch meet
+without a channel, because the partitions of the west arm have no pins on
+their east edges. The front end spans the width of the west arm, which the
+slices set, and its height follows from its area at 63% utilization.
 
-=======================================  ==========  ==========
-Item                                     Size (um)   Area (um2)
-=======================================  ==========  ==========
-Slice                                    180 x 160   28,800
-Front end                                180 x 92    16,560
-Bounding box                             396 x 632   250,272
-Notch (x 198 to 396, y 184 to 632)       198 x 448   88,704
-Die                                                  161,568
-Top channels                                         29,808
-=======================================  ==========  ==========
+The first full pass kept the request and result queues in the top. There
+they held about 6,300 um2 of cells, more than any partition, and the front
+end at 63% was only 121 um wide against 168.48 um for the slices. With 12 um
+channels, global routing of that top overflowed by 111,163 edges (run R4 in
+the run records), and 1,086 of the 1,534 nets across the cut east of S1
+joined only the top's queue cells. The queues and the gather were therefore
+moved into the front end, and the top keeps the buses between the
+partitions (section 3).
 
-The width is 12 + 180 + 12 + 180 + 12 = 396 um. The height holds five
-channels and the four stacked partitions (5 x 12 + 3 x 160 + 92 = 632 um).
-The notch begins at half the width (198 um). Its south edge lies 12 um above
-S2 at 184 um, well below half the height (316 um), and the notch therefore
-contains the northeast quarter. The outline is fixed from the first synthesis
-and the utilization targets.
-
-The outline as built follows from the first synthesis and from the first
-routing of the top, and its figures are listed in the following table.
+The outline is derived as in the following table. Sizes are multiples of
+the 2.16 um grid on which the partitions' pins stay on their tracks.
 
 =======================================  ==================  ==========
 Item                                     Size (um)           Area (um2)
 =======================================  ==================  ==========
 Slice                                    168.48 x 112.32     18,924
-Front end                                120.96 x 92.88      11,235
-Bounding box                             396.90 x 525.42     208,539
-Notch, from (180.43, 154.18)             216.47 x 371.24     80,362
-Die (L)                                                      128,177
+Front end                                168.48 x FE_H       (7.6)
+Channel                                  11.88
+Width, 3 channels and S1, S2             372.60
+Height, 5 channels, 3 slices and FE      384.84 + FE_H
+Notch, from (180.36, 136.08)             192.24 x (248.76
+                                         + FE_H)
 =======================================  ==================  ==========
 
-The channels as built are listed in the following table. Four of them are
-wider than the 12 um target, and each stands as an open item.
-
-=============================  ==========  ==============================================
-Channel                        Width (um)  Reason
-=============================  ==========  ==============================================
-Die edges, S3 to S0            11.9 to 12
-West of the front end          59.5        the front end is narrower than the slices
-Front end to S1, front end     30.0        the ports of the front end, S1, S3 and S2
-to S3                                      need about 2,250 tracks across the cut west of S2
-S1 to S2                       36.0        the result ports (section 7.3)
-=============================  ==========  ==============================================
-
-At its 63% utilization target the front end is 121 um wide, against 168 um
-for the slices above and below it. The front end must meet the notch at the
-inner corner, so a strip 59.5 um wide is left between its west edge and the
-die edge. The strip holds the crossbar, next to the front end's ``hl*`` and
-``rw*`` pins. A front end as wide as the slices would fall to about 35%
-utilization.
-
-With 12 um channels, global routing of the top overflowed by about 111,000
-edges. The front end's 1,400 ports and the slices' 470 each leave through the
-channels beside the front end, and every wire between the east arm and the
-rest of the top crosses the channel south of the notch or the south channel.
-The 30 um channels, the top's M6 over the front end and the empty east arm
-(section 7.5) brought the overflow to about 1,000 edges, all at the top of
-the channel between S1 and S2, where the result reads turn down across the
-westward ports of S2. Detailed routing left 40 to 46 faults there, and a
-36 um channel between S1 and S2 took the overflow to 19 edges (runs R3 to
-R6 in the run records).
+The notch begins at the east edge of the west arm, 180.36 um from the west
+edge, which is west of half the width (186.30 um). Its south edge is the
+north edge of the channel above S1 and S2, at 136.08 um, far below half the
+height. The notch therefore contains the northeast quarter of the bounding
+box. The front end's southeast corner meets the notch's southwest corner.
 
 7.2 Partitions
 --------------
@@ -442,22 +428,21 @@ R6 in the run records).
 The placement of the partitions is listed in the following table. Positions
 are the lower left corners of the partitions' outlines.
 
-============  ==========  ===============  ===========  ==============
-Partition     Instance    Origin (um)      Orientation  Pin edge
-============  ==========  ===============  ===========  ==============
-S1            u_slice1    (11.95, 11.88)   R0           north
-S2            u_slice2    (216.43, 11.88)  R0           north
-FE            u_front     (59.47, 154.18)  R0           west, north,
-                                                        south
-S3            u_slice3    (11.95, 277.02)  MX           south
-S0            u_slice0    (11.95, 401.22)  MX           south
-============  ==========  ===============  ===========  ==============
+============  ==========  ========================  ===========  ==============
+Partition     Instance    Origin (um)               Orientation  Pin edge
+============  ==========  ========================  ===========  ==============
+S1            u_slice1    (11.88, 11.88)            R0           north
+S2            u_slice2    (192.24, 11.88)           R0           north
+FE            u_front     (11.88, 136.08)           R0           west, north,
+                                                                 south
+S3            u_slice3    (11.88, 147.96 + FE_H)    MX           south
+S0            u_slice0    (11.88, 272.16 + FE_H)    MX           south
+============  ==========  ========================  ===========  ==============
 
-The front end sits in the inner corner of the L, with its southeast corner at
-the notch's southwest corner. S3 and S1 are its neighbours above and
-below, S2 touches the inner corner, and S0 is reached over S3. Each slice has
-its pins on one edge, and the slices above the front end are flipped (MX) so
-that all four face it.
+The front end sits in the inner corner of the L. S3 and S1 are its
+neighbours above and below, S2 touches the inner corner, and S0 is reached
+over S3. Each slice has its pins on one edge, and the slices above the front
+end are flipped (MX) so that all four face it.
 
 7.3 Pins
 --------
@@ -472,23 +457,30 @@ Ports                                  Edge    Position
 ``core_clk``, ``core_rst_n``           west    next to the lookup lanes
 ``mb_*``, ``reg_*``                    north   north edge of the west arm, above S0
 ``mgmt_clk``, ``mgmt_rst_n``           north   next to the register port
-``res0_*``, ``res1_*``                 south   below the channel between S1 and S2
+``res0_*``, ``res1_*``                 south   below the east half of S1
 ``scan_*``                             south   below the west half of S1
 =====================================  ======  ==========================================
+
+The front end's pins are placed by the edge that each bus leaves by. The
+request and result buses of S3 and S0, the update channel, the mailbox and
+the register requests leave its north edge. Those of S1 and S2, the update
+channel's copy for them and the in-order results leave its south edge, and
+the buses of S2 turn east in the channel between S1, S2 and the notch. The
+lookup lanes enter its west edge. Its east edge faces the notch and has no
+pins.
 
 The lookup lanes enter the front end's west edge directly. The mailbox and
 the result lanes are registered in the top's channels next to their pins,
 each with a buffer, so that ``mb_ready`` and ``res*_ready`` meet a flop
-directly (section 10.6). The result ports, queues included, fill the channel
-between S1 and S2, which runs from the south edge up to the front end's
-result reads at the east end of its south edge.
+directly (section 10.6). The result port registers lie in the channel along
+the south edge, below S1.
 
 7.4 Macros
 ----------
 
 The eight way macros of a slice stand upright in one row along the edge away
-from the slice's pins. They take 133.8 um of the 180 um width, and the rest
-holds their 2 um halos and the gaps on their pin sides, where the read
+from the slice's pins. They take 133.8 um of the 168.48 um width, and the
+rest holds their 2 um halos and the gaps on their pin sides, where the read
 registers are placed.
 
 The front end's two owner-table macros stand upright at its east end, with
@@ -497,47 +489,44 @@ end must therefore be at least 90 um tall. An 84 um macro with a 2 um halo
 above and below needs 88 um, and 1 um is kept at the front end's north and
 south edges. A macro turned by 90 degrees would put its M4 pins on a
 horizontal edge, which M4 cannot leave. The reorder buffers lie near the front
-end's south edge, above the result path.
+end's south edge, above the result path. The request and result queues of
+each slice are placed toward the edge that its buses leave by, S3 and S0 at
+the north edge and S1 and S2 at the south edge, with S2 at the east end.
 
 7.5 Routing
 -----------
 
 The slices route on M1 to M6. The front end routes its signals on M1 to M5,
 and M6 over it carries only its supply straps, so its abstract leaves M6
-open and the top runs horizontal wires over the front end on M6 between
+open and the top can run horizontal wires over the front end on M6 between
 those straps. The top routes up to M7. It crosses the slices vertically on
 M7 and runs horizontal wires only in the channels and over the front end.
-The signals of S0 and of the top's north ports cross S3 on M7, which has
-about 2,800 tracks over a 180 um slice at its 64 nm pitch.
-
-The top's cells stay out of the east arm and out of the south channel under
-the east half of S1, which have no rows, so that only the ports of S2 cross
-into the east arm and the result ports keep to their own channel.
-
-Note that the channel between S2 and the notch is the short horizontal path
-from S2 to the west arm. In 12 um it holds 250 M4 and 187 M6 tracks, fewer
-than the 466 port signals of a slice, so part of the wiring of S2 must use M2
-in that channel or go through the south channel.
+The buses of S0 and the top's north ports cross S3 on M7, which has about
+2,600 tracks over a 168.48 um slice at its 64 nm pitch.
 
 7.6 Utilization
 ---------------
 
-Utilization is the standard-cell area, with taps, buffers and clock tree but
-without fill and decap, over the core area less the macros and their halos.
-The targets at RTL freeze are listed in the following table, with the
-average instance area that the first-pass outline allows.
+Utilization is the standard-cell area, with taps and the placement's buffers
+but without fill and decap, over the core area less the macros and their
+halos. It is measured on the placed database of the frozen netlist. The
+routed figure, with the clock tree and the hold buffers, is recorded beside
+it. Hold buffering is reduced at its cause (clock skew between the
+neighbours of a scan chain, late SRAM clock pins) and not by a larger
+outline. The targets at RTL freeze are 59% for a slice and 63% for the front
+end.
 
-==========  ===============  ===========  ================  ====================
-Partition   Area for cells   Target       Planned           Average area per
-            (um2)                         instances         instance (um2)
-==========  ===============  ===========  ================  ====================
-Slice       14,213           59%          55,000            0.15
-Front end   12,122           63%          40,000            0.19
-==========  ===============  ===========  ================  ====================
+The macros with their halos take 20.72 x 88 um for each 256x128 macro and
+12.36 x 32 um for each 64x64 macro. The front end's core is 166.32 um wide,
+so its height is
 
-The area for cells is the outline less 20.72 x 88 um for each 256x128 macro
-and 12.36 x 32 um for each 64x64 macro, which are the macros with their
-halos.
+   FE_H = (A / 0.63 + 2 x 1,823.4 + 2 x 395.5) / 166.32 + 2.16 um,
+
+rounded up to the 2.16 um grid, where A is its placed standard-cell area at
+freeze. Before the move, the front end placed about 4,100 um2 of cells and
+the top's queues about 6,300 um2, so A is about 10,400 um2 and FE_H about
+128.5 um, above the 90 um that the owner-table macros need. This is an
+estimate, and the placed figure of the frozen netlist sets the outline.
 
 8 Power grid
 ============
@@ -746,7 +735,8 @@ Mailbox pin to front end, unregistered     671 - 360 - 20 - 201 = 90 ps    356 u
 Front end to result pin, unregistered      671 - 340 - 20 - 201 = 110 ps   184 um        58 ps     no margin
 Mailbox pin to top register                671 - 360 - 20 = 291 ps         at the pin    small     met
 Top register to partition                  671 - 20 - 201 = 450 ps         up to 356 um  112 ps    met
-Partition to partition                     671 - 20 - 2 x 201 = 249 ps     up to 364 um  115 ps    met
+Front end to S0, over S3                   671 - 20 - 2 x 201 = 249 ps     about 140 um  44 ps     met
+Front end to S2, along the channel         671 - 20 - 2 x 201 = 249 ps     about 180 um  56 ps     met
 Register pin to bridge                     4000 - 1800 - 20 = 2,180 ps     at the pin    small     met
 =========================================  ==============================  ============  ========  ==========
 
@@ -767,18 +757,22 @@ Flow control across a partition edge uses credits. A link carries one word a
 cycle when its depth is at least its credit loop, which is counted from the
 cycle in which the sender spends a credit to the first cycle in which it can
 spend it again. Each crossing of the top takes one cycle, and the credit
-pulse is registered at both ends. The depths, named as in ``fte_pkg``, are
+pulse is registered at both ends. The request queue's credits do not cross
+a partition edge, because the queue and the lanes' issue stage are both in
+the front end. The depths, named as in ``fte_pkg``, are
 listed in the following table with their planned loops.
 
 ===============  =====  ======  ===========================================================
 Constant         Depth  Loop    Reason for the depth
 ===============  =====  ======  ===========================================================
-``XQ_DEPTH``     8      5       the queue drains one request a cycle, and 3 spare entries
-                                absorb cycles in which both lanes target one slice
+``XQ_DEPTH``     8      2       the queue drains one request a cycle, and the spare entries
+                                absorb cycles in which both lanes target one slice; the
+                                queue and its counter are both in the front end
 ``SQ_DEPTH``     8      3       a lock lasts about five cycles, and the spare entries let
                                 lookups of other buckets pass those that wait
-``RQ_DEPTH``     4      8       one lane's results from one slice can arrive at 0.5 a
-                                cycle, twice the mean of 0.25 with uniform keys
+``RQ_DEPTH``     4      9       one lane's results from one slice can arrive at 0.44 a
+                                cycle, above the mean of 0.25 with uniform keys; the
+                                front end's ``rs`` input register is one cycle of the loop
 ``RP_DEPTH``     6      5       each lane must deliver one result a cycle, and one entry
                                 covers an added register in the loop
 ``MQ_DEPTH``     4      4       the mailbox can take one beat a cycle
