@@ -59,15 +59,13 @@ set_port_budget $port_budget \
   {lk0_valid lk0_data[*] lk1_valid lk1_data[*]} \
   {lk0_ready lk1_ready}
 
-# Hashed lookups to the crossbar
+# Request and result buses of the four slices
 set_port_budget $port_budget \
-  {hc_credit[*]} \
-  {hl0_valid hl0_slice[*] hl0_data[*] hl1_valid hl1_slice[*] hl1_data[*]}
+  {rq_credit[*] rs_valid[*] rs_data[*]} \
+  {rq_valid[*] rq_data[*] rs_credit[*]}
 
-# Results into the reorder buffers and out to the result ports
-set_port_budget $port_budget \
-  {rw0_valid rw0_seq[*] rw0_data[*] rw1_valid rw1_seq[*] rw1_data[*] rr0_credit rr1_credit} \
-  {rh0_head[*] rh1_head[*] rr0_valid rr0_data[*] rr1_valid rr1_data[*]}
+# In-order results out to the top's result ports
+set_port_budget $port_budget {rr0_credit rr1_credit} {rr0_valid rr0_data[*] rr1_valid rr1_data[*]}
 
 # Mailbox beats from the top's mailbox register
 set_port_budget $port_budget {fm_valid fm_last fm_data[*]} {fm_credit}

@@ -41,10 +41,11 @@
       "rtl/fte_front_regs.sv",
       "rtl/fte_front_rob.sv",
       "rtl/fte_front_update.sv",
+      "rtl/fte_front_req_queue.sv",
+      "rtl/fte_front_res_queue.sv",
+      "rtl/fte_front_gather.sv",
+      "rtl/fte_front_queues.sv",
       "rtl/fte_front.sv",
-      "rtl/fte_xbar_req_queue.sv",
-      "rtl/fte_xbar_res_queue.sv",
-      "rtl/fte_xbar_gather.sv",
       "rtl/fte_xbar.sv",
       "rtl/fte_reg_bridge_mgmt.sv",
       "rtl/fte_reg_bridge_core.sv",

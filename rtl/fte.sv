@@ -66,13 +66,12 @@ module fte
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
   // ---------------------------------------------------------------- boundary nets
-  logic                          hl0_valid;
-  logic [SLICE_W-1:0]            hl0_slice;
-  hreq_t                         hl0_data;
-  logic                          hl1_valid;
-  logic [SLICE_W-1:0]            hl1_slice;
-  hreq_t                         hl1_data;
-  logic [SLICES-1:0]             hc_credit;
+  logic [SLICES-1:0]             front_rq_valid;
+  sreq_t [SLICES-1:0]            front_rq_data;
+  logic [SLICES-1:0]             front_rq_credit;
+  logic [SLICES-1:0]             front_rs_valid;
+  sres_t [SLICES-1:0]            front_rs_data;
+  logic [SLICES-1:0][1:0]        front_rs_credit;
 
   logic [SLICES-1:0]             rq_valid;
   sreq_t [SLICES-1:0]            rq_data;
@@ -80,15 +79,6 @@ module fte
   logic [SLICES-1:0]             rs_valid;
   sres_t [SLICES-1:0]            rs_data;
   logic [SLICES-1:0][1:0]        rs_credit;
-
-  logic                          rw0_valid;
-  logic [LSEQ_W-1:0]             rw0_seq;
-  result_t                       rw0_data;
-  logic                          rw1_valid;
-  logic [LSEQ_W-1:0]             rw1_seq;
-  result_t                       rw1_data;
-  logic [LSEQ_W-1:0]             rh0_head;
-  logic [LSEQ_W-1:0]             rh1_head;
 
   logic                          rr0_valid;
   result_t                       rr0_data;
@@ -126,21 +116,12 @@ module fte
     .lk1_valid  (lk1_valid),
     .lk1_ready  (lk1_ready),
     .lk1_data   (lk1_data),
-    .hl0_valid  (hl0_valid),
-    .hl0_slice  (hl0_slice),
-    .hl0_data   (hl0_data),
-    .hl1_valid  (hl1_valid),
-    .hl1_slice  (hl1_slice),
-    .hl1_data   (hl1_data),
-    .hc_credit  (hc_credit),
-    .rw0_valid  (rw0_valid),
-    .rw0_seq    (rw0_seq),
-    .rw0_data   (rw0_data),
-    .rw1_valid  (rw1_valid),
-    .rw1_seq    (rw1_seq),
-    .rw1_data   (rw1_data),
-    .rh0_head   (rh0_head),
-    .rh1_head   (rh1_head),
+    .rq_valid   (front_rq_valid),
+    .rq_data    (front_rq_data),
+    .rq_credit  (front_rq_credit),
+    .rs_valid   (front_rs_valid),
+    .rs_data    (front_rs_data),
+    .rs_credit  (front_rs_credit),
     .rr0_valid  (rr0_valid),
     .rr0_data   (rr0_data),
     .rr0_credit (rr0_credit),
@@ -252,30 +233,18 @@ module fte
 
   // ---------------------------------------------------------------- crossbar
   fte_xbar u_xbar (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
-    .hl0_valid (hl0_valid),
-    .hl0_slice (hl0_slice),
-    .hl0_data  (hl0_data),
-    .hl1_valid (hl1_valid),
-    .hl1_slice (hl1_slice),
-    .hl1_data  (hl1_data),
-    .hc_credit (hc_credit),
-    .rq_valid  (rq_valid),
-    .rq_data   (rq_data),
-    .rq_credit (rq_credit),
-    .rs_valid  (rs_valid),
-    .rs_data   (rs_data),
-    .rs_credit (rs_credit),
-    .rw0_valid (rw0_valid),
-    .rw0_seq   (rw0_seq),
-    .rw0_data  (rw0_data),
-    .rw1_valid (rw1_valid),
-    .rw1_seq   (rw1_seq),
-    .rw1_data  (rw1_data),
-    .rh0_head  (rh0_head),
-    .rh1_head  (rh1_head)
+    .front_rq_valid  (front_rq_valid),
+    .front_rq_data   (front_rq_data),
+    .front_rq_credit (front_rq_credit),
+    .front_rs_valid  (front_rs_valid),
+    .front_rs_data   (front_rs_data),
+    .front_rs_credit (front_rs_credit),
+    .slice_rq_valid  (rq_valid),
+    .slice_rq_data   (rq_data),
+    .slice_rq_credit (rq_credit),
+    .slice_rs_valid  (rs_valid),
+    .slice_rs_data   (rs_data),
+    .slice_rs_credit (rs_credit)
   );
 
   // ---------------------------------------------------------------- mailbox port, north edge

@@ -5,63 +5,53 @@
 module fte_front
   import fte_pkg::*;
 (
-  input  logic                    core_clk,
-  input  logic                    core_rst_n,
+  input  logic                     core_clk,
+  input  logic                     core_rst_n,
 
-  input  logic                    lk0_valid,
-  output logic                    lk0_ready,
-  input  logic [LOOKUP_W-1:0]     lk0_data,
-  input  logic                    lk1_valid,
-  output logic                    lk1_ready,
-  input  logic [LOOKUP_W-1:0]     lk1_data,
+  input  logic                     lk0_valid,
+  output logic                     lk0_ready,
+  input  logic [LOOKUP_W-1:0]      lk0_data,
+  input  logic                     lk1_valid,
+  output logic                     lk1_ready,
+  input  logic [LOOKUP_W-1:0]      lk1_data,
 
-  output logic                    hl0_valid,
-  output logic [SLICE_W-1:0]      hl0_slice,
-  output logic [HREQ_W-1:0]       hl0_data,
-  output logic                    hl1_valid,
-  output logic [SLICE_W-1:0]      hl1_slice,
-  output logic [HREQ_W-1:0]       hl1_data,
-  input  logic [SLICES-1:0]       hc_credit,
+  output logic [SLICES-1:0]        rq_valid,
+  output logic [SLICES*SREQ_W-1:0] rq_data,
+  input  logic [SLICES-1:0]        rq_credit,
+  input  logic [SLICES-1:0]        rs_valid,
+  input  logic [SLICES*SRES_W-1:0] rs_data,
+  output logic [2*SLICES-1:0]      rs_credit,
 
-  input  logic                    rw0_valid,
-  input  logic [LSEQ_W-1:0]       rw0_seq,
-  input  logic [RESULT_W-1:0]     rw0_data,
-  input  logic                    rw1_valid,
-  input  logic [LSEQ_W-1:0]       rw1_seq,
-  input  logic [RESULT_W-1:0]     rw1_data,
-  output logic [LSEQ_W-1:0]       rh0_head,
-  output logic [LSEQ_W-1:0]       rh1_head,
+  output logic                     rr0_valid,
+  output logic [RESULT_W-1:0]      rr0_data,
+  input  logic                     rr0_credit,
+  output logic                     rr1_valid,
+  output logic [RESULT_W-1:0]      rr1_data,
+  input  logic                     rr1_credit,
 
-  output logic                    rr0_valid,
-  output logic [RESULT_W-1:0]     rr0_data,
-  input  logic                    rr0_credit,
-  output logic                    rr1_valid,
-  output logic [RESULT_W-1:0]     rr1_data,
-  input  logic                    rr1_credit,
+  input  logic                     fm_valid,
+  input  logic                     fm_last,
+  input  logic [MB_W-1:0]          fm_data,
+  output logic                     fm_credit,
 
-  input  logic                    fm_valid,
-  input  logic                    fm_last,
-  input  logic [MB_W-1:0]         fm_data,
-  output logic                    fm_credit,
+  output logic                     init_done,
+  output logic [SLICES-1:0]        up_valid,
+  output logic [UP_W-1:0]          up_data,
+  input  logic [SLICES-1:0]        us_valid,
+  input  logic [SLICES*US_W-1:0]   us_data,
+  input  logic [SLICES-1:0]        sw_done,
 
-  output logic                    init_done,
-  output logic [SLICES-1:0]       up_valid,
-  output logic [UP_W-1:0]         up_data,
-  input  logic [SLICES-1:0]       us_valid,
-  input  logic [SLICES*US_W-1:0]  us_data,
-  input  logic [SLICES-1:0]       sw_done,
+  input  logic                     cr_valid,
+  input  logic                     cr_we,
+  input  logic [REG_ADDR_W-1:0]    cr_addr,
+  input  logic [REG_DATA_W-1:0]    cr_wdata,
+  output logic                     cr_ack,
+  output logic [REG_DATA_W-1:0]    cr_rdata,
 
-  input  logic                    cr_valid,
-  input  logic                    cr_we,
-  input  logic [REG_ADDR_W-1:0]   cr_addr,
-  input  logic [REG_DATA_W-1:0]   cr_wdata,
-  output logic                    cr_ack,
-  output logic [REG_DATA_W-1:0]   cr_rdata,
-
-  input  logic                    scan_en,
-  input  logic                    scan_mode,
-  input  logic [PART_CHAINS-1:0]  scan_in,
-  output logic [PART_CHAINS-1:0]  scan_out
+  input  logic                     scan_en,
+  input  logic                     scan_mode,
+  input  logic [PART_CHAINS-1:0]   scan_in,
+  output logic [PART_CHAINS-1:0]   scan_out
 );
 
   logic               rst_n;
@@ -76,6 +66,22 @@ module fte_front
   logic               issue_grant1;
   logic               delivered0;
   logic               delivered1;
+
+  logic               hl0_valid;
+  logic [SLICE_W-1:0] hl0_slice;
+  hreq_t              hl0_data;
+  logic               hl1_valid;
+  logic [SLICE_W-1:0] hl1_slice;
+  hreq_t              hl1_data;
+  logic [SLICES-1:0]  hc_credit;
+  logic               rw0_valid;
+  logic [LSEQ_W-1:0]  rw0_seq;
+  result_t            rw0_data;
+  logic               rw1_valid;
+  logic [LSEQ_W-1:0]  rw1_seq;
+  result_t            rw1_data;
+  logic [LSEQ_W-1:0]  rh0_head;
+  logic [LSEQ_W-1:0]  rh1_head;
 
   logic               beat_valid;
   logic               beat_last;
@@ -185,6 +191,34 @@ module fte_front
     .request1  (issue_request1),
     .slice1    (issue_slice1),
     .grant1    (issue_grant1)
+  );
+
+  // ---------------------------------------------------------------- request and result queues
+  fte_front_queues u_queues (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .hl0_valid (hl0_valid),
+    .hl0_slice (hl0_slice),
+    .hl0_data  (hl0_data),
+    .hl1_valid (hl1_valid),
+    .hl1_slice (hl1_slice),
+    .hl1_data  (hl1_data),
+    .hc_credit (hc_credit),
+    .rq_valid  (rq_valid),
+    .rq_data   (rq_data),
+    .rq_credit (rq_credit),
+    .rs_valid  (rs_valid),
+    .rs_data   (rs_data),
+    .rs_credit (rs_credit),
+    .rw0_valid (rw0_valid),
+    .rw0_seq   (rw0_seq),
+    .rw0_data  (rw0_data),
+    .rw1_valid (rw1_valid),
+    .rw1_seq   (rw1_seq),
+    .rw1_data  (rw1_data),
+    .rh0_head  (rh0_head),
+    .rh1_head  (rh1_head)
   );
 
   // ---------------------------------------------------------------- reorder buffers

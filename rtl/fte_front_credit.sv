@@ -18,7 +18,6 @@ module fte_front_credit
   output logic               grant1
 );
 
-  logic [SLICES-1:0]   returned;
   logic [XQ_DEPTH-1:0] credit [SLICES];
   logic [SLICES-1:0]   has_one;
   logic [SLICES-1:0]   has_two;
@@ -26,24 +25,17 @@ module fte_front_credit
   logic                contended;
   logic                lane1_first;
 
-  // ---------------------------------------------------------------- returned credits
-  // The port lands on plain flops. The crossbar's credit flops are reset,
-  // so these hold 0 when the reset ends.
-  always_ff @(posedge clk) begin
-    returned <= hc_credit;
-  end
-
   // ---------------------------------------------------------------- counters
   // Each count is a thermometer code, so that one and two credits are read
   // from single bits. A credit returned in this cycle can be spent at once,
-  // which keeps the loop through the crossbar at five cycles.
+  // which keeps the loop through the request queue at two cycles.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic       take0;
     logic       take1;
     logic [1:0] taken;
 
-    assign has_one[s] = credit[s][0] | returned[s];
-    assign has_two[s] = credit[s][1] | (credit[s][0] & returned[s]);
+    assign has_one[s] = credit[s][0] | hc_credit[s];
+    assign has_two[s] = credit[s][1] | (credit[s][0] & hc_credit[s]);
     assign take0      = grant0 & (slice0 == SLICE_W'(s));
     assign take1      = grant1 & (slice1 == SLICE_W'(s));
     assign taken      = 2'(take0) + 2'(take1);
@@ -52,7 +44,7 @@ module fte_front_credit
       if (!rst_n) begin
         credit[s] <= '1;
       end else begin
-        case ({returned[s], taken})
+        case ({hc_credit[s], taken})
           3'b001:  credit[s] <= credit[s] >> 1;
           3'b010:  credit[s] <= credit[s] >> 2;
           3'b100:  credit[s] <= {credit[s][XQ_DEPTH-2:0], 1'b1};

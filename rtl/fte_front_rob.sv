@@ -22,9 +22,6 @@ module fte_front_rob
 
   localparam int ENTRIES = 1 << LSEQ_W;
 
-  logic                arrived;
-  logic [LSEQ_W-1:0]   arrived_seq;
-  logic [RESULT_W-1:0] arrived_data;
   logic                written;
   logic [LSEQ_W-1:0]   written_seq;
   logic [ENTRIES-1:0]  filled;
@@ -34,32 +31,26 @@ module fte_front_rob
   logic                head_clk;
   logic [RP_DEPTH-1:0] credit;
   logic                head_stored;
-  logic                head_arrived;
+  logic                head_incoming;
   logic                read;
   logic                read_q;
   logic                bypass_q;
   logic [RESULT_W-1:0] bypass_data;
   logic [63:0]         read_data;
 
-  // ---------------------------------------------------------------- port registers
-  // Input ports land on plain flops. The macro's write pins need hold
-  // padding at the fast corner, which a port path has no room for. The
-  // sending registers in the top are reset, so these hold 0 when the reset
-  // ends.
+  // ---------------------------------------------------------------- port register
+  // The top's result port sends its credit from a reset flop
   always_ff @(posedge clk) begin
-    arrived      <= rw_valid;
-    arrived_seq  <= rw_seq;
-    arrived_data <= rw_data;
-    delivered    <= rr_credit;
+    delivered <= rr_credit;
   end
 
   // ---------------------------------------------------------------- buffer
   fte_regfile_64x64 u_buffer (
     .clk   (clk),
-    .we    (arrived),
-    .waddr (arrived_seq),
-    .wdata ({{(64 - RESULT_W){1'b0}}, arrived_data}),
-    .re    (read & ~head_arrived),
+    .we    (rw_valid),
+    .waddr (rw_seq),
+    .wdata ({{(64 - RESULT_W){1'b0}}, rw_data}),
+    .re    (read & ~head_incoming),
     .raddr (head),
     .rdata (read_data)
   );
@@ -69,8 +60,8 @@ module fte_front_rob
       written     <= 1'b0;
       written_seq <= '0;
     end else begin
-      written     <= arrived;
-      written_seq <= arrived_seq;
+      written     <= rw_valid;
+      written_seq <= rw_seq;
     end
   end
 
@@ -79,12 +70,12 @@ module fte_front_rob
   // its filled flag. A credit returned in this cycle is spent at once,
   // because the loop through the top's result port is five cycles long.
   // A head that was written at the last edge is read from the macro before
-  // its filled flag is set. A head still in the port register is taken
-  // from there, as the macro writes it only at the coming edge. This keeps
-  // the port register out of the latency.
-  assign head_stored  = (|(filled & head_select)) | (written & (written_seq == head));
-  assign head_arrived = arrived & (arrived_seq == head);
-  assign read         = (head_stored | head_arrived) & (credit[0] | delivered);
+  // its filled flag is set. A head still in the gather's write register is
+  // taken from there, as the macro writes it only at the coming edge. This
+  // keeps the write register out of the latency.
+  assign head_stored   = (|(filled & head_select)) | (written & (written_seq == head));
+  assign head_incoming = rw_valid & (rw_seq == head);
+  assign read          = (head_stored | head_incoming) & (credit[0] | delivered);
 
   fte_clock_gate u_head_gate (
     .clk     (clk),
@@ -144,13 +135,13 @@ module fte_front_rob
       rr_valid <= 1'b0;
     end else begin
       read_q   <= read;
-      bypass_q <= head_arrived;
+      bypass_q <= head_incoming;
       rr_valid <= read_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    bypass_data <= arrived_data;
+    bypass_data <= rw_data;
   end
 
   always_ff @(posedge clk) begin

@@ -34,9 +34,9 @@ package fte_pkg;
 
   // ---------------------------------------------------------------- queues
   // Credits on every boundary start at these depths after core reset.
-  localparam int XQ_DEPTH    = 8;    // crossbar request queue per slice
+  localparam int XQ_DEPTH    = 8;    // request queue per slice, in the front end
   localparam int SQ_DEPTH    = 8;    // slice request buffer
-  localparam int RQ_DEPTH    = 4;    // crossbar result queue per slice and lane
+  localparam int RQ_DEPTH    = 4;    // result queue per slice and lane, in the front end
   localparam int RP_DEPTH    = 6;    // result port buffer per lane (covers the credit loop)
   localparam int MQ_DEPTH    = 4;    // front-end mailbox beat buffer
   localparam int OUTSTANDING = 64;   // lookups per lane, acceptance to delivery

@@ -1,8 +1,8 @@
 // ============================================================================
-// fte_xbar_res_queue.sv: result queue of one slice and lane
+// fte_front_res_queue.sv: result queue of one slice and lane
 // ============================================================================
 
-module fte_xbar_res_queue
+module fte_front_res_queue
   import fte_pkg::*;
 (
   input  logic              clk,

@@ -1,8 +1,8 @@
 // ============================================================================
-// fte_xbar_gather.sv: oldest-first result gather of one lane
+// fte_front_gather.sv: oldest-first result gather of one lane
 // ============================================================================
 
-module fte_xbar_gather
+module fte_front_gather
   import fte_pkg::*;
 (
   input  logic                           clk,

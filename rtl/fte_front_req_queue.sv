@@ -1,8 +1,8 @@
 // ============================================================================
-// fte_xbar_req_queue.sv: crossbar request queue of one slice
+// fte_front_req_queue.sv: request queue of one slice
 // ============================================================================
 
-module fte_xbar_req_queue
+module fte_front_req_queue
   import fte_pkg::*;
 (
   input  logic  clk,
@@ -114,7 +114,7 @@ module fte_xbar_req_queue
   end
 
   // ---------------------------------------------------------------- output registers
-  // hc_credit repeats rq_valid in a flop of its own, placed towards the front end
+  // hc_credit repeats rq_valid in a flop of its own, placed next to the issue stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_valid  <= 1'b0;
