@@ -1,6 +1,6 @@
-============================
+=============================
 Miramichi-FTE partition ports
-============================
+=============================
 
 1 Conventions
 =============
@@ -24,7 +24,10 @@ The ports of the front end are listed in the following table.
 =================  ====  =====  =============================================================
 Port               Dir   Width  Function
 =================  ====  =====  =============================================================
-``lk0_*, lk1_*``   in    178    lookup lanes, straight from the top-level ports
+``lk0_valid``      in    1      lookup lane 0, straight from the top-level port
+``lk0_data``       in    176    the lookup word
+``lk0_ready``      out   1      lane 0 accepts a lookup
+``lk1_*``                       lane 1, as lane 0
 ``rq_valid``       out   4      lookup for slice n, from its request queue
 ``rq_data``        out   724    four ``sreq_t``: {lane, hreq_t}, slice n in bits [181n+180:181n]
 ``rq_credit``      in    4      a request buffer slot of slice n was freed (``SQ_DEPTH``)

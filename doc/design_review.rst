@@ -9,9 +9,13 @@ The plan was worked through concrete cases before design work, and the
 faults found were fixed in the plan. Rows R1 to R9 come from the review of the
 first plan, rows R10 to R15 from a second reading of the plan against its own
 rules, row R16 from the derivation of the queue depths in the
-specification, section 10.7, rows R17 to R19 from the protocol models, and
-row R20 from the first routing of the top. The faults are listed in the following table,
-with the fix and the test or run that covers each.
+specification, section 10.7, rows R17 to R19 from the protocol models,
+row R20 from the first routing of the top, rows R21 to R23 from the review
+of the plan's second round, in which the crossbar's queues moved into the
+front end, and rows R24 to R28 from a reading of the changed specification
+by a reader who had only the requirements and that specification. The
+faults are listed in the following table, with the fix and the test or run
+that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +240,95 @@ with the fix and the test or run that covers each.
        of the top (specification, sections 7.1 and 7.5). The wider channels
        stand as open items against the 12 um target.
      - Runs R3 to R6 (global and detailed routing of the top).
+
+   * - R21
+     - The plan gave each result lane a two-entry skid buffer in the top.
+       With the front end's output register between the reorder buffer and
+       the top, ``res0_ready`` falling at edge t leaves two results in flight
+       beyond the two entries, and they are lost. On two credits instead, a
+       freed entry refills in three to four cycles, which caps the lane at
+       1.0 to 1.33 lookups a cycle. A run that never drops ``res*_ready``
+       cannot see it. The design holds six entries on credits.
+     - high
+     - Each result lane's buffer in the top is fed on credits and covers the
+       loop (specification, section 10.7).
+     - Bench run ``+test=r21``: ``res*_ready`` drops for 1, 2, 3 and 5 cycles
+       in a full-rate stream on both lanes, every result is checked in
+       order, and each lane is back at full rate afterwards.
+   * - R22
+     - A pipeline register where a route cannot meet its budget costs two
+       cycles a lookup (request and result bus), which takes the 17 cycles
+       to 19 against 18, and the revocation revision must keep the latency
+       while it lengthens the hit path.
+     - medium
+     - No slice bus carries a pipeline register. The longest routes (about
+       140 um to S0 and 180 um to S2) fit the top's 70% of the period with
+       repeaters, and the queue's output register is the front end's port
+       register (specification, section 3).
+     - Bench run ``+test=latency`` (at most 18 cycles) on the repartitioned
+       RTL; routed timing of the ``rq*`` and ``rs*`` routes at the top at SS
+       in the flat timing check.
+   * - R23
+     - The plan still sent hashed lanes ``hl0_*`` and ``hl1_*`` to the
+       crossbar. A port budget or structure check written from it would
+       match nothing while the real per-slice buses went unconstrained.
+     - low
+     - The buses are named ``rq*`` and ``rs*`` with their credits (partition
+       ports, section 2).
+     - The routed-database check's unmatched-constraint and
+       unconstrained-endpoint items at the top and at the front end.
+   * - R24
+     - Every net of S2 enters it through its north edge, so about 466 nets
+       cross the cut east of S1 in the 11.88 um channel above S1 and S2,
+       which holds 247 M4 and 185 M6 tracks, 432 in all. Only M2 makes up
+       the difference, at about 60% of every horizontal track over 180 um.
+     - high
+     - The channel's track budget is given in the specification, section
+       7.5. The buses take the channel, and the rest may route over S1 on
+       M7 and through the south channel (about 370 um, 115 ps, within the
+       budget).
+     - Global routing of the top with zero overflow before detailed routing
+       (run records, runs R13 on).
+   * - R25
+     - The outline table summed the height as 384.84 um plus the front
+       end's, 11.52 um short of five channels and three slices (396.36 um),
+       which left no channel north of S0 for the mailbox register and the
+       north pins. The notch's height was short by the same amount.
+     - medium
+     - The height is 396.36 um plus the front end's, and the notch 192.24 um
+       by 260.28 um plus the front end's (specification, section 7.1).
+     - The floorplan check's channel widths on the placed top, and the
+       sign-off command's placement check.
+   * - R26
+     - The specification placed the eight way macros of a slice in one row
+       with 2 um halos on both sides, which leaves 0.34 um beside each macro
+       for the read registers that section 10.4 puts at the pins.
+     - medium
+     - The macros of a way face each other across a channel of about 8 um
+       that holds their read registers, and neighbouring ways stand back to
+       back (specification, section 7.4), as the slice is built.
+     - The floorplan check's macro orientation on the placed slice, and the
+       routed slack of the SRAM read paths at SS.
+   * - R27
+     - The partition ports list one ``up_data`` port, but the specification
+       sent the update channel out of the north edge and a copy out of the
+       south edge. The lookup lanes were listed as 178 input bits, though
+       ``lk*_ready`` is an output.
+     - low
+     - The update word leaves the south edge only, and the top carries it
+       over the front end on M7 to S3 and S0. The lookup ports are listed by
+       direction (partition ports, section 2).
+     - Routed timing of ``up_data`` at the top at SS in the flat timing
+       check.
+   * - R28
+     - The outline put partitions at 11.88 um, which is half a 0.048 um
+       track off the top's M5 grid, so every M5 pin of the west arm's
+       partitions would stand between two of the top's tracks.
+     - low
+     - The origins lie on 0.144 um in x and on 0.27 um or 0.192 um in y,
+       with the channel snapped down onto them (specification, section 7.1).
+     - The router's pin access at every partition pin (zero router faults
+       on the routed top).
 
 2 Status of the runs
 ====================

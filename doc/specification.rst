@@ -401,8 +401,13 @@ joined only the top's queue cells. The queues and the gather were therefore
 moved into the front end, and the top keeps the buses between the
 partitions (section 3).
 
-The outline is derived as in the following table. Sizes are multiples of
-the 2.16 um grid on which the partitions' pins stay on their tracks.
+The outline is derived as in the following table. The partitions' sizes are
+multiples of 2.16 um, a whole number of sites, rows and M4 and M5 tracks.
+Their origins lie on the top's track grids, 0.144 um in x and 0.27 um (slices)
+or 0.192 um (front end) in y, so that every partition pin stays on a track of
+the top. The channel of 12 um is snapped down onto these grids, which gives
+the 11.88 um to 11.95 um of the table, and the floorplan script computes the
+exact origins.
 
 =======================================  ==================  ==========
 Item                                     Size (um)           Area (um2)
@@ -411,8 +416,8 @@ Slice                                    168.48 x 112.32     18,924
 Front end                                168.48 x FE_H       (7.6)
 Channel                                  11.88
 Width, 3 channels and S1, S2             372.60
-Height, 5 channels, 3 slices and FE      384.84 + FE_H
-Notch, from (180.36, 136.08)             192.24 x (248.76
+Height, 5 channels, 3 slices and FE      396.36 + FE_H
+Notch, from (180.36, 136.08)             192.24 x (260.28
                                          + FE_H)
 =======================================  ==================  ==========
 
@@ -462,12 +467,14 @@ Ports                                  Edge    Position
 =====================================  ======  ==========================================
 
 The front end's pins are placed by the edge that each bus leaves by. The
-request and result buses of S3 and S0, the update channel, the mailbox and
-the register requests leave its north edge. Those of S1 and S2, the update
-channel's copy for them and the in-order results leave its south edge, and
-the buses of S2 turn east in the channel between S1, S2 and the notch. The
-lookup lanes enter its west edge. Its east edge faces the notch and has no
-pins.
+request and result buses of S3 and S0, their status on the update channel,
+the mailbox and the register requests leave its north edge. The buses of S1
+and S2, their status, the update word and the in-order results leave its
+south edge, and the buses of S2 turn east in the channel between S1, S2 and
+the notch. The update word has one pin a bit, and the top carries it from
+the south edge to S3 and S0 over the front end on M7 (about 280 um to S0,
+87 ps). The lookup lanes enter its west edge. Its east edge faces the notch
+and has no pins.
 
 The lookup lanes enter the front end's west edge directly. The mailbox and
 the result lanes are registered in the top's channels next to their pins,
@@ -479,9 +486,11 @@ the south edge, below S1.
 ----------
 
 The eight way macros of a slice stand upright in one row along the edge away
-from the slice's pins. They take 133.8 um of the 168.48 um width, and the
-rest holds their 2 um halos and the gaps on their pin sides, where the read
-registers are placed.
+from the slice's pins. The two macros of a way face each other, pins inward,
+across a channel in which their read registers are placed, and neighbouring
+ways stand back to back. Each way takes one eighth of the core's width, so
+the four channels are each about 8 um wide, with the halos on the macros'
+backs.
 
 The front end's two owner-table macros stand upright at its east end, with
 their pins facing west and a gap for the pins of the eastern one. The front
@@ -503,6 +512,16 @@ those straps. The top routes up to M7. It crosses the slices vertically on
 M7 and runs horizontal wires only in the channels and over the front end.
 The buses of S0 and the top's north ports cross S3 on M7, which has about
 2,600 tracks over a 168.48 um slice at its 64 nm pitch.
+
+Every net of S2 enters it through its north edge, so about 466 nets (its
+request and result buses, update word, status, scan and clock) cross the cut
+east of S1. The channel above S1 and S2 offers about 247 tracks on M4, 185
+on M6 and 330 on M2 in 11.88 um, less its supply straps. The request and
+result buses take that channel. The router may take the rest down over S1
+on M7, east in the channel along the south edge and up over S2 on M7, which
+is about 370 um (115 ps) and fits the budget of a partition-to-partition
+path. The floorplan is judged at global routing with zero overflow before
+detailed routing.
 
 7.6 Utilization
 ---------------
@@ -704,8 +723,8 @@ an estimate, because it rests on the typical-only macro model.
 
 On the address side, the macro's setup time is 50 ps, or 58 ps with derate
 and OCV. The lock check and the issue select drive the macro's address and
-enable directly in cycle 7, and the macro samples them at the end of that
-cycle.
+enable directly in the cycle that ends at edge 6, and the macro samples
+them at that edge.
 
 10.5 Slice bandwidth
 --------------------
@@ -731,17 +750,19 @@ the main paths are listed in the following table.
 Path                                       Budget                          Length        Wire      Result
 =========================================  ==============================  ============  ========  ==========
 Lookup pin to front-end input register     671 - 270 - 20 - 201 = 180 ps   12 um         4 ps      met
-Mailbox pin to front end, unregistered     671 - 360 - 20 - 201 = 90 ps    356 um        112 ps    fails
-Front end to result pin, unregistered      671 - 340 - 20 - 201 = 110 ps   184 um        58 ps     no margin
+Mailbox pin to front end, unregistered     671 - 360 - 20 - 201 = 90 ps    260 um        81 ps     no margin
+Front end to result pin, unregistered      671 - 340 - 20 - 201 = 110 ps   136 um        42 ps     no margin
 Mailbox pin to top register                671 - 360 - 20 = 291 ps         at the pin    small     met
-Top register to partition                  671 - 20 - 201 = 450 ps         up to 356 um  112 ps    met
+Top register to partition                  671 - 20 - 201 = 450 ps         up to 260 um  81 ps     met
 Front end to S0, over S3                   671 - 20 - 2 x 201 = 249 ps     about 140 um  44 ps     met
 Front end to S2, along the channel         671 - 20 - 2 x 201 = 249 ps     about 180 um  56 ps     met
 Register pin to bridge                     4000 - 1800 - 20 = 2,180 ps     at the pin    small     met
 =========================================  ==============================  ============  ========  ==========
 
-The mailbox pins are 356 um from the front end (three channels, S0 and S3),
-and the result pins 184 um (two channels and S1). The unregistered result
+The mailbox pins are 260 um from the front end (three channels, S0 and S3),
+and the result pins 136 um (two channels and S1). Each budget must also hold
+the spread of clock arrival between the two levels' registers, up to 5% of
+the period (33.6 ps). The unregistered result
 path leaves about 50 ps for the top's repeaters and the output stage into
 10 fF, which RVT repeaters do not meet with margin. The mailbox and the
 result lanes are therefore registered in the top's channels next to their
@@ -768,7 +789,7 @@ Constant         Depth  Loop    Reason for the depth
 ``XQ_DEPTH``     8      2       the queue drains one request a cycle, and the spare entries
                                 absorb cycles in which both lanes target one slice; the
                                 queue and its counter are both in the front end
-``SQ_DEPTH``     8      3       a lock lasts about five cycles, and the spare entries let
+``SQ_DEPTH``     8      4       a lock lasts about five cycles, and the spare entries let
                                 lookups of other buckets pass those that wait
 ``RQ_DEPTH``     4      9       one lane's results from one slice can arrive at 0.44 a
                                 cycle, above the mean of 0.25 with uniform keys; the
@@ -794,7 +815,7 @@ Each lane counts its lookups between acceptance and delivery on its result
 port, and ``lk*_ready`` falls at 64. The 6-bit lane sequence number and the
 64-entry reorder buffer therefore never wrap onto an unread result. At one
 lookup a cycle and a latency of 17 cycles, a lane holds 17 lookups in steady
-state. The limit of 64 leaves 48 cycles for lock waits, slices that fall
+state. The limit of 64 leaves 47 cycles for lock waits, slices that fall
 behind and a held result port before the lane stops.
 
 11 Owner revocation revision
