@@ -84,9 +84,9 @@
       "+test=r4",
       "+test=r5",
       "+test=r6",
-      "+test=registers",
       "+test=r18",
-      "+test=r19"
+      "+test=r19",
+      "+test=r21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,9 +72,9 @@
       "+test=r4",
       "+test=r5",
       "+test=r6",
-      "+test=registers",
       "+test=r18",
-      "+test=r19"
+      "+test=r19",
+      "+test=r21"
     ],
     "instance": "dut.u_slice0"
   },

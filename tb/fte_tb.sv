@@ -306,6 +306,9 @@ module fte_tb;
   int          either_after = 0;
   logic [1:0]  head_seen = '0;
   int          ready_mode [2] = '{1, 1};
+  int          drop_left [2] = '{0, 0};
+  bit          dropping [2] = '{0, 0};
+  int          drops_met [2] = '{0, 0};
   int          flush_seen = 0;
 
   // Throughput window
@@ -316,7 +319,10 @@ module fte_tb;
   int          window_tail = 0;
   real         window_min = 0.0;
   bit          window_figure = 0;
+  bit          window_each = 0;
   longint      window_base [2] = '{0, 0};
+  longint      window_start_accepted [2] = '{0, 0};
+  longint      window_start_delivered [2] = '{0, 0};
   longint      window_start_cycle = 0;
   longint      window_start_count = 0;
   longint      window_start_beats = 0;
@@ -334,6 +340,9 @@ module fte_tb;
   task automatic close_window();
     longint cycles = core_cycle - window_start_cycle;
     real    rate = real'(window_count() - window_start_count) / real'(cycles);
+    real    lane_min = window_min / real'($countones(window_lanes));
+    real    lane_accepted;
+    real    lane_delivered;
     window_armed = 0;
     window_open  = 0;
     $display("NOTE lanes %b: %0.4f lookups per cycle over %0d cycles, with %0d mailbox beats",
@@ -344,6 +353,20 @@ module fte_tb;
     if (rate < window_min) begin
       fail($sformatf("lanes %b sustained %0.4f lookups per cycle over %0d cycles, below %0.2f",
                      window_lanes, rate, cycles, window_min));
+    end
+
+    // Each lane on its own, at the lookup port and at the result port
+    for (int lane = 0; lane < 2; lane++) begin
+      if (window_each && window_lanes[lane]) begin
+        lane_accepted  = real'(accepted[lane] - window_start_accepted[lane]) / real'(cycles);
+        lane_delivered = real'(delivered[lane] - window_start_delivered[lane]) / real'(cycles);
+        $display("NOTE lane %0d: %0.4f lookups accepted and %0.4f results delivered per cycle over %0d cycles, at least %0.3f each",
+                 lane, lane_accepted, lane_delivered, cycles, lane_min);
+        if (lane_accepted < lane_min || lane_delivered < lane_min) begin
+          fail($sformatf("lane %0d accepted %0.4f lookups and delivered %0.4f results per cycle over %0d cycles, below %0.3f",
+                         lane, lane_accepted, lane_delivered, cycles, lane_min));
+        end
+      end
     end
   endtask
 
@@ -438,11 +461,22 @@ module fte_tb;
           lk_valid[lane] <= 1'b0;
         end
 
-        case (ready_mode[lane])
-          0:       res_ready[lane] <= 1'b0;
-          2:       res_ready[lane] <= 1'($urandom_range(1, 0));
-          default: res_ready[lane] <= 1'b1;
-        endcase
+        // A drop holds res_ready low for an exact number of edges, and each
+        // of them must meet a result that waits
+        if (dropping[lane] && res_valid[lane] === 1'b1) begin
+          drops_met[lane]++;
+        end
+        dropping[lane] = drop_left[lane] > 0;
+        if (drop_left[lane] > 0) begin
+          drop_left[lane]--;
+          res_ready[lane] <= 1'b0;
+        end else begin
+          case (ready_mode[lane])
+            0:       res_ready[lane] <= 1'b0;
+            2:       res_ready[lane] <= 1'($urandom_range(1, 0));
+            default: res_ready[lane] <= 1'b1;
+          endcase
+        end
       end
 
       // Throughput window over a span in which every measured lane is valid
@@ -455,10 +489,12 @@ module fte_tb;
             end
           end
           if (warm) begin
-            window_open        = 1;
-            window_start_cycle = core_cycle;
-            window_start_count = window_count();
-            window_start_beats = beats_sent;
+            window_open            = 1;
+            window_start_cycle     = core_cycle;
+            window_start_count     = window_count();
+            window_start_beats     = beats_sent;
+            window_start_accepted  = accepted;
+            window_start_delivered = delivered;
           end
         end else begin
           short_queue = 0;
@@ -881,6 +917,7 @@ module fte_tb;
   //   Q kind offset we addr data    access with a reset offset core cycles after
   //                                 reg_req, or -offset management edges before
   //   H lane mode                   res_ready low, high or random (0, 1, 2)
+  //   D lanes cycles                res_ready low for exactly that many edges
   //   B mask                        wait until lanes, mailbox or registers are idle
   //   I cycles                      wait core cycles
   //   X kind length_ps flags        reset pulse (1 core, 2 management, 3 both);
@@ -888,11 +925,12 @@ module fte_tb;
   //   S result                      host lookup with STATUS read while it runs
   //   A beats                       register port waits for that many mailbox beats
   //   E lane count cycles           lane stalls at count outstanding lookups
-  //   F lanes warm tail min fig     throughput window, minimum in thousandths
+  //   F lanes warm tail min flags   throughput window, minimum in thousandths;
+  //                                 flags 1 figure, 2 each lane at both ports
   //   Y                             every latency must be the specified one
   //
   // Lookups, beats and register accesses run on their own ports at once;
-  // only B, I, X and E hold the reading of further lines.
+  // only B, I, X, E and D hold the reading of further lines.
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -946,6 +984,31 @@ module fte_tb;
     end
   endtask
 
+  task automatic drop_ready(input logic [1:0] lanes, input int cycles);
+    int met [2];
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane] && (lane_q[lane].size() == 0 || ready_mode[lane] != 1)) begin
+        fail($sformatf("a drop of res%0d_ready was meant to land in a stream with the port ready", lane));
+      end
+    end
+    met = drops_met;
+    @(negedge core_clk);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane]) begin
+        drop_left[lane] = cycles;
+      end
+    end
+    repeat (cycles + 2) @(posedge core_clk);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lanes[lane] && drops_met[lane] - met[lane] != cycles) begin
+        fail($sformatf("res%0d_ready was low for %0d cycles, but a result waited in only %0d of them",
+                       lane, cycles, drops_met[lane] - met[lane]));
+      end
+    end
+    $display("NOTE lanes %b: res_ready low for %0d cycles from cycle %0d, %0d and %0d lookups outstanding",
+             lanes, cycles, core_cycle - cycles - 2, expect_q[0].size(), expect_q[1].size());
+  endtask
+
   task automatic parse_error(input string line);
     fatal($sformatf("unparsed line in the case file: %s", line));
   endtask
@@ -962,6 +1025,7 @@ module fte_tb;
     int          flags;
     int          offset;
     int          kind;
+    int          lanes_mask;
     logic [175:0] lookup_word;
     logic [47:0]  result_word;
     logic [47:0]  other_word;
@@ -1092,6 +1156,13 @@ module fte_tb;
           barrier(5'(value));
         end
 
+        "D": begin
+          if ($sscanf(line, "%s %d %d", command, lanes_mask, value) != 3 || lanes_mask < 1 || lanes_mask > 3 || value < 1) begin
+            parse_error(line);
+          end
+          drop_ready(2'(lanes_mask), value);
+        end
+
         "I": begin
           if ($sscanf(line, "%s %d", command, value) != 2) begin
             parse_error(line);
@@ -1125,7 +1196,8 @@ module fte_tb;
           end
           window_lanes  = 2'(lanes);
           window_min    = real'(min_milli) / 1000.0;
-          window_figure = value != 0;
+          window_figure = (value & 1) != 0;
+          window_each   = (value & 2) != 0;
           window_base   = accepted;
           window_armed  = 1;
           window_open   = 0;

@@ -277,14 +277,19 @@ class Case:
     def result_ready(self, lane, mode):
         self.emit("H %d %d" % (lane, mode))
 
+    def drop_ready(self, lanes, cycles):
+        """res_ready of the lanes in the mask low for exactly that many edges, in a stream."""
+        self.emit("D %d %d" % (lanes, cycles))
+
     def idle(self, cycles):
         self.emit("I %d" % cycles)
 
     def stall(self, lane, count, cycles):
         self.emit("E %d %d %d" % (lane, count, cycles))
 
-    def window(self, lanes, warm, tail, minimum=0.0, figure=False):
-        self.emit("F %d %d %d %d %d" % (lanes, warm, tail, int(round(minimum * 1000)), int(figure)))
+    def window(self, lanes, warm, tail, minimum=0.0, figure=False, each_lane=False):
+        flags = int(figure) | (2 if each_lane else 0)
+        self.emit("F %d %d %d %d %d" % (lanes, warm, tail, int(round(minimum * 1000)), flags))
 
     def latency_check(self):
         self.emit("Y")

@@ -341,6 +341,10 @@ def updates():
     expect(c.send(owner_good), Outcome.COMMITTED)
     c.sync()
     c.owner_info(b)
+
+    # The bench has room for twelve runs, so the register map runs here
+    c.comment("registers from a reset of both domains")
+    registers(c)
     return c
 
 
@@ -842,8 +846,7 @@ def r6():
 
 # ---------------------------------------------------------------- registers
 
-def registers():
-    c = Case("registers", 111)
+def registers(c):
     c.start()
     for low in range(4):
         c.read(reg.ID | low)
@@ -920,7 +923,6 @@ def registers():
         c.after_beats()
         c.host_lookup_busy()
         c.sync()
-    return c
 
 
 # ---------------------------------------------------------------- mailbox across a core reset
@@ -1095,7 +1097,43 @@ def r19():
     return c
 
 
-CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, registers, r18, r19]
+# ---------------------------------------------------------------- result ports dropped in a stream
+
+def r21():
+    c = Case("r21", 121)
+    c.start()
+    owner = 1
+    c.owner_set(owner, grant=1)
+    table = [c.random_key() for _ in range(48)]
+    for key in table:
+        c.insert(owner, key, c.rng.getrandbits(15))
+    c.sync()
+
+    c.comment("both lanes valid in every cycle, uniformly hashed keys, half of them hits")
+    for _ in range(2400):
+        for lane in (0, 1):
+            key = c.rng.choice(table) if c.rng.random() < 0.5 else c.random_key()
+            c.lookup(lane, key, host=c.rng.getrandbits(1))
+    c.idle(80)
+
+    c.comment("res_ready low for 1, 2, 3 and 5 cycles on lane 0, on lane 1, then on both")
+    for lanes in (1, 2, 3):
+        for cycles in (1, 2, 3, 5):
+            c.drop_ready(lanes, cycles)
+            c.idle(40)
+
+    # After the last drop each lane must be back at one lookup a cycle. The
+    # window asks 0.99 a cycle of each lane at the lookup port and at the
+    # result port, the lane's share of the goal of 1.98. A result port buffer
+    # that did not cover its credit loop would give at most 0.67.
+    c.comment("each lane back at full rate after the last drop, at both ports")
+    c.window(3, 128, 128, minimum=1.98, each_lane=True)
+    c.barrier()
+    c.lookups(table[:4])
+    return c
+
+
+CASES = [workload, latency, updates, r1, r2, r3, r4, r5, r6, r18, r19, r21]
 
 
 def main():
