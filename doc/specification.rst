@@ -536,16 +536,18 @@ outline. The targets at RTL freeze are 59% for a slice and 63% for the front
 end.
 
 The macros with their halos take 20.72 x 88 um for each 256x128 macro and
-12.36 x 32 um for each 64x64 macro. The front end's core is 166.32 um wide,
-so its height is
+12.36 x 32 um for each 64x64 macro. In the front end the owner tables stand
+on the core's south and east edges, so part of their halos lies outside the
+core, and the macros and halos take B = 4,180 um2 of it. The core is
+166.32 um wide, so the front end's height is
 
-   FE_H = (A / 0.63 + 2 x 1,823.4 + 2 x 395.5) / 166.32 + 2.16 um,
+   FE_H = (A / 0.63 + B) / 166.32 + 2.16 um,
 
-rounded up to the 2.16 um grid, where A is its placed standard-cell area at
-freeze. Before the move, the front end placed about 4,100 um2 of cells and
-the top's queues about 6,300 um2, so A is about 10,400 um2 and FE_H about
-128.5 um, above the 90 um that the owner-table macros need. This is an
-estimate, and the placed figure of the frozen netlist sets the outline.
+rounded to the nearest multiple of 2.16 um, where A is its placed
+standard-cell area at freeze. A trial placement of the frozen netlist placed
+A = 8,513 um2 of standard cells, taps and placement buffers, which gives
+108.5 um and FE_H = 108.0 um, above the 90 um that the owner-table macros
+need. At that height the front end places at 63.1%.
 
 8 Power grid
 ============

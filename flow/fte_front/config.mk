@@ -8,26 +8,26 @@ MACRO_NAMES        = fakeram_256x128 fakeregfile_64x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 
 # ---------------------------------------------------------------- outline
-# The owner-table macros set the height: 84 um, a row halo of 2 um and the
-# core margins, so 92.88 um with a core of 90.72 um. The width meets the
-# utilization target of 63% at RTL freeze. The first synthesis gave 2718 um2
-# of standard cells, from RTL still being written, so the outline rests on
-# the synthesis of the RTL once every unit was in:
+# The front end spans the west arm, whose width the slices set (168.48 um),
+# and its height follows from its placed area at the utilization target of
+# 63% (specification, section 7.6). The core is 166.32 um wide, and the
+# macros with their halos take 4,180 um2 of it. A trial placement of the
+# frozen netlist at a height of 151.2 um placed 8,513 um2 of standard cells,
+# taps and the placement's buffers:
 #
-#   standard cells of that synthesis                 3033 um2
-#   scan flops, port buffers and placement repair     +24%   trial placement
-#   clock tree and hold buffers                        +4%
-#   RTL changes until freeze                           +3%
-#   taps                                                64 um2
-#   standard cells at freeze                         4093 um2
-#   rows, the core less macros and row halos         6568 um2
-#   utilization                                      62.3%
+#   standard cells at freeze, placed                 8513 um2
+#   rows at 63%                                     13513 um2
+#   core, with 4180 um2 of macros and halos         17693 um2
+#   core height, at 166.32 um                       106.4 um
+#   die height, with 1.08 um margins                108.5 um
+#   nearest multiple of 2.16 um                     108.0 um
+#   utilization placed at that height               63.1%
 #
 # Both sides are multiples of 2.16 um, a whole number of sites, rows and M4
-# and M5 tracks, so that a copy at the top on that grid keeps its pins on the
-# tracks.
-export DIE_AREA  = 0 0 120.96 92.88
-export CORE_AREA = 1.08 1.08 119.88 91.8
+# and M5 tracks, so that a copy at the top on that grid keeps its pins on
+# the tracks.
+export DIE_AREA  = 0 0 168.48 108.0
+export CORE_AREA = 1.08 1.08 167.4 106.92
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.68
