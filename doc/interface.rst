@@ -384,8 +384,17 @@ Addr     Name             Acc   Fields
 Counters are 32 bits and wrap. A core reset clears every register.
 
 STATUS bit 1 is 1 while a message is being processed or beats wait in the
-front end's mailbox buffer. Bit 2 is 1 from a write of HL_CMD until
-HL_RESULT is written.
+front end's mailbox buffer. It falls in the cycle in which the outcome of
+the message is written to UPD_STATUS and its counter, unless beats of a
+later message are waiting. A read of STATUS that starts after a read has
+shown the outcome of the last message sent therefore returns bit 1 = 0.
+
+STATUS bit 2 is 1 from a write of HL_CMD until HL_RESULT is written with
+done = 1. It is already 1 when that write is acknowledged, and it falls in
+the cycle in which HL_RESULT is written. A read of STATUS therefore returns
+bit 2 = 1 when it follows the write and precedes a read of HL_RESULT that
+shows done = 0, and bit 2 = 0 when it follows a read of HL_RESULT that shows
+done = 1, with no write of HL_CMD in between.
 
 ERR_INJECT mode 3 is reserved and must not be written.
 ERR_INJECT inverts bit ``bit`` of code word ``word`` (0 or 1) of the next
@@ -398,9 +407,14 @@ A host lookup hashes the key of HL_KEY0 to HL_KEY4 at the write of HL_CMD
 and reads its bucket as a lookup with ``host`` = 1 (section 3.4). A write to
 HL_CMD clears ``HL_RESULT.done``, and the result is written with done = 1. A
 write to HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0,
-until that lookup has finished. Host lookups and
+until that lookup has finished. A read of HL_CMD is not held by a host
+lookup and returns 0. Host lookups and
 update messages share one path to the slices and are served one at a time in
 the order in which they arrive at the front end.
+
+HL_KEY0 to HL_KEY4 can be written while a host lookup is busy. The write is
+done at once, and the busy lookup keeps the key that it hashed at the write
+of HL_CMD, so the key of the next lookup can be prepared while one runs.
 
 OWNER_INFO and OWNER_SEQ read the owner table row of OWNER_SEL at the time
 of the read.
@@ -422,6 +436,21 @@ is 0 during the reset, and the next request after the reset is served only
 when the core side has finished the dropped access, whose result is
 discarded. When both resets are asserted together, any access in flight is
 lost and the port serves the next request once both have been released.
+
+8.4 Access time
+---------------
+
+Only two kinds of access are held: a write to HL_CMD while a host lookup is
+busy (section 8.2), and an access to HL_CMD, OWNER_INFO or OWNER_SEQ during
+the sweep (section 8.3). Every other access, STATUS during the sweep among
+them, is acknowledged at most 24 ns (six ``mgmt_clk`` periods) after
+``reg_req`` rises, with both clocks at their specified frequencies and
+neither reset asserted from 16 ns before the rise until the acknowledge.
+
+The request crosses to ``core_clk`` and the acknowledge back through
+two-stage synchronizers, and the core side answers in at most 10 core
+cycles, owner-table reads included. The acknowledge therefore rises at most
+20 ns after ``reg_req``, which leaves one ``mgmt_clk`` period of margin.
 
 9 Test
 ======
