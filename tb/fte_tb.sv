@@ -21,10 +21,17 @@ module fte_tb;
   localparam int      ERROR_LIMIT     = 20;
   localparam int      WINDOW_PERIODS  = 3;
 
+  // Access time of an access that is not held, and the quiet time before it
+  // that no reset may enter (interface specification, section 8.4)
+  localparam realtime ACCESS_MAX_NS   = 24.0;
+  localparam realtime RESET_QUIET_NS  = 16.0;
+
   // Register addresses (interface specification, section 8.2)
-  localparam logic [11:0] STATUS    = 12'h004;
-  localparam logic [11:0] HL_CMD    = 12'h034;
-  localparam logic [11:0] HL_RESULT = 12'h038;
+  localparam logic [11:0] STATUS     = 12'h004;
+  localparam logic [11:0] HL_CMD     = 12'h034;
+  localparam logic [11:0] HL_RESULT  = 12'h038;
+  localparam logic [11:0] OWNER_INFO = 12'h044;
+  localparam logic [11:0] OWNER_SEQ  = 12'h048;
 
   localparam logic [2:0] RESET_CORE = 3'd1;
   localparam logic [2:0] RESET_MGMT = 3'd2;
@@ -39,6 +46,7 @@ module fte_tb;
   localparam int FLAG_IN_SWEEP   = 1;
   localparam int FLAG_HELD       = 2;
   localparam int FLAG_SWEEP_ONLY = 4;
+  localparam int FLAG_AFTER_BEATS = 8;
 
   // ---------------------------------------------------------------- ports
   logic         core_clk   = 1'b0;
@@ -173,6 +181,8 @@ module fte_tb;
              test_name, accepted[0], accepted[1], beats_sent, reg_accesses, core_resets, mgmt_resets, core_cycle);
     $display("NOTE longest register access without a reset: %0.1f ns, %0d core cycles from reg_req to reg_ack low; %0d accesses dropped by a management reset",
              access_max_ns, int'(access_max_ns / core_period), accesses_dropped);
+    $display("NOTE longest access that may not be held: %0.1f ns from reg_req to reg_ack, at most %0.0f ns",
+             access_checked_ns, ACCESS_MAX_NS);
     $display("NOTE longest latency: %0d core cycles from acceptance to the first res*_valid; %0d mailbox beats waited at the port as a core reset began",
              latency_max, beats_at_reset);
     $display("FIGURE cycles %0d", core_cycle);
@@ -245,6 +255,8 @@ module fte_tb;
   // ---------------------------------------------------------------- resets
   realtime core_assert_ns = -1.0;
   realtime core_release_ns = -1.0;
+  realtime mgmt_assert_ns = -1.0;
+  realtime mgmt_release_ns = -1.0;
   int      sweeps_at_release = 0;
   int      resets_active = 0;
   int      lane_flushes = 0;
@@ -257,6 +269,7 @@ module fte_tb;
     core_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     core_assert_ns = $realtime;
+    mgmt_assert_ns = $realtime;
   end
 
   task automatic pulse_reset(input logic [2:0] kind, input realtime length_ns, input realtime delay_ns,
@@ -273,6 +286,7 @@ module fte_tb;
     if ((kind & RESET_MGMT) != 0) begin
       mgmt_rst_n = 1'b0;
       mgmt_resets++;
+      mgmt_assert_ns = $realtime;
     end
     $display("NOTE %0.3f ns: reset %s asserted for %0.1f ns", $realtime, kind == 3 ? "of both" : kind == 1 ? "core" : "management", length_ns);
     #(length_ns);
@@ -283,6 +297,7 @@ module fte_tb;
     end
     if ((kind & RESET_MGMT) != 0) begin
       mgmt_rst_n = 1'b1;
+      mgmt_release_ns = $realtime;
     end
     resets_active--;
   endtask
@@ -520,11 +535,14 @@ module fte_tb;
     logic        last;
     logic [63:0] data;
     bit          busy;
+    int          hold;
   } beat_t;
 
   beat_t  mb_q [$];
   bit     beat_must_wait = 0;
   longint beats_at_trigger = 0;
+  int     hold_left = 0;
+  realtime last_beat_ns = -1.0;
 
   task automatic check_busy(input string what);
     if (lane_q[0].size() == 0 || lane_q[1].size() == 0) begin
@@ -536,6 +554,7 @@ module fte_tb;
     if (mb_valid && mb_ready === 1'b1) begin
       void'(mb_q.pop_front());
       beats_sent++;
+      last_beat_ns = $realtime;
 
       // A core reset right after this beat, with the next beat waiting at the port
       if (mb_q.size() > 0 && mb_q[0].trigger) begin
@@ -550,7 +569,16 @@ module fte_tb;
         beats_at_trigger = beats_sent;
       end
     end
-    if (mb_q.size() > 0 && !mb_q[0].trigger) begin
+
+    // The sender holds the next beat back, in mid-message
+    if (mb_q.size() > 0 && mb_q[0].hold > 0 && !(mb_valid && mb_ready !== 1'b1)) begin
+      hold_left = mb_q[0].hold;
+      void'(mb_q.pop_front());
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      mb_valid <= 1'b0;
+    end else if (mb_q.size() > 0 && !mb_q[0].trigger) begin
       mb_valid <= 1'b1;
       mb_last  <= mb_q[0].last;
       mb_data  <= mb_q[0].data;
@@ -600,6 +628,7 @@ module fte_tb;
   int      host_trials = 0;
   int      host_busy_seen = 0;
   realtime access_max_ns = 0.0;
+  realtime access_checked_ns = 0.0;
   int      accesses_dropped = 0;
 
   typedef struct {
@@ -689,6 +718,7 @@ module fte_tb;
     result.rdata  = reg_rdata;
     result.ack_ns = ack_rise_ns >= result.req_ns ? ack_rise_ns : $realtime;
     reg_req_q <= 1'b0;
+    check_access_time(we, addr, reset_kind, result);
 
     do begin
       @(posedge mgmt_clk);
@@ -701,6 +731,38 @@ module fte_tb;
       reg_req_q <= 1'b0;
     end else if (reset_kind == 0 && $realtime - result.req_ns > access_max_ns) begin
       access_max_ns = $realtime - result.req_ns;
+    end
+  endtask
+
+  // Only HL_CMD writes, and HL_CMD, OWNER_INFO and OWNER_SEQ before the
+  // sweep has ended, may be held. The sweep's end is taken at the ports.
+  function automatic bit may_be_held(input logic we, input logic [11:0] addr, input realtime req_ns);
+    logic [11:0] word = word_address(addr);
+    bit          swept = sweep_count != sweeps_at_release && sweep_end_ns < req_ns;
+    if (word == HL_CMD && we) begin
+      return 1;
+    end
+    return (word == HL_CMD || word == OWNER_INFO || word == OWNER_SEQ) && !swept;
+  endfunction
+
+  function automatic bit reset_near(input realtime req_ns);
+    realtime quiet = req_ns - RESET_QUIET_NS;
+    return core_assert_ns >= quiet || core_release_ns >= quiet || mgmt_assert_ns >= quiet
+        || mgmt_release_ns >= quiet || !core_rst_n || !mgmt_rst_n;
+  endfunction
+
+  task automatic check_access_time(input logic we, input logic [11:0] addr, input logic [2:0] reset_kind,
+                                   input access_t result);
+    realtime taken = result.ack_ns - result.req_ns;
+    if (reset_kind != 0 || may_be_held(we, addr, result.req_ns) || reset_near(result.req_ns)) begin
+      return;
+    end
+    if (taken > access_checked_ns) begin
+      access_checked_ns = taken;
+    end
+    if (taken > ACCESS_MAX_NS) begin
+      fail($sformatf("%s of register %h: reg_ack rose %0.1f ns after reg_req; an access that is not held takes at most %0.0f ns (interface specification, section 8.4)",
+                     we ? "write" : "read", addr, taken, ACCESS_MAX_NS));
     end
   endtask
 
@@ -785,6 +847,10 @@ module fte_tb;
     end
     if ((op.flags & FLAG_HELD) != 0 && (!ended || result.ack_ns < sweep_end_ns)) begin
       fail($sformatf("%s: reg_ack rose at %0.3f ns, before the sweep ended; it must be held until then (interface specification, section 8.3)",
+                     what, result.ack_ns));
+    end
+    if ((op.flags & FLAG_AFTER_BEATS) != 0 && (mb_q.size() > 0 || result.ack_ns < last_beat_ns)) begin
+      fail($sformatf("%s: reg_ack rose at %0.3f ns while the mailbox still held back beats of the message ahead; it must be held until the host lookup before it ends (interface specification, section 8.2)",
                      what, result.ack_ns));
     end
     if ((op.flags & FLAG_SWEEP_ONLY) != 0 && ended && result.ack_ns > sweep_end_ns) begin
@@ -911,7 +977,10 @@ module fte_tb;
   //   L lane lookup result [other]  lookup and its expected result word, or either
   //   M last beat                   mailbox beat
   //   K busy                        core reset after the previous beat
-  //   R addr data mask flags        register read, compared under mask
+  //   N cycles                      mailbox holds the next beat back that long
+  //   R addr data mask flags        register read, compared under mask;
+  //                                 flags 1 in sweep, 2 held, 4 sweep only,
+  //                                 8 acknowledged after every queued beat
   //   W addr data flags             register write
   //   P addr data mask              register read until it matches
   //   Q kind offset we addr data    access with a reset offset core cycles after
@@ -1076,14 +1145,21 @@ module fte_tb;
           if ($sscanf(line, "%s %d %h", command, value, beat) != 3) begin
             parse_error(line);
           end
-          mb_q.push_back('{trigger: 0, last: value[0], data: beat, busy: 0});
+          mb_q.push_back('{trigger: 0, last: value[0], data: beat, busy: 0, hold: 0});
         end
 
         "K": begin
           if ($sscanf(line, "%s %d", command, value) != 2) begin
             parse_error(line);
           end
-          mb_q.push_back('{trigger: 1, last: 1'b0, data: '0, busy: value != 0});
+          mb_q.push_back('{trigger: 1, last: 1'b0, data: '0, busy: value != 0, hold: 0});
+        end
+
+        "N": begin
+          if ($sscanf(line, "%s %d", command, value) != 2 || value < 1) begin
+            parse_error(line);
+          end
+          mb_q.push_back('{trigger: 0, last: 1'b0, data: '0, busy: 0, hold: value});
         end
 
         "R", "P": begin

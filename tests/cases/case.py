@@ -23,6 +23,7 @@ ALL = LANES | MAILBOX | REGISTERS
 FLAG_IN_SWEEP = 1
 FLAG_HELD = 2
 FLAG_SWEEP_ONLY = 4
+FLAG_AFTER_BEATS = 8
 
 RESET_MIN_PS = 16000
 RESET_LONG_PS = 40000
@@ -140,8 +141,12 @@ class Case:
         """Lookups (lane, key, host) that run with the next message, each allowed the table before or after it."""
         self.concurrent = [(lane, key, host, self.ctx()) for lane, key, host in lanes_keys]
 
-    def send(self, beats, trigger_after=None, busy=True):
-        """Send a message; with trigger_after, a core reset follows that many beats."""
+    def send(self, beats, trigger_after=None, busy=True, hold=None):
+        """Send a message; with trigger_after, a core reset follows that many beats.
+
+        hold is (beats, cycles): the sender holds the rest of the message back
+        for that many core cycles after that many beats.
+        """
         # Register accesses before the message must not meet it
         if self.registers_busy:
             self.barrier(REGISTERS)
@@ -153,6 +158,8 @@ class Case:
             if trigger_after is not None and index == trigger_after:
                 self.emit("K %d" % int(busy))
                 self._core_reset()
+            if hold is not None and index == hold[0]:
+                self.emit("N %d" % hold[1])
             self.emit("M %d %016x" % (int(last), data))
             self.beats += 1
             result = self.model.beat(last, data)

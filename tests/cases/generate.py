@@ -17,7 +17,7 @@ from ref.engine import Outcome, entry_word  # noqa: E402
 from ref.secded import encode, DATA_MASK   # noqa: E402
 from case import (Case, LANES, LANE0, LANE1, MAILBOX, REGISTERS,          # noqa: E402
                   RESET_CORE, RESET_MGMT, RESET_BOTH, RESET_MIN_PS,
-                  FLAG_IN_SWEEP, FLAG_HELD, FLAG_SWEEP_ONLY)
+                  FLAG_IN_SWEEP, FLAG_HELD, FLAG_SWEEP_ONLY, FLAG_AFTER_BEATS)
 
 # A register transfer spans at most 54 core cycles from reg_req to reg_ack low
 TRANSFER_OFFSETS = 64
@@ -923,6 +923,45 @@ def registers(c):
         c.after_beats()
         c.host_lookup_busy()
         c.sync()
+
+    c.comment("a host lookup waits behind a message that its sender holds back after three beats")
+    first = c.key_in(2, 0x61)
+    second = c.key_in(3, 0x62)
+    expect(c.insert(a, second, 0x2222), Outcome.COMMITTED)
+    c.sync()
+    c.host_key(first)
+    c.barrier(REGISTERS)
+    taken = c.beats
+    expect(c.send(msg.insert(a, c.model.owners[a].sequence + 1, first, 0x1111, c.model.owners[a].key),
+                  hold=(3, 1200)), Outcome.COMMITTED)
+    c.after_beats(taken + 3)
+    c.write(reg.HL_CMD, 1)
+    running = c.model.hl_result
+
+    c.comment("while it waits: HL_CMD reads 0, STATUS shows both busy bits, and the next key is written")
+    c.read(reg.HL_CMD)
+    c.read(reg.STATUS, expected=reg.STATUS_SWEEP_DONE | reg.STATUS_UPDATE_BUSY | reg.STATUS_HOST_BUSY)
+    c.read(reg.HL_RESULT, expected=0)
+    c.host_key(second)
+    for index in range(5):
+        c.read(reg.HL_KEY0 + 4 * index)
+    c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
+    c.comment("the lookup kept its own key and saw the insert ahead of it; both busy bits have fallen")
+    c.read(reg.HL_RESULT, expected=running)
+    c.read(reg.STATUS)
+    c.sync()
+
+    c.comment("a second HL_CMD write while a host lookup waits is held until that lookup ends")
+    taken = c.beats
+    expect(c.send(msg.delete(a, c.model.owners[a].sequence + 1, first, c.model.owners[a].key),
+                  hold=(2, 600)), Outcome.COMMITTED)
+    c.after_beats(taken + 2)
+    c.write(reg.HL_CMD, 1)
+    c.write(reg.HL_CMD, 1, flags=FLAG_AFTER_BEATS)
+    c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
+    c.read(reg.HL_RESULT)
+    c.read(reg.STATUS)
+    c.sync()
 
 
 # ---------------------------------------------------------------- mailbox across a core reset
