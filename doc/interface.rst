@@ -410,7 +410,9 @@ write to HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0,
 until that lookup has finished. A read of HL_CMD is not held by a host
 lookup and returns 0. Host lookups and
 update messages share one path to the slices and are served one at a time in
-the order in which they arrive at the front end.
+the order in which they arrive at the front end. The beats that the front end
+discards after a core reset (section 4.5) are not a message, and a host
+lookup never waits for them.
 
 HL_KEY0 to HL_KEY4 can be written while a host lookup is busy. The write is
 done at once, and the busy lookup keeps the key that it hashed at the write
