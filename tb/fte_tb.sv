@@ -536,12 +536,14 @@ module fte_tb;
     logic [63:0] data;
     bit          busy;
     int          hold;
+    int          rises;
   } beat_t;
 
   beat_t  mb_q [$];
   bit     beat_must_wait = 0;
   longint beats_at_trigger = 0;
   int     hold_left = 0;
+  int     request_rises = 0;
   realtime last_beat_ns = -1.0;
 
   task automatic check_busy(input string what);
@@ -570,13 +572,17 @@ module fte_tb;
       end
     end
 
-    // The sender holds the next beat back, in mid-message
-    if (mb_q.size() > 0 && mb_q[0].hold > 0 && !(mb_valid && mb_ready !== 1'b1)) begin
+    // The sender holds the next beat back, in mid-message or until a
+    // register request has risen
+    if (mb_q.size() > 0 && mb_q[0].hold > 0 && !(mb_valid && mb_ready !== 1'b1)
+        && request_rises > mb_q[0].rises) begin
       hold_left = mb_q[0].hold;
       void'(mb_q.pop_front());
     end
-    if (hold_left > 0) begin
-      hold_left--;
+    if (hold_left > 0 || (mb_q.size() > 0 && mb_q[0].hold > 0)) begin
+      if (hold_left > 0) begin
+        hold_left--;
+      end
       mb_valid <= 1'b0;
     end else if (mb_q.size() > 0 && !mb_q[0].trigger) begin
       mb_valid <= 1'b1;
@@ -643,6 +649,10 @@ module fte_tb;
 
   always @(posedge reg_ack) begin
     ack_rise_ns = $realtime;
+  end
+
+  always @(posedge reg_req) begin
+    request_rises++;
   end
 
   // Writes that a core reset met inside its window may or may not have been
@@ -978,6 +988,8 @@ module fte_tb;
   //   M last beat                   mailbox beat
   //   K busy                        core reset after the previous beat
   //   N cycles                      mailbox holds the next beat back that long
+  //   Z cycles                      mailbox holds the next beat until that long
+  //                                 after the next rise of reg_req
   //   R addr data mask flags        register read, compared under mask;
   //                                 flags 1 in sweep, 2 held, 4 sweep only,
   //                                 8 acknowledged after every queued beat
@@ -1145,21 +1157,28 @@ module fte_tb;
           if ($sscanf(line, "%s %d %h", command, value, beat) != 3) begin
             parse_error(line);
           end
-          mb_q.push_back('{trigger: 0, last: value[0], data: beat, busy: 0, hold: 0});
+          mb_q.push_back('{trigger: 0, last: value[0], data: beat, busy: 0, hold: 0, rises: -1});
         end
 
         "K": begin
           if ($sscanf(line, "%s %d", command, value) != 2) begin
             parse_error(line);
           end
-          mb_q.push_back('{trigger: 1, last: 1'b0, data: '0, busy: value != 0, hold: 0});
+          mb_q.push_back('{trigger: 1, last: 1'b0, data: '0, busy: value != 0, hold: 0, rises: -1});
         end
 
         "N": begin
           if ($sscanf(line, "%s %d", command, value) != 2 || value < 1) begin
             parse_error(line);
           end
-          mb_q.push_back('{trigger: 0, last: 1'b0, data: '0, busy: 0, hold: value});
+          mb_q.push_back('{trigger: 0, last: 1'b0, data: '0, busy: 0, hold: value, rises: -1});
+        end
+
+        "Z": begin
+          if ($sscanf(line, "%s %d", command, value) != 2 || value < 0) begin
+            parse_error(line);
+          end
+          mb_q.push_back('{trigger: 0, last: 1'b0, data: '0, busy: 0, hold: value + 1, rises: request_rises});
         end
 
         "R", "P": begin

@@ -141,11 +141,13 @@ class Case:
         """Lookups (lane, key, host) that run with the next message, each allowed the table before or after it."""
         self.concurrent = [(lane, key, host, self.ctx()) for lane, key, host in lanes_keys]
 
-    def send(self, beats, trigger_after=None, busy=True, hold=None):
+    def send(self, beats, trigger_after=None, busy=True, hold=None, after_request=None):
         """Send a message; with trigger_after, a core reset follows that many beats.
 
         hold is (beats, cycles): the sender holds the rest of the message back
-        for that many core cycles after that many beats.
+        for that many core cycles after that many beats. With after_request,
+        the first beat waits until that many core cycles after the next rise
+        of reg_req.
         """
         # Register accesses before the message must not meet it
         if self.registers_busy:
@@ -154,6 +156,8 @@ class Case:
                       for lane, key, host, ctx in self.concurrent]
         self.concurrent = []
         outcome = None
+        if after_request is not None:
+            self.emit("Z %d" % after_request)
         for index, (last, data) in enumerate(beats):
             if trigger_after is not None and index == trigger_after:
                 self.emit("K %d" % int(busy))

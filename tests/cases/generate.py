@@ -1062,6 +1062,26 @@ def r18():
     c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
     c.read(reg.HL_RESULT)
     after_reset([lost])
+
+    # The host lookup's start and the first beat meet in the front end at
+    # one of these offsets, whatever the phase of the two clocks
+    c.comment("the first beats after a core reset are discarded, and a host lookup that starts as they arrive does not wait")
+    probe = c.random_key()
+    for offset in range(20):
+        c.reset(RESET_CORE, RESET_MIN_PS)
+        c.poll(reg.STATUS, reg.STATUS_SWEEP_DONE, reg.STATUS_SWEEP_DONE)
+        c.host_key(probe)
+        c.barrier(REGISTERS)
+        expect(c.send([(False, c.rng.getrandbits(64)), (True, c.rng.getrandbits(64))], after_request=offset), None)
+        c.write(reg.HL_CMD, 1)
+        c.poll(reg.HL_RESULT, reg.HL_DONE, reg.HL_DONE)
+        c.read(reg.HL_RESULT)
+        c.barrier()
+    c.send(msg.null())
+    expect(c.owner_set(a, grant=1), Outcome.COMMITTED)
+    expect(c.insert(a, probe, 0x0777), Outcome.COMMITTED)
+    c.sync()
+    c.host_lookup(probe)
     return c
 
 
