@@ -65,6 +65,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend register_pins [$root getName] $iterm
 }
 
+set macro_clock_lead [expr {[info exists ::env(MACRO_CLOCK_LEAD_LEVELS)] ? $::env(MACRO_CLOCK_LEAD_LEVELS) : 0}]
 set copies 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -95,6 +96,17 @@ foreach entry $::macro_clock_pins {
 
   set leaf_inst [$leaf getInst]
   set feed [[signal_iterm $leaf_inst 0] getNet]
+
+  # The way macros hold their inputs 50 ps past the clock edge, about as
+  # long as a register and one gate take to change them, so a macro clocked
+  # with its registers needs hold buffers on most inputs. Where
+  # MACRO_CLOCK_LEAD_LEVELS is set, the copy is fed that many buffers nearer
+  # the root, and the macro is clocked ahead of its registers.
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set upper [$feed getFirstOutput]
+    if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} break
+    set feed [[signal_iterm [$upper getInst] 0] getNet]
+  }
   set name clkbuf_macro_[incr copies]
   set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
   set net [odb::dbNet_create $block ${name}_net]

@@ -64,6 +64,23 @@ proc scan_sweep {net} {
   scan_sweep $input
 }
 
+# With SCAN_ORDER_BY_ARRIVAL set, leaves follow each other from the latest
+# clock arrival to the earliest instead, so that a shift between two leaves
+# is captured no later than it is launched and needs no hold buffer. The
+# arrivals are those of the fast corner, midway between early and late.
+set leaf_arrival {}
+if {[info exists ::env(SCAN_ORDER_BY_ARRIVAL)] && $::env(SCAN_ORDER_BY_ARRIVAL)} {
+  set scene fast
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $leaf_arrival [$net getName]]} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set leaf_arrival [$net getName] [expr {($early + $late) / 2}]
+    }
+  }
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
@@ -98,9 +115,23 @@ foreach bterm [$block getBTerms] {
     dict lappend members [[[$flop findITerm CLK] getNet] getName] $index
     incr index
   }
+  # The leaves of the first and last flops stay at the ends, next to the
+  # scan ports, whose paths have a port budget to meet.
+  set first_leaf [[[[lindex $flops 0] findITerm CLK] getNet] getName]
+  set last_leaf [[[[lindex $flops end] findITerm CLK] getNet] getName]
   set leaf_rank {}
   dict for {leaf indices} $members {
-    dict set leaf_rank $leaf [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]
+    if {![dict size $leaf_arrival]} {
+      dict set leaf_rank $leaf [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]
+    } elseif {$leaf eq $first_leaf} {
+      dict set leaf_rank $leaf -1e9
+    } elseif {$leaf eq $last_leaf} {
+      dict set leaf_rank $leaf 1e9
+    } elseif {[dict exists $leaf_arrival $leaf]} {
+      dict set leaf_rank $leaf [expr {-[dict get $leaf_arrival $leaf]}]
+    } else {
+      error "scan_reorder: no clock arrival at the $scene corner for leaf $leaf"
+    }
   }
   set keyed {}
   set index 0

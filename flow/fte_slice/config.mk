@@ -29,3 +29,12 @@ export CORE_AREA = 1.08 1.08 167.4 111.24
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.65
+
+# ---------------------------------------------------------------- clock tree
+# The way macros hold their inputs 50 ps past the clock edge, so each macro
+# is clocked one tree level ahead of its registers, which spares the hold
+# buffers on its inputs and gives the read path the same time. The scan
+# chains pass from late leaves to early ones, so that a shift between two
+# leaves is never captured later than it is launched.
+export MACRO_CLOCK_LEAD_LEVELS = 1
+export SCAN_ORDER_BY_ARRIVAL   = 1
