@@ -56,6 +56,7 @@ endif
 $(foreach level,$(CHECK_LEVELS), \
   $(eval NETLIST_$(level) ?= $(call check_netlist,$(level))) \
   $(eval DEF_$(level) ?= $(call check_def,$(level))) \
+  $(eval PLACED_DEF_$(level) ?= $(BUILD_DIR)/$(level)/results/placed.def) \
   $(foreach corner,$(FLAT_CORNERS),$(eval SPEF_$(level)_$(corner) ?= $(call check_spef,$(level),$(corner)))))
 
 FLAT_DIR = $(CHECKS_DIR)/flat_$(CHECK_INPUTS)
@@ -126,10 +127,14 @@ slvt-share: $(CHECK_PREPARE)
 	  --netlist $(NETLIST_$(level)) || failed=1; ) \
 	exit $$failed
 
+# The target is judged on the placed database, and the routed figure is
+# printed beside it once the level is routed
+utilization_routed = $(if $(filter placed,$(CHECK_INPUTS)),,--routed-def $(DEF_$(1)))
+
 utilization:
 	failed=0; \
 	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) \
-	  --def $(DEF_$(level)) || failed=1; ) \
+	  --placed-def $(PLACED_DEF_$(level)) $(call utilization_routed,$(level)) || failed=1; ) \
 	exit $$failed
 
 # ---------------------------------------------------------------- IR drop
@@ -171,8 +176,8 @@ slvt-share-faults: $(CHECK_PREPARE)
 	  --mutate slvt,slvt_share_slvt)
 
 utilization-faults:
-	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level fte_slice --def $(DEF_fte_slice) \
-	  --mutate outline,utilization_outline)
+	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level fte_slice \
+	  --placed-def $(PLACED_DEF_fte_slice) $(call utilization_routed,fte_slice) --mutate outline,utilization_outline)
 
 # The committed case stands in for the sign-off's reports: it must pass as
 # it is and fail once spoiled
