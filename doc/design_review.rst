@@ -253,8 +253,9 @@ that covers each.
      - Each result lane's buffer in the top is fed on credits and covers the
        loop (specification, section 10.7).
      - Bench run ``+test=r21``: ``res*_ready`` drops for 1, 2, 3 and 5 cycles
-       in a full-rate stream on both lanes, every result is checked in
-       order, and each lane is back at full rate afterwards.
+       on each lane and on both, in a full-rate stream on both lanes, every
+       result is checked in order, and each lane is back at full rate
+       afterwards (0.99 lookups a cycle at its lookup and result ports).
    * - R22
      - A pipeline register where a route cannot meet its budget costs two
        cycles a lookup (request and result bus), which takes the 17 cycles
