@@ -128,10 +128,13 @@ slvt-share: $(CHECK_PREPARE)
 	exit $$failed
 
 # The target is judged on the placed database, and the routed figure is
-# printed beside it once the level is routed
+# printed beside it once the level is routed. A placed DEF that is missing,
+# as after a routing run from a clean checkout, is written from the level's
+# placed database first.
 utilization_routed = $(if $(filter placed,$(CHECK_INPUTS)),,--routed-def $(DEF_$(1)))
+missing_placed_defs = $(foreach level,$(1),$(if $(wildcard $(PLACED_DEF_$(level))),,$(PLACED_DEF_$(level))))
 
-utilization:
+utilization: $(call missing_placed_defs,$(CHECK_LEVELS))
 	failed=0; \
 	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) \
 	  --placed-def $(PLACED_DEF_$(level)) $(call utilization_routed,$(level)) || failed=1; ) \
@@ -175,7 +178,7 @@ slvt-share-faults: $(CHECK_PREPARE)
 	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/slvt_share.py --level fte_slice --netlist $(NETLIST_fte_slice) \
 	  --mutate slvt,slvt_share_slvt)
 
-utilization-faults:
+utilization-faults: $(call missing_placed_defs,fte_slice)
 	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level fte_slice \
 	  --placed-def $(PLACED_DEF_fte_slice) $(call utilization_routed,fte_slice) --mutate outline,utilization_outline)
 
