@@ -387,10 +387,10 @@ in the south arm.
       +--------+--------+   results on the south edge below S1
 
 Every channel of the top, between partitions and along the die edges, is
-11.88 um wide, within the 12 um limit. The west arm and the notch meet
-without a channel, because the partitions of the west arm have no pins on
-their east edges. The front end spans the width of the west arm, which the
-slices set, and its height follows from its area at 63% utilization.
+at most 12 um wide. The west arm and the notch meet without a channel,
+because the partitions of the west arm have no pins on their east edges.
+The front end spans the width of the west arm, which the slices set, and its
+height follows from its area at 63% utilization (section 7.6).
 
 The first full pass kept the request and result queues in the top. There
 they held about 6,300 um2 of cells, more than any partition, and the front
@@ -405,27 +405,28 @@ The outline is derived as in the following table. The partitions' sizes are
 multiples of 2.16 um, a whole number of sites, rows and M4 and M5 tracks.
 Their origins lie on the top's track grids, 0.144 um in x and 0.27 um (slices)
 or 0.192 um (front end) in y, so that every partition pin stays on a track of
-the top. The channel of 12 um is snapped down onto these grids, which gives
-the 11.88 um to 11.95 um of the table, and the floorplan script computes the
-exact origins.
+the top. Each channel of 12 um is snapped down onto these grids, which gives
+channels of 11.83 um to 11.95 um, and the floorplan script computes the
+origins.
 
 =======================================  ==================  ==========
 Item                                     Size (um)           Area (um2)
 =======================================  ==================  ==========
-Slice                                    168.48 x 112.32     18,924
-Front end                                168.48 x FE_H       (7.6)
-Channel                                  11.88
-Width, 3 channels and S1, S2             372.60
-Height, 5 channels, 3 slices and FE      396.36 + FE_H
-Notch, from (180.36, 136.08)             192.24 x (260.28
-                                         + FE_H)
+Slice                                    166.32 x 112.32     18,681
+Front end                                166.32 x 110.16     18,322
+Width, 3 channels and S1, S2             368.50
+Height, 5 channels, 3 slices and FE      506.52
+Bounding box                             368.50 x 506.52     186,651
+Notch, from (178.27, 136.13)             190.22 x 370.39     70,458
+Die (L)                                                      116,193
 =======================================  ==================  ==========
 
-The notch begins at the east edge of the west arm, 180.36 um from the west
-edge, which is west of half the width (186.30 um). Its south edge is the
-north edge of the channel above S1 and S2, at 136.08 um, far below half the
-height. The notch therefore contains the northeast quarter of the bounding
-box. The front end's southeast corner meets the notch's southwest corner.
+The notch begins at the east edge of the west arm, 178.27 um from the west
+edge, which is west of half the width (184.25 um). Its south edge is the
+north edge of the channel above S1 and S2, at 136.13 um, far below half the
+height (253.26 um). The notch therefore contains the northeast quarter of the
+bounding box. The front end's southeast corner meets the notch's southwest
+corner.
 
 7.2 Partitions
 --------------
@@ -433,16 +434,16 @@ box. The front end's southeast corner meets the notch's southwest corner.
 The placement of the partitions is listed in the following table. Positions
 are the lower left corners of the partitions' outlines.
 
-============  ==========  ========================  ===========  ==============
-Partition     Instance    Origin (um)               Orientation  Pin edge
-============  ==========  ========================  ===========  ==============
-S1            u_slice1    (11.88, 11.88)            R0           north
-S2            u_slice2    (192.24, 11.88)           R0           north
-FE            u_front     (11.88, 136.08)           R0           west, north,
-                                                                 south
-S3            u_slice3    (11.88, 147.96 + FE_H)    MX           south
-S0            u_slice0    (11.88, 272.16 + FE_H)    MX           south
-============  ==========  ========================  ===========  ==============
+============  ==========  ===============  ===========  ==============
+Partition     Instance    Origin (um)      Orientation  Pin edge
+============  ==========  ===============  ===========  ==============
+S1            u_slice1    (11.95, 11.88)   R0           north
+S2            u_slice2    (190.22, 11.88)  R0           north
+FE            u_front     (11.95, 136.13)  R0           west, north,
+                                                        south
+S3            u_slice3    (11.95, 258.12)  MX           south
+S0            u_slice0    (11.95, 382.32)  MX           south
+============  ==========  ===============  ===========  ==============
 
 The front end sits in the inner corner of the L. S3 and S1 are its
 neighbours above and below, S2 touches the inner corner, and S0 is reached
@@ -511,7 +512,7 @@ open and the top can run horizontal wires over the front end on M6 between
 those straps. The top routes up to M7. It crosses the slices vertically on
 M7 and runs horizontal wires only in the channels and over the front end.
 The buses of S0 and the top's north ports cross S3 on M7, which has about
-2,600 tracks over a 168.48 um slice at its 64 nm pitch.
+2,600 tracks over a 166.32 um slice at its 64 nm pitch.
 
 Every net of S2 enters it through its north edge, so about 466 nets (its
 request and result buses, update word, status, scan and clock) cross the cut
@@ -536,18 +537,32 @@ outline. The targets at RTL freeze are 59% for a slice and 63% for the front
 end.
 
 The macros with their halos take 20.72 x 88 um for each 256x128 macro and
-12.36 x 32 um for each 64x64 macro. In the front end the owner tables stand
-on the core's south and east edges, so part of their halos lies outside the
-core, and the macros and halos take B = 4,180 um2 of it. The core is
-166.32 um wide, so the front end's height is
+12.36 x 32 um for each 64x64 macro, less the parts of the halos that lie
+outside the core. The outlines at RTL freeze are derived from placements of
+the frozen netlists, as listed in the following table. A is the placed
+standard-cell area with taps and placement buffers, and B the area of the
+macros and halos in the core.
 
-   FE_H = (A / 0.63 + B) / 166.32 + 2.16 um,
+=================================  ===============  ===============
+Step                               Slice            Front end
+=================================  ===============  ===============
+A, placed (um2)                    3,085            8,471
+Rows at the target (um2)           5,229 at 59%     13,446 at 63%
+B (um2)                            about 12,880     4,180
+Core height (um)                   110.16           107.4, from the
+                                                    core width
+Core width (um)                    164.3, from the  164.16
+                                   rows
+Outline on the 2.16 um grid (um)   166.32 x 112.32  166.32 x 110.16
+Utilization placed                 59.7%            62.5%
+=================================  ===============  ===============
 
-rounded to the nearest multiple of 2.16 um, where A is its placed
-standard-cell area at freeze. A trial placement of the frozen netlist placed
-A = 8,513 um2 of standard cells, taps and placement buffers, which gives
-108.5 um and FE_H = 108.0 um, above the 90 um that the owner-table macros
-need. At that height the front end places at 63.1%.
+The slice's height holds its macros (84 um), their halos and the logic band
+at their pins, so its width follows from its rows. It was first drawn at
+168.48 um, where it placed at 56.7%, and is one 2.16 um step narrower now.
+The front end spans the west arm, so its width is the slice's and its
+height follows from its rows, rounded to the nearest step. Both heights are
+above the 90 um that the owner-table macros need.
 
 8 Power grid
 ============

@@ -8,29 +8,37 @@ MACRO_NAMES        = fakeram_256x128 fakeregfile_64x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 
 # ---------------------------------------------------------------- outline
-# The front end spans the west arm, whose width the slices set (168.48 um),
+# The front end spans the west arm, whose width the slices set (166.32 um),
 # and its height follows from its placed area at the utilization target of
-# 63% (specification, section 7.6). The core is 166.32 um wide, and the
+# 63% (specification, section 7.6). The core is 164.16 um wide, and the
 # macros with their halos take 4,180 um2 of it. A trial placement of the
-# frozen netlist at a height of 151.2 um placed 8,513 um2 of standard cells,
-# taps and the placement's buffers:
+# frozen netlist placed 8,471 um2 of standard cells, taps and the
+# placement's buffers:
 #
-#   standard cells at freeze, placed                 8513 um2
-#   rows at 63%                                     13513 um2
-#   core, with 4180 um2 of macros and halos         17693 um2
-#   core height, at 166.32 um                       106.4 um
-#   die height, with 1.08 um margins                108.5 um
-#   nearest multiple of 2.16 um                     108.0 um
-#   utilization placed at that height               63.1%
+#   standard cells at freeze, placed                 8471 um2
+#   rows at 63%                                     13446 um2
+#   core, with 4180 um2 of macros and halos         17626 um2
+#   core height, at 164.16 um                       107.4 um
+#   die height, with 1.08 um margins                109.5 um
+#   nearest multiple of 2.16 um                     110.16 um
 #
 # Both sides are multiples of 2.16 um, a whole number of sites, rows and M4
 # and M5 tracks, so that a copy at the top on that grid keeps its pins on
 # the tracks.
-export DIE_AREA  = 0 0 168.48 108.0
-export CORE_AREA = 1.08 1.08 167.4 106.92
+export DIE_AREA  = 0 0 166.32 110.16
+export CORE_AREA = 1.08 1.08 165.24 109.08
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.68
+
+# ---------------------------------------------------------------- clock tree
+# Each queue entry's clock gate drives 181 registers, so a single gate stands
+# high in the tree, and a gate whose enable comes from a lookup port (the
+# lane's input register) saw its clock 115 ps before the registers' mean,
+# which the port budget counts from. Copies of the gates by their registers
+# took the lane's enable path from -3.6 ps to +1.7 ps at SS and the tree's
+# latency from 271 ps to about 220 ps.
+export CTS_ARGS += -clone_clock_gates
 
 # ---------------------------------------------------------------- routing
 # The front end routes its signals on M2 to M5, and its abstract leaves M6

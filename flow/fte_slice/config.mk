@@ -8,24 +8,25 @@ MACRO_NAMES        = fakeram_256x128
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 
 # ---------------------------------------------------------------- outline
-# The row of eight way macros sets the width, with 8 x 16.72 um of macros and
-# a channel of 8.14 um between the two macros of each way. The height meets
-# the utilization target of 59% at RTL freeze:
+# The row of eight way macros and the channels between the two macros of
+# each way set the width, and the height holds the macros and the logic band
+# at their pins. The outline meets the utilization target of 59% on the
+# placed database of the frozen netlist (specification, section 7.6). At the
+# first outline of 168.48 x 112.32 um the slice placed at 56.7%:
 #
-#   standard cells of the first synthesis            2216 um2
-#   scan flops, port buffers and placement repair     +32%   trial placement
-#   clock tree and hold buffers                        +4%
-#   RTL changes until freeze                           +3%
-#   taps                                                88 um2
-#   standard cells at freeze                         3221 um2
-#   rows, the core less macros and row halos         5411 um2
-#   utilization                                      59.5%
+#   standard cells, taps and placement buffers       3085 um2
+#   rows, the core less macros and halos, before     5439 um2
+#   rows at 59%                                      5229 um2
+#   core width less 210 um2 / 110.16 um, on the
+#   2.16 um grid                                     2.16 um narrower
+#   rows after                                       5201 um2
+#   utilization placed                               59.3%
 #
 # Both sides are multiples of 2.16 um, a whole number of sites, rows and M4
 # and M5 tracks, so that a copy at the top on that grid, in R0 or MX, keeps
 # its pins on the tracks.
-export DIE_AREA  = 0 0 168.48 112.32
-export CORE_AREA = 1.08 1.08 167.4 111.24
+export DIE_AREA  = 0 0 166.32 112.32
+export CORE_AREA = 1.08 1.08 165.24 111.24
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.65
