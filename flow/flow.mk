@@ -41,7 +41,7 @@ $(1)_gds_inputs := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/r
 $(1)_views    := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/views/$(level).lef)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1) \
-        cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1)
+        cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1) script-$(1)
 
 synth-$(1): $$($(1)_results)/1_synth.odb
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
@@ -149,6 +149,10 @@ $(BUILD_DIR)/$(1)/views/views.done: $(BUILD_DIR)/$(1)/results/final.def \
 	touch $$@
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.done ;
+
+# An analysis script in the level's flow environment
+script-$(1):
+	$(call stock_flow,$(1)) do-script RUN_SCRIPT=$(abspath $(RUN_SCRIPT))
 
 clean-$(1):
 	rm -rf $(addprefix $(BUILD_DIR)/$(1)/,orfs synth results reports views images)

@@ -114,6 +114,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# Longest wire of the design repair after the tree, in um (0 is none)
+export CONTROL_MAX_WIRE_UM ?= 50
+
 # Hold repair keeps a margin for the flat timing across the levels, which
 # reads hold inside a partition a few picoseconds worse than the partition
 # alone, and for sign-off's own extraction, which read one SRAM input of the

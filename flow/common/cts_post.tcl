@@ -139,13 +139,14 @@ set_propagated_clock [all_clocks]
 # and load are repaired with the case analysis lifted, which gives scan_en
 # its buffer tree, and the case analysis then comes back. Later repairs skip
 # these nets again, so this one keeps a fifth of each slew limit in hand for
-# routing and cuts wires longer than 50 um: a branch of the slice's scan_en
-# ran 90 um to three flops that placement had moved, and reached 353 ps at
-# their SE pins against a limit of 320.
+# routing and cuts wires longer than CONTROL_MAX_WIRE_UM: a branch of the
+# slice's scan_en ran 90 um to three flops that placement had moved, and
+# reached 353 ps at their SE pins against a limit of 320. The top sets no
+# length, because its long wires cross partitions, where no buffer can stand.
 estimate_parasitics -placement
 set scan_controls [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-repair_design -slew_margin 20 -max_wire_length 50
+repair_design -slew_margin 20 -max_wire_length $::env(CONTROL_MAX_WIRE_UM)
 set_case_analysis 0 $scan_controls
 
 # ---------------------------------------------------------------- repair

@@ -100,6 +100,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "unread input ports [llength $unread]: [join $unread { }]"
+
+# The register pins that the scan inputs reach through buffers and inverters,
+# which a level that declares its scan inputs false leaves untimed
+set scan_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      lappend scan_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "scan input pins [llength $scan_pins]: [join $scan_pins { }]"
 puts "unconstrained endpoints listed below"
 check_setup -verbose -unconstrained_endpoints
 puts "end of unconstrained endpoints"

@@ -14,21 +14,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
 # partition origins are snapped down onto the tracks, so no channel grows
 # past it.
 export FTE_CHANNEL_UM     = 12
-
-# The channels above and below the front end carry its north and south
-# ports, the ports of S3 and S1, and those of S2 on their way west. At 12 um
-# they offer about 1,700 tracks where global routing asked for 2,250, so
-# they are wider.
-export FTE_FRONT_CHANNEL_UM = 30
-
-# The channel between S1 and S2 holds the result ports, whose wires from the
-# front end above and to the pins below asked for 1,250 tracks across its
-# edges where 12 um gives 1,040. At 24 um detailed routing still left 40 to
-# 46 faults where it meets the channel south of the front end.
-export FTE_RESULT_CHANNEL_UM = 36
-
-# Height of the result ports' region above the south edge
-export FTE_RESULT_REGION_UM = 40
 export FTE_CORE_MARGIN_UM = 0.5
 export PRE_FLOORPLAN_TCL  = $(FLOW_LEVEL_DIR)/outline.tcl
 
@@ -47,9 +32,6 @@ export MACRO_ROWS_HALO_Y = 1
 # region reaches this far past the end pins of the interface
 export FTE_REGION_LOGIC_LEVELS   = 6
 export FTE_PORT_REGION_MARGIN_UM = 10
-
-# Rows along the south edge of the east arm that keep room for cells
-export FTE_EAST_STRIP_UM = 0
 
 # ---------------------------------------------------------------- scan
 # The top stitches its own chains alone: seven on core_clk and one on
@@ -73,12 +55,14 @@ export PLACE_DENSITY = 0.60
 # The partitions' own GDS goes into the top's
 export ADDITIONAL_GDS = $(foreach level,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(level)/results/final.gds)
 
+# ---------------------------------------------------------------- clock tree and repair
+# The top's long wires cross the partitions, where no buffer can stand, so
+# the repair after the tree cuts no wire for its length alone. With a 50 um
+# limit it added 4,539 buffers, whose nearest rows turned the buses to S0
+# through the west channel.
+export CONTROL_MAX_WIRE_UM = 0
+
 # ---------------------------------------------------------------- global routing
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 
-# Design repair at global routing buffered 9,600 nets at the top for
-# crosstalk and wire length, which no limit of the specification asks for,
-# and the buffers overflowed the channels. Slew and load are repaired at
-# placement and after the tree, and timing after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl

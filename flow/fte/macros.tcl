@@ -106,7 +106,7 @@ proc fte_port_region {name cells box} {
       $group addInst $inst
     }
   }
-  puts "macros: region $name holds [llength [$group getInsts]] registers in [lmap value $box {fte_microns $value}]"
+  puts "macros: region $name holds [llength [$group getInsts]] cells in [lmap value $box {fte_microns $value}]"
 }
 
 # Channel on one side of a partition, up to the next partition or die edge,
@@ -165,20 +165,40 @@ dict set ports mailbox_port cells [concat \
   [fte_port_registers [get_ports {mb_valid mb_last mb_data[*]}] [get_ports mb_ready]] \
   [fte_module_registers {u_mb_port u_mb_rst_sync}]]
 
-# The result ports fill the foot of the channel between S1 and S2, over their
-# pins. res*_ready fans out to the enables of about 100 output flops within
-# the 30% of the period that its budget leaves, so the flops stay by the
-# pins, and the result reads from the front end take the channel down.
-set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
-set s1_box [[$block findInst u_slice1] getBBox]
-set s2_box [[$block findInst u_slice2] getBBox]
-lassign [fte_pin_span [fte_names [get_ports res*]]] low high
-dict set ports result_port box [list [expr {[$s1_box xMax] + $halo}] $halo \
-  [expr {[$s2_box xMin] - $halo}] [fte_dbu $::env(FTE_RESULT_REGION_UM)]]
+# The result ports fill the channel along the south edge under S1, below
+# their pins under its east half. res*_ready fans out to the enables of
+# about 100 output flops within the 30% of the period that its budget
+# leaves, so the flops stay by the pins, and the in-order results from the
+# front end cross S1 on M7. The region spans the whole channel under S1,
+# because the ports' queues filled its east half alone past what global
+# routing could carry.
+dict set ports result_port box [fte_channel_box u_slice1 south]
 dict set ports result_port cells [concat \
   [fte_port_registers [get_ports {res0_ready res1_ready}] \
     [get_ports {res0_valid res0_data[*] res1_valid res1_data[*]}]] \
   [fte_module_registers {u_res_port0 u_res_port1 u_res0_rst_sync u_res1_rst_sync}]]
+
+# The logic between a region's registers goes with them, because the placer
+# keeps every cell that is not in a region out of it. Left out, the result
+# ports' 1,300 gates filled the channel corners beside the region and
+# crossed into the east arm.
+proc fte_cone_cells {registers} {
+  set cells [get_cells $registers]
+  set inputs [get_pins -of_objects $cells -filter "direction == input"]
+  set found {}
+  foreach cell [get_fanin -to $inputs -only_cells -levels $::env(FTE_REGION_LOGIC_LEVELS)] {
+    set name [get_full_name $cell]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $::fte_registers $name]} continue
+    lappend found $name
+  }
+  return $found
+}
+
+dict for {name port} $ports {
+  set registers [lsort -unique [dict get $port cells]]
+  dict set ports $name cells [concat $registers [fte_cone_cells $registers]]
+}
 
 set reached {}
 dict for {name port} $ports {
@@ -196,53 +216,45 @@ dict for {name port} $ports {
   fte_port_region $name $own [dict get $port box]
 }
 
-# ---------------------------------------------------------------- east arm
-# Every wire from the east arm to the rest of the top crosses the channel
-# south of the notch or the die's south channel, about 750 tracks in all. The
-# top's logic stays out of the east arm, so that only the ports of the slice
-# there take those tracks. Its rows end at S2's west edge.
-lassign [dict get $::fte_layout notch] notch_x notch_y
-set strip [fte_dbu $::env(FTE_EAST_STRIP_UM)]
-set east_x [expr {[$s2_box xMin] - $halo}]
-set trimmed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $strip || [$box yMax] > $notch_y || [$box xMax] <= $east_x} continue
-  set site [$row getSite]
-  set origin [$row getOrigin]
-  set pitch [$row getSpacing]
-  set sites [expr {($east_x - [lindex $origin 0]) / $pitch}]
-  set name [$row getName]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $pitch
+# ---------------------------------------------------------------- rows kept clear
+# Rows that would only draw buffers off the straight path of the top's wires
+# are cut: the west channel beside S3 and S0, where buffers of the buses to
+# S0 landed and turned their wires through the channel's corners, and the
+# south channel east of S1, where the result ports' logic spread under S2.
+# The channel above S2 keeps its rows for the repeaters of S2's buses.
+proc fte_cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set origin [$row getOrigin]
+    set pitch [$row getSpacing]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_x0 [lindex $origin 0]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 [lindex $origin 1] $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$row_x0 + (($x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($row_x1 - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x [lindex $origin 1] $orient HORIZONTAL $east_sites $pitch
+    }
+    incr cut
   }
-  incr trimmed
+  return $cut
 }
-puts "macros: $trimmed rows end at [fte_microns $east_x] between [fte_microns $strip] and [fte_microns $notch_y]"
 
-# ---------------------------------------------------------------- south channel
-# Under the east half of S1 the south channel holds no cells either. The
-# result ports' logic then stays in the channel between S1 and S2 with their
-# registers, instead of spreading west along the south edge, and the west
-# half keeps room for the buffers of the test pins.
-set south_x [expr {([$s1_box xMin] + [$s1_box xMax]) / 2}]
-set trimmed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > [$s1_box yMin] || [$box xMax] <= $south_x} continue
-  set origin [$row getOrigin]
-  set pitch [$row getSpacing]
-  set sites [expr {($south_x - [lindex $origin 0]) / $pitch}]
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $pitch
-  }
-  incr trimmed
-}
-puts "macros: $trimmed rows of the south channel end at [fte_microns $south_x]"
-
+lassign [dict get $::fte_layout die] die_w die_h
+set s1_box [[$block findInst u_slice1] getBBox]
+set s3_box [[$block findInst u_slice3] getBBox]
+set s0_box [[$block findInst u_slice0] getBBox]
+set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+set west [fte_cut_rows 0 [$s3_box yMin] [$s3_box xMin] [$s0_box yMax]]
+set south [fte_cut_rows [expr {[$s1_box xMax] + $halo}] 0 $die_w [$s1_box yMin]]
+puts "macros: rows cut in $west rows beside S3 and S0 and in $south rows east of S1 under S2"

@@ -48,21 +48,27 @@ foreach port $lane_ports {
     -location [list 0.048 [expr {$offset + $track * $pitch}]]
 }
 
-# ---------------------------------------------------------------- result lanes
-# On the south edge at the foot of the channel between S1 and S2, which
-# holds the result ports, lane 0 to the west
+# ---------------------------------------------------------------- result lanes and test
+# On the south edge: the test pins under the west half of S1, each chain's
+# ends side by side, and the result lanes under its east half, over the
+# result ports in the channel, lane 0 to the west. The chains of S2 have their
+# pins under S2, so that their wires need no track of the channel under S1.
 set south_middle [expr {[um $s1_x] + [um $slice_w] / 2}]
-set results [concat res0_valid res0_ready [bus_pins res0_data] res1_valid res1_ready [bus_pins res1_data]]
-place_pin_row south [expr {[um [expr {$s1_x + $slice_w}]] + 1.0}] [expr {[um $s2_x] - 1.0}] $results
-
-# ---------------------------------------------------------------- test
-# On the south edge under the west half of S1, each chain's ends side by
-# side. The east arm holds no cells of the top, so the pins stay west of it.
 set test [list scan_en scan_mode]
+set east_test {}
 foreach scan_input [bus_pins scan_in] scan_output [bus_pins scan_out] {
-  lappend test $scan_input $scan_output
+  regexp {\[([0-9]+)\]} $scan_input -> chain
+  if {$chain >= 32 && $chain < 40} {
+    lappend east_test $scan_input $scan_output
+  } else {
+    lappend test $scan_input $scan_output
+  }
 }
 place_pin_row south [expr {[um $s1_x] + 1.0}] [expr {$south_middle - 1.0}] $test
+place_pin_row south [expr {[um $s2_x] + 1.0}] [expr {[um $s2_x] + [um $slice_w] / 2 - 1.0}] $east_test
+
+set results [concat res0_valid res0_ready [bus_pins res0_data] res1_valid res1_ready [bus_pins res1_data]]
+place_pin_row south [expr {$south_middle + 1.0}] [expr {[um [expr {$s1_x + $slice_w}]] - 1.0}] $results
 
 # ---------------------------------------------------------------- mailbox and register port
 # On the north edge of the west arm, the mailbox to the west. The management

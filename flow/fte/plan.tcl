@@ -41,8 +41,6 @@ proc fte_partition_size {instance} {
 # S1 with its southeast corner at the notch, S3 and S0 above it.
 proc fte_plan {} {
   set channel [fte_dbu $::env(FTE_CHANNEL_UM)]
-  set front_channel [fte_dbu $::env(FTE_FRONT_CHANNEL_UM)]
-  set result_channel [fte_dbu $::env(FTE_RESULT_CHANNEL_UM)]
 
   # Vertical layers step 0.144 um and horizontal ones 0.192 um together, so
   # partitions on these grids keep their pins on the top's tracks.
@@ -59,20 +57,22 @@ proc fte_plan {} {
     }
   }
 
-  # West arm
+  # West arm. The front end spans it, and the notch meets its east edge.
+  if {$front_w != $slice_w} {
+    error "plan: the front end is [fte_microns $front_w] um wide, the slices [fte_microns $slice_w] um"
+  }
   set column_x [fte_snap_down $channel $column_grid]
-  set column_w [expr {max($slice_w, $front_w)}]
-  set front_x  [fte_snap_up [expr {$column_x + $column_w - $front_w}] $column_grid]
-  set notch_x  [expr {$front_x + $front_w}]
+  set front_x  $column_x
+  set notch_x  [expr {$column_x + $slice_w}]
 
   set s1_y    [fte_snap_down $channel $row]
-  set front_y [fte_snap_down [expr {$s1_y + $slice_h + $front_channel}] $stack_grid]
-  set s3_y    [fte_snap_down [expr {$front_y + $front_h + $front_channel}] $row]
+  set front_y [fte_snap_down [expr {$s1_y + $slice_h + $channel}] $stack_grid]
+  set s3_y    [fte_snap_down [expr {$front_y + $front_h + $channel}] $row]
   set s0_y    [fte_snap_down [expr {$s3_y + $slice_h + $channel}] $row]
   set die_h   [fte_snap_down [expr {$s0_y + $slice_h + $channel}] $row]
 
   # South arm
-  set s2_x  [fte_snap_down [expr {$column_x + $slice_w + $result_channel}] $column_grid]
+  set s2_x  [fte_snap_down [expr {$column_x + $slice_w + $channel}] $column_grid]
   set die_w [fte_snap_down [expr {$s2_x + $slice_w + $channel}] $site]
 
   set notch_y $front_y
