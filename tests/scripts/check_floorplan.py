@@ -521,9 +521,9 @@ def check_pin_sides(design, report):
                 if side != "west" or span is None or not span[1] <= y <= span[3]:
                     wrong.append(f"{name} on the {side} edge, not west beside the front end")
             elif re.match(r"res[01]_", name):
-                west, east = spans.get("u_slice1"), spans.get("u_slice2")
-                if side != "south" or west is None or east is None or not west[2] <= x <= east[2]:
-                    wrong.append(f"{name} on the {side} edge, not south between S1's east edge and S2's")
+                below = spans.get("u_slice1")
+                if side != "south" or below is None or not (below[0] + below[2]) / 2 <= x <= below[2]:
+                    wrong.append(f"{name} on the {side} edge, not south under the east half of S1")
             elif name.startswith("scan_"):
                 if side != "south":
                     wrong.append(f"{name} on the {side} edge, not south")

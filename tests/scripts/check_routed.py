@@ -13,23 +13,62 @@ from pathlib import Path
 
 from check_report import CheckError, Report, pending_keys
 
+PROJECT = Path(__file__).resolve().parents[2]
+
 ZERO_ITEMS = {
     "unrouted": r"^unrouted nets\s+(\d+)$",
     "supply": r"^unconnected supply pins (\d+)$",
     "drc": r"^router DRC violations (\d+)$",
 }
 
-# Endpoints that the functional constraints leave untimed on purpose: scan
-# inputs of flops and partitions, reached only from the scan_in ports, which
-# those constraints declare false, and the partitions' raw reset inputs,
-# whose hold the constraints declare false after the reset's bound
-UNTIMED_ON_PURPOSE = re.compile(r"(/SI$)|(^u_\w+/scan_in\[\d+\]$)|(^u_\w+/core_rst_n$)")
+# Endpoints that a level leaves untimed on purpose, each group with the
+# constraint that makes it so. A group's names are given, or read from the
+# report's list of register pins that the scan inputs reach; the constraint
+# must stand in the level's functional SDC, or, for a partition's reset
+# input, in the partition's.
+PARTITIONS = ["u_front"] + [f"u_slice{n}" for n in range(4)]
+UNTIMED_ON_PURPOSE = {
+    "fte": [
+        ("partition scan inputs",
+         [f"{part}/scan_in[{chain}]" for part in PARTITIONS for chain in range(8)],
+         ["fte"], "set_false_path -from [get_ports {scan_in[*]}]"),
+        ("register scan inputs", "scan input pins",
+         ["fte"], "set_false_path -from [get_ports {scan_in[*]}]"),
+        ("partition reset inputs",
+         [f"{part}/core_rst_n" for part in PARTITIONS],
+         ["fte_slice", "fte_front"], "set_max_delay -ignore_clock_latency 671 -from [get_ports core_rst_n]"),
+    ],
+}
 
 # Messages of the timer when a constraint names nothing
 UNMATCHED = re.compile(r"(STA-\d+\].*(not found|matched nothing|no objects))|(Warning: .* not found)", re.I)
 
 
-def judge(report_text, log_text, report):
+def expected_untimed(level, lines):
+    """Names of the endpoints left untimed on purpose, each with its group."""
+    expected = {}
+    for group, names, sdc_levels, constraint in UNTIMED_ON_PURPOSE.get(level, []):
+        for sdc_level in sdc_levels:
+            sdc = PROJECT / "constraints" / f"{sdc_level}.func.sdc"
+            if constraint not in sdc.read_text():
+                raise CheckError(f"{sdc.name} no longer holds the line that leaves the {group} untimed: {constraint}")
+        if isinstance(names, str):
+            heading = names
+            found = [line for line in lines if line.startswith(heading)]
+            if len(found) != 1:
+                raise CheckError(f"the report has {len(found)} lines of {heading}")
+            count, _, listed = found[0][len(heading):].partition(":")
+            names = listed.split()
+            if int(count) != len(names):
+                raise CheckError(f"the report counts {count} {heading} but lists {len(names)}")
+            if any(not name.endswith("/SI") for name in names):
+                raise CheckError(f"a scan input reaches a pin other than a scan flop's SI: {names}")
+        for name in names:
+            expected[name.replace("\\", "")] = group
+    return expected
+
+
+def judge(level, report_text, log_text, report):
     lines = [line.strip() for line in report_text.splitlines()]
     for name, pattern in ZERO_ITEMS.items():
         found = [re.match(pattern, line) for line in lines]
@@ -56,13 +95,18 @@ def judge(report_text, log_text, report):
     if total != len(listed):
         raise CheckError(f"the timer counts {total} unconstrained endpoints but lists {len(listed)}")
     unread_count = sum(1 for name in listed if name in unread_ports)
-    purposed = [name for name in listed if name not in unread_ports and UNTIMED_ON_PURPOSE.search(name)]
+    expected = expected_untimed(level, lines)
+    purposed = [name for name in listed if name not in unread_ports and name.replace("\\", "") in expected]
     real = [name for name in listed if name not in unread_ports and name not in purposed]
     detail = f"{len(real)}" + (f", first {real[0]}" if real else "")
     if unread_count:
         detail += f"; {unread_count} unread input ports left out"
-    if purposed:
-        detail += f"; {len(purposed)} scan and partition reset inputs left out"
+    groups = {}
+    for name in purposed:
+        group = expected[name.replace("\\", "")]
+        groups[group] = groups.get(group, 0) + 1
+    for group, count in groups.items():
+        detail += f"; {count} {group} left out"
     report.item("unconstrained", not real, detail)
 
     placement = [line for line in lines if line.startswith("placement check")]
@@ -96,7 +140,7 @@ def main():
     report = Report()
     prefix = f"route_{arguments.level}_"
     try:
-        judge(Path(arguments.report).read_text(), Path(arguments.log).read_text(), report)
+        judge(arguments.level, Path(arguments.report).read_text(), Path(arguments.log).read_text(), report)
     except (CheckError, OSError) as error:
         report.item("run", False, str(error))
     sys.exit(report.close(f"routed {arguments.level}", prefix, pending_keys(prefix, arguments.pending)))
