@@ -141,6 +141,35 @@ foreach bterm [$block getBTerms] {
   }
   set order [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
+  # A buffer to the scan output that placement also gave functional loads
+  # must stay on the last flop, so that chain keeps its order
+  set shared 0
+  foreach iterm [$last_net getITerms] {
+    if {![$iterm isInputSignal] || ![scan_is_repeater [$iterm getInst]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set out_net [$output getNet]
+      if {[lsearch -exact -index 1 [scan_loads $out_net] "scan_out\[$chain\]"] < 0} continue
+      foreach load [$out_net getITerms] {
+        if {![$load isInputSignal]} continue
+        set reaches 0
+        if {[scan_is_repeater [$load getInst]]} {
+          foreach next [[$load getInst] getITerms] {
+            if {[$next isOutputSignal] && [$next getNet] ne "NULL"
+                && [lsearch -exact -index 1 [scan_loads [$next getNet]] "scan_out\[$chain\]"] >= 0} {
+              set reaches 1
+            }
+          }
+        }
+        if {!$reaches} { set shared 1 }
+      }
+    }
+  }
+  if {$shared} {
+    puts "scan reorder: chain $chain kept, its output buffer also drives logic"
+    continue
+  }
+
   # ---------------------------------------------------------------- stitch again
   # The scan input's net and the last flop's output keep their repeaters; the
   # links between flops become direct wires, and repeaters that served only
