@@ -588,6 +588,15 @@ over the partitions are the block's supply pins. The chip feeds them where
 its M8 straps cross them, and the top's drop is analysed with its sources at
 those crossings.
 
+The M7 straps are 0.544 um wide, under the 0.64 um limit of the layer's
+width, and each net has one every 5.4 um. A partition's current enters the
+top grid along its M6 supply pins, and the sign-off's analysis draws each
+pin's current at the pin's centre, so the drop of the top grid lies mostly
+on the M6 pin between that point and the nearest M7 strap of the net. At a
+pitch of 10.8 um that run reached 4.3 um and the drop 2.455% of VSS (run
+records, static drop of the top grid). At 5.4 um it is at most 2.7 um,
+wherever a partition stands.
+
 8.2 Static drop
 ---------------
 

@@ -36,16 +36,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Rails on M1 and M2 and the M5 and M6 straps serve the top's own cells in
 # the channels. The M7 straps run over the whole L and are the block's
 # supply pins, fed by the chip where its M8 crosses them. They are 0.544 um
-# wide, under the deck's 0.64 um limit on M7's width; straps of twice that
-# width broke it in 65 places and took the static drop only from 2.45% to
-# 2.24%.
+# wide, under the deck's 0.64 um limit on M7's width. The sign-off's solver
+# draws each partition pin's current at the pin's centre, so the drop lies
+# on the M6 pin between that point and the nearest M7 strap of the net. A
+# pitch of 5.4 um for each net keeps that run under 2.7 um wherever a
+# partition stands; at 10.8 um it reached 4.3 um and 2.455% of VSS.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
