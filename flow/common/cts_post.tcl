@@ -149,6 +149,33 @@ unset_case_analysis $scan_controls
 repair_design -slew_margin 20 -max_wire_length $::env(CONTROL_MAX_WIRE_UM)
 set_case_analysis 0 $scan_controls
 
+# ---------------------------------------------------------------- clock gates at ports
+# A gate whose enable comes from an input port stands high in the tree, and
+# its check comes that much before the registers' mean arrival, from which
+# the port budget counts. Where PORT_GATE_VT names a threshold flavour, such
+# gates take it, for its shorter setup time.
+if {[info exists ::env(PORT_GATE_VT)] && $::env(PORT_GATE_VT) ne ""} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {core_clk core_rst_n scan_en scan_mode} && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set swapped 0
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $library_cell is_clock_gate]} continue
+    set name [get_name $library_cell]
+    regsub {_[A-Z]+$} $name "_$::env(PORT_GATE_VT)" twin
+    if {$twin ne $name && [llength [get_lib_cells -quiet */$twin]]} {
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr swapped
+    }
+  }
+  puts "clock gates at ports: $swapped on $::env(PORT_GATE_VT)"
+}
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_timing_helper

@@ -65,4 +65,13 @@ export CONTROL_MAX_WIRE_UM = 0
 # ---------------------------------------------------------------- global routing
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 
+# The repair at global routing runs in POST_GLOBAL_ROUTE_TCL, with the clock
+# tree and the registers held in place
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl
+
+# Top leaves and partition clocks more than this much before the latest get
+# a delay buffer at global routing for each step of delay that they lack
+export FTE_LEAF_SPREAD_PS = 6
+export FTE_LEAF_STEP_PS   = 16
+export FTE_VIEWS_ROOT     = $(PROJECT_DIR)/build

@@ -1,26 +1,63 @@
 # ============================================================================
-# grt_post.tcl: timing repair of the top on global-route parasitics
+# grt_post.tcl: design and timing repair of the top at global routing
 # ============================================================================
 
-# The stock repair at this stage is skipped at the top, because its design
-# repair buffered thousands of nets for crosstalk and overflowed the
-# channels. Timing alone is repaired here: after the tree, the short scan
-# links between the crossbar's queues and the mailbox inputs came out a few
-# picoseconds short on routed wires.
+# The stock repair at this stage is skipped at the top and run here, with the
+# clock tree and the registers held in place. Its design repair inserted
+# about 4,600 buffers in the channels, and legalizing them moved the result
+# ports' registers and leaf buffers apart, which made that branch of the
+# tree 25 to 40 ps later than the tree had built it.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set held [$inst getName] $inst
+    }
+  }
+}
+foreach cell [all_registers -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    dict set held [$inst getName] $inst
+  }
+}
+dict for {name inst} $held {
+  $inst setPlacementStatus LOCKED
+}
+puts "design repair: [dict size $held] clock cells and registers held"
+
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+source $::env(FLOW_LEVEL_DIR)/clock_balance.tcl
+
+# Timing repair on the same routes, the tree still held
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
 detailed_placement
 global_route -end_incremental
+dict for {name inst} $held {
+  if {[$block findInst $name] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------- scan inputs
 # The functional constraints declare the scan inputs false, so no repair
-# sees their hold in shift mode, where the first flop of chain 6 missed it by
-# 12 ps in the flat timing. Every top-level flop that a scan input reaches
-# through buffers gets two more buffers ahead of its scan input. The paths
+# sees their hold in shift mode, where the first flop of chain 2 missed it by
+# 27 ps in the flat timing with two buffers. Every top-level flop that a scan
+# input reaches through buffers gets four more buffers ahead of its scan
+# input. The paths
 # are false in func mode and have 5 ns in shift mode.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -46,7 +83,7 @@ foreach bterm [$block getBTerms] {
       if {[[$iterm getMTerm] getName] ne "SI"} continue
       lassign [$inst getLocation] x y
       set previous $net
-      for {set stage 0} {$stage < 2} {incr stage} {
+      for {set stage 0} {$stage < 4} {incr stage} {
         incr padded
         set buffer [odb::dbInst_create $block $delay_master scan_hold_$padded]
         set output [odb::dbNet_create $block scan_hold_net_$padded]

@@ -32,13 +32,12 @@ export CORE_AREA = 1.08 1.08 165.24 109.08
 export PLACE_DENSITY = 0.68
 
 # ---------------------------------------------------------------- clock tree
-# Each queue entry's clock gate drives 181 registers, so a single gate stands
-# high in the tree, and a gate whose enable comes from a lookup port (the
-# lane's input register) saw its clock 115 ps before the registers' mean,
-# which the port budget counts from. Copies of the gates by their registers
-# took the lane's enable path from -3.6 ps to +1.7 ps at SS and the tree's
-# latency from 271 ps to about 220 ps.
-export CTS_ARGS += -clone_clock_gates
+# The clock gate of each lane's input register takes its enable from
+# lk*_valid and stands high in the tree, 115 ps before the registers' mean,
+# so its setup from the port missed by 3.6 ps at SS. The SLVT gate's setup
+# is 8 ps shorter. Copies of every gate by its registers met it too, but the
+# equivalence check could not pair the 481 copies.
+export PORT_GATE_VT = SL
 
 # ---------------------------------------------------------------- routing
 # The front end routes its signals on M2 to M5, and its abstract leaves M6
