@@ -105,14 +105,22 @@ $(addprefix route-check-,$(LEVELS)): route-check-%: final-%
 	$(PYTHON) tests/scripts/check_routed.py --level $* --report build/$*/reports/routed.txt \
 	  --log build/$*/orfs/logs/asap7/$*/base/routed_report.log
 
-# A spoiled copy of the slice's routed report, with one router fault, must fail
-route-check-faults: final-fte_slice
+# A spoiled copy of the slice's routed report, with one router fault, and one
+# of the top's, with an untimed endpoint that no constraint names, must fail
+route-check-faults: final-fte_slice final-fte
 	sed 's/^router DRC violations 0$$/router DRC violations 1/' build/fte_slice/reports/routed.txt > build/route_fault.txt
 	if $(PYTHON) tests/scripts/check_routed.py --level fte_slice --report build/route_fault.txt \
 	     --log build/fte_slice/orfs/logs/asap7/fte_slice/base/routed_report.log > build/route_fault.log 2>&1; then \
 	  echo "routed check passed a spoiled report"; exit 1; \
 	fi
 	echo "routed check fails a spoiled report as it must"
+	awk '/^Warning: There are [0-9]+ unconstrained endpoints\.$$/ { $$4 = $$4 + 1; print; print "  u_res_port0.unlisted/D"; next } { print }' \
+	  build/fte/reports/routed.txt > build/route_fault_top.txt
+	if $(PYTHON) tests/scripts/check_routed.py --level fte --report build/route_fault_top.txt \
+	     --log build/fte/orfs/logs/asap7/fte/base/routed_report.log > build/route_fault_top.log 2>&1; then \
+	  echo "routed check passed an unconstrained endpoint that no constraint names"; exit 1; \
+	fi
+	echo "routed check fails an endpoint that no constraint names, as it must"
 
 # ---------------------------------------------------------------- CI
 .PHONY: test

@@ -96,10 +96,17 @@ proc boundary_pins {scope quiet} {
   return $kept
 }
 
-proc ends_of {pins} {
+# The registers at both ends of the worst path to each endpoint through the
+# given pins, or from the given inputs and to the given outputs. The timer's
+# fan-in and fan-out searches stop where a net leaves one partition's
+# netlist for another's, which the paths do not.
+proc ends_of {args} {
   set found {}
-  foreach pin [concat [all_fanin -to $pins -startpoints_only] [all_fanout -from $pins -endpoints_only]] {
-    lappend found [regsub {/[^/]*$} [get_full_name $pin] {}]
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+      lappend found [regsub {/[^/]*$} [get_full_name $point] {}]
+    }
   }
   return [lsort -unique $found]
 }
@@ -114,7 +121,7 @@ foreach {path file} $::env(FLAT_PARASITICS) {
     > $out/crossing_${path}_max.json
   report_checks -through $pins -path_delay min -group_path_count 3 -endpoint_path_count 1 -format json \
     > $out/crossing_${path}_min.json
-  foreach name [ends_of $pins] {
+  foreach name [ends_of -through $pins] {
     puts $boundary "$path $name"
   }
 }
@@ -125,7 +132,7 @@ foreach port [all_inputs] {
     lappend inputs $port
   }
 }
-foreach name [ends_of [concat $inputs [all_outputs]]] {
+foreach name [lsort -unique [concat [ends_of -from $inputs] [ends_of -to [all_outputs]]]] {
   puts $boundary "ports $name"
 }
 close $boundary
