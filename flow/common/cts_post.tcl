@@ -172,6 +172,18 @@ if {[info exists ::env(PORT_GATE_VT)] && $::env(PORT_GATE_VT) ne ""} {
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
       incr swapped
     }
+
+    # The port's own buffer ahead of the gate goes, so the port drives it
+    set enable [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "name == ENA"]]
+    set driver [[$enable getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      if {$feed ne "NULL" && [llength [$feed getBTerms]]} {
+        set buffer [[$driver getInst] getName]
+        remove_buffers [get_cells $buffer]
+        puts "clock gates at ports: port buffer $buffer removed"
+      }
+    }
   }
   puts "clock gates at ports: $swapped on $::env(PORT_GATE_VT)"
 }
