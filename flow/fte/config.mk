@@ -70,8 +70,3 @@ export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl
 
-# Top leaves and partition clocks more than this much before the latest get
-# a delay buffer at global routing for each step of delay that they lack
-export FTE_LEAF_SPREAD_PS = 6
-export FTE_LEAF_STEP_PS   = 16
-export FTE_VIEWS_ROOT     = $(PROJECT_DIR)/build

@@ -35,8 +35,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-source $::env(FLOW_LEVEL_DIR)/clock_balance.tcl
-
 # Timing repair on the same routes, the tree still held
 estimate_parasitics -global_routing
 global_route -start_incremental
