@@ -35,6 +35,16 @@ R11   80b87eb    fte_slice   routed     +5.6       0          +9.2      0      3
 R11   80b87eb    fte_front   routed     +9.5       0          +9.0      0      4,032        ``signoff.rst``
 R11   80b87eb    fte         routed     +23.5      0          +6.1      0      6,266        ``signoff.rst``
 R12   c9d6a86    fte         routed     +5.5       0          +10.3     0      n/m          ``signoff.rst`` 3
+R13   78eb4e2    fte         global     n/m        n/m        n/m       n/m    n/m          ``repartition.rst`` 3
+R14   78eb4e2    fte         global     n/m        n/m        n/m       n/m    n/m          ``repartition.rst`` 3
+R15   78eb4e2    fte_slice   routed     +6.2       0          +3.9      0      3,213        ``repartition.rst`` 2
+R15   78eb4e2    fte_front   routed     +1.7       0          +3.4      0      8,874        ``repartition.rst`` 2
+R15   78eb4e2    fte         routed     +15.9      0          +11.0     0      1,580        ``repartition.rst`` 3
+R16   6d662ce    fte         routed     -15.8      -64.3      +9.2      0      n/m          ``port_skew.rst``
+R17   6d662ce    fte         routed     +13.4      0          +12.4     0      n/m          ``port_skew.rst``
+R18   6d662ce    fte         routed     +18.3      0          +12.0     0      n/m          ``port_skew.rst``
+R19   6d662ce    fte         routed     +0.9       0          +12.2     0      n/m          ``port_skew.rst``
+R20   6d662ce    fte         routed     n/m        n/m        n/m       0      n/m          ``port_skew.rst``
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

@@ -91,3 +91,34 @@ not been looked into yet.
 
 The record check needs a run with ``--record`` on the final layout, whose
 figures are then committed in ``runs/signoff.csv``.
+
+3 Runs S5 and S6, after the repartition
+=======================================
+
+S5 ran the whole sign-off on the slice of run R15 (commit 78eb4e2 and the
+scan reorder of commit 074d54e, which left its layout unchanged), first with
+``--record``, which wrote the slice's figures to ``runs/signoff.csv``, and
+then again once the open ``record`` row was gone:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS fte_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S6 ran it with ``--record`` on the front end of R15, whose clock gates were
+copied by their registers. Every check passed but the mutants, which stand
+as a ``tool:`` row (``runs/front_mutants.rst``):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fte_front (not signed off): 26 passed; open: mutants
+
+The equivalence tool could not pair the 481 copied gates with the RTL's, so
+the front end's gates are no longer copied, and its layout changed after S6.
+S6 was not run again on the final front end, and no whole run of the top was
+made on the 12 um floorplan. The top's ``levels`` check needs a passing run
+of each partition on the same GDS, so it stays open.
+

@@ -5,40 +5,42 @@ virtual-switch pipeline of a DPU, built in ASAP7 for 1.49 GHz at the slow
 corner. It holds 4,096 flows in four slices of 256 buckets with four
 ECC-protected ways, answers two lookups a cycle on two lanes in 17 cycles,
 and accepts flow updates only from SipHash-authenticated mailbox messages.
-It has three levels: the top `fte` (crossbar, register bridge, port
-registers), the front end `fte_front` (hash, owner table, mailbox, SipHash,
+It has three levels: the top `fte` (crossbar buses, register bridge,
+mailbox and result port registers), the front end `fte_front` (hash, request
+queue per slice, result queues and gather, owner table, mailbox, SipHash,
 reorder buffers, registers) and four copies of the slice `fte_slice` (bucket
 lock, eight 256x128 SRAMs, SECDED, compare and owner mask).
 
 ![Routed top level](runs/fte_routed.png)
 
-Every level is routed to GDS with no router fault and meets setup and hold
-at the slow and fast corners in both modes, alone and in the flat timing of
-the whole hierarchy. The RTL is frozen at commit c45f747. The design is not
-signed off: the sign-off command's verdicts and every open item are listed
-below and in `signoff/pending`.
+The RTL was frozen at commit c45f747 and reopened once, to move the
+crossbar's queues into the front end so that every channel of the top fits
+in 12 um; it is frozen again at commit 2c979a0. Every level is routed to GDS
+with no router fault. The design is not signed off: the sign-off command's
+verdicts and every open item are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The layout figures are from run R12 (the top) and R11 (the partitions),
-recorded in `runs/runs.rst`, `runs/routing.rst` and `runs/signoff.rst`.
+The layout figures are from the routing runs recorded in
+`runs/repartition.rst` and `runs/runs.rst` (run R18, the last commit of the
+branch), and the sign-off figures from the runs in `runs/signoff.rst`.
 Timing with typical-only SRAM views is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, sustained workload | at least 1.98 | 2.00 | bench `+test=workload` |
 | Latency, port to port | at most 18 cycles | 17 | bench `+test=latency` |
-| Setup at SS 0.63 V 100 C, 1.49 GHz | met | slice +5.6 ps, front end +9.5, top +5.5 (flow); partitions' sign-off +4.0 and +10.2 | routed reports, sign-off |
-| Hold at FF | met | slice +9.2 ps, front end +9.0, top +10.3 (flow); partitions' sign-off +8.7 and +9.8 | routed reports, sign-off |
-| Utilization at RTL freeze | slice 59%, front end 63% | slice 61.9% (open), front end 61.1% | utilization check |
-| Top channels | at most 12 um | 12 um on the die edges and S3 to S0; 59.5, 30 and 36 um beside the front end and between S1 and S2 (open) | floorplan check |
+| Setup at SS 0.63 V 100 C, 1.49 GHz | met | see `runs/runs.rst`, R18 | routed reports, flat timing |
+| Hold at FF | met | see `runs/runs.rst`, R18 | routed reports, flat timing |
+| Utilization at RTL freeze, placed | slice 59%, front end 63% | slice 59.7%, front end 62.5% (routed 63.5% and 66%) | utilization check |
+| Top channels | at most 12 um | 11.83 to 11.95 um | floorplan check |
 | Routing layers | partitions M6, top M7 | slices M6, front end M5, top M7 | sign-off `routing` |
-| SLVT share | at most 35% | slice 5.3%, front end 6.2%, top 9.5% | SLVT check |
-| Static IR drop | 1% a partition, 2% top, 3% total | slice 0.42%, front end 0.76%; top VSS 2.455% (open) | sign-off `ir` |
-| Port-register skew | 5% of the period | within each level: met (sign-off `clocks`); across levels 20 to 59 ps against 33.6 (open) | port skew check |
-| Size | about 280,000 placed instances, 36 macros | 133,700 logic cells, 36 macros | routed reports |
+| SLVT share | at most 35% | slice 11.5%, front end 8.6%, top 26.6% | SLVT check |
+| Static IR drop | 1% a partition, 2% top, 3% total | slice and front end pass `ir`; top VSS 1.215%, VDD 1.127% on the first 12 um floorplan's predecessor (run record of the top's drop) | sign-off `ir` |
+| Port-register skew | 5% of the period | within each level: met (sign-off `clocks`); across levels at SS 45.7 ps at the front end and 41.4 ps at S2 against 33.6 (open) | port skew check |
+| Size | about 280,000 placed instances, 36 macros | about 80,000 logic cells, 36 macros | routed reports |
 
-The design needs far fewer cells than the plan's estimate (about 19,000 a
+The design needs far fewer cells than the plan's estimate (about 18,000 a
 slice against 55,000 planned). `WAYS` stays at 4, the only setting that
 gives the 36 macros (specification, section 10.1).
 
@@ -61,22 +63,20 @@ utilization, IR drop); it stays outside CI.
 | Check | Status |
 |---|---|
 | Bench, twelve runs on the RTL | all pass at every level; 100% of lines and branches |
-| Mutants | slice 27 of 30 and top 29 of 30; front end 23 of 30, open |
+| Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30, one survivor a `tool:` row (`runs/front_mutants.rst`) |
 | Equivalence of the routed netlists | proved at every level |
-| Scan shift | all 48 chains flush, 34,376 scan flops |
-| Four-state reset simulation | no control output unknown after any reset |
-| Routed databases | clean at every level |
-| Flat timing of the hierarchy, both modes, SS and FF | passes (R12) |
-| Full sign-off | slice and front end fail only `record` (and the front end's open mutants); the top fails `ir`, `drc` (on straps since narrowed), `levels` and `record`; see `runs/signoff.rst` |
+| Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
+| Full sign-off | slice SIGNOFF PASS (run S5); front end SIGNOFF OPEN on the revision with copied clock gates (S6), not run again since; top not run on the final layout; see `runs/signoff.rst` |
+| Flat timing, port skew | see `runs/port_skew.rst` |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
 
 ## Layout
 
 | Level | Outline | Picture |
 |---|---|---|
-| `fte_slice` | 168.48 x 112.32 um, 18,924 um2 | `runs/fte_slice_routed.png` |
-| `fte_front` | 120.96 x 92.88 um, 11,235 um2 | `runs/fte_front_routed.png` |
-| `fte` | L, 396.90 x 525.42 um less a notch from (180.43, 154.18) um, 128,177 um2 | `runs/fte_routed.png` |
+| `fte_slice` | 166.32 x 112.32 um, 18,681 um2 | `runs/fte_slice_routed.png` |
+| `fte_front` | 166.32 x 110.16 um, 18,322 um2 | `runs/fte_front_routed.png` |
+| `fte` | L, 368.50 x 506.52 um less a notch from (178.27, 136.13) um, 116,193 um2 | `runs/fte_routed.png` |
 
 ## Repository
 
