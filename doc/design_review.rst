@@ -334,8 +334,8 @@ that covers each.
 2 Status of the runs
 ====================
 
-Every testbench run named in the table passes on the RTL of the freeze
-(commit c45f747) at every level, through the sign-off command's bench check,
+Every testbench run named in the table passes on the RTL of the second
+freeze (commit 2c979a0) at every level, through the sign-off command's bench check,
 and the runs together reach 100% of the lines and branches. The routed
 results of each level and the sign-off runs are recorded in the run records
 under ``runs/``.

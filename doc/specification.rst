@@ -51,7 +51,7 @@ specification gives the plan of the design behind them.
 The RTL of the base revision was first frozen at commit c45f747. It was
 reopened for one change, which moved the crossbar's request and result
 queues from the top into the front end (section 7.1), and it is frozen
-again at the commit that ends that change. Later changes of the base are
+again at commit 2c979a0, which ends that change. Later changes of the base are
 made to the layout and its scripts only. The owner-revocation revision is
 built on this RTL.
 
