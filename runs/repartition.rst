@@ -119,8 +119,22 @@ from -218 ps to +13.5 ps:
 
 Most are on the buses between the front end and the slices and on the
 update word, which cross S3 and S1 on M7 and run through the channels to S2
-and S0. They stand in the channels, which have room for them now that the
-queues are gone; the top holds 14,000 cells in about 1,600 um2.
+and S0. Legalizing them moved the result ports' registers and leaf buffers
+apart, which made that branch of the tree 25 to 40 ps later than built
+(``port_skew.rst``); holding the tree and the registers during the repair
+cured that (run R17). Once the front end's clock gates were no longer
+copied, the same repair inserted 6,211 buffers in 5,076 nets, and global
+routing then failed with 3,261 tracks of overflow near the corner of S1 and
+the front end:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 6211 buffers in 5076 nets.
+   [ERROR GRT-0232] Routing congestion too high.
+
+The top's design repair at global routing is therefore off again in the
+final flow, and timing alone is repaired there, with the tree held. Slew and
+load are repaired at placement and after the tree.
 
 4 Not run
 =========

@@ -62,6 +62,12 @@ export ADDITIONAL_GDS = $(foreach level,$(PARTITION_NAMES),$(PROJECT_DIR)/build/
 # through the west channel.
 export CONTROL_MAX_WIRE_UM = 0
 
+# The lookup lanes' ready outputs run from the front end's registers to the
+# top's pins with no register between, and hold repair at a 10 ps margin
+# padded them past their setup budget at SS (-2.8 ps). The top has no
+# partition inside it whose hold reads worse in flat timing, so it keeps 5 ps.
+export HOLD_SLACK_MARGIN = 5
+
 # ---------------------------------------------------------------- global routing
 export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 

@@ -1,12 +1,14 @@
 # ============================================================================
-# grt_post.tcl: design and timing repair of the top at global routing
+# grt_post.tcl: timing repair of the top at global routing
 # ============================================================================
 
-# The stock repair at this stage is skipped at the top and run here, with the
-# clock tree and the registers held in place. Its design repair inserted
-# about 4,600 buffers in the channels, and legalizing them moved the result
-# ports' registers and leaf buffers apart, which made that branch of the
-# tree 25 to 40 ps later than the tree had built it.
+# The stock repair at this stage is skipped at the top. Its design repair
+# inserted 5,237 to 6,211 buffers for slew and for nets over the partitions,
+# and the last time the channels could not route them (overflow 3,261 near
+# the corner of S1 and the front end). Legalizing its buffers had also moved
+# the result ports' registers and leaf buffers apart, so timing alone is
+# repaired here, with the clock tree and the registers held in place. Slew
+# and load are repaired at placement and after the tree.
 set block [ord::get_db_block]
 set held {}
 foreach net [$block getNets] {
@@ -27,15 +29,9 @@ foreach cell [all_registers -cells] {
 dict for {name inst} $held {
   $inst setPlacementStatus LOCKED
 }
-puts "design repair: [dict size $held] clock cells and registers held"
+puts "timing repair: [dict size $held] clock cells and registers held"
 
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# Timing repair on the same routes, the tree still held
+# Timing repair on the global routes, the tree held
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper
