@@ -49,9 +49,9 @@ report_worst_slack -min
 # ---------------------------------------------------------------- scan inputs
 # The functional constraints declare the scan inputs false, so no repair
 # sees their hold in shift mode, where the first flop of chain 2 missed it by
-# 27 ps in the flat timing with two buffers. Every top-level flop that a scan
-# input reaches through buffers gets four more buffers ahead of its scan
-# input. The paths
+# 27 ps in the flat timing with two buffers and by 3.8 ps with four. Every
+# top-level flop that a scan input reaches through buffers gets six more
+# buffers ahead of its scan input. The paths
 # are false in func mode and have 5 ns in shift mode.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -77,7 +77,7 @@ foreach bterm [$block getBTerms] {
       if {[[$iterm getMTerm] getName] ne "SI"} continue
       lassign [$inst getLocation] x y
       set previous $net
-      for {set stage 0} {$stage < 4} {incr stage} {
+      for {set stage 0} {$stage < 6} {incr stage} {
         incr padded
         set buffer [odb::dbInst_create $block $delay_master scan_hold_$padded]
         set output [odb::dbNet_create $block scan_hold_net_$padded]
