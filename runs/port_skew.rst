@@ -42,24 +42,28 @@ every endpoint through the partition's pins (``tests/scripts/flat_timing.tcl``).
   ports' leaves took 17 ps from their output budgets, and padding the
   partitions alone left the front end late.
 
-==========  ==========================================  ===========  ==========  ==========
-Run         Change                                      u_front SS   u_slice2 SS  Flat setup
-                                                        (ps)         (ps)         SS (ps)
-==========  ==========================================  ===========  ==========  ==========
-R15         tree with the partitions' insertion delays  43.6         pass         +2.6
-R16         top leaves padded at global routing         93.7         n/m          n/m
-R17         repair with the tree held                   45.7         41.4         +3.6
-R18         partitions and leaves padded, routes'       58.6         35.2         n/m
-            estimate
-R19         the same with the extraction rules          38.1         pass         -17.2
-R20         partitions alone padded                     49.6         pass         -10.0
-==========  ==========================================  ===========  ==========  ==========
+=====  ================================================  ============  ============  ===========
+Run    Change                                            u_front SS    u_slice2 SS   Flat setup
+                                                         (ps)          (ps)          SS (ps)
+=====  ================================================  ============  ============  ===========
+R15    tree with the partitions' insertion delays        43.6          pass          +2.6
+R16    top leaves padded at global routing               93.7          n/m           n/m
+R17    repair with the tree held                         45.7          41.4          +3.6
+R18    partitions and leaves padded, routes' estimate    58.6          35.2          n/m
+R19    the same with the extraction rules                38.1          pass          -17.2
+R20    partitions alone padded                           49.6          pass          -10.0
+R21    tree held, no padding, final front end            37.5          pass          +16.6
+=====  ================================================  ============  ============  ===========
 
 Runs R16 and R18 to R20 used forms of ``flow/fte/clock_balance.tcl``, whose
 last form commit 6d662ce holds and the next commit removes. At FF every
-partition passes in every run (22.9 to 30.4 ps at the front
-end). The padding was taken out again, and the layout keeps the held tree
-of R17. The spread stands in ``signoff/pending`` as a target missed by
+partition passes in every run (19.7 to 30.4 ps at the front
+end). The padding was taken out again. The final layout (R21, and R22 with
+two more hold buffers at the top's scan inputs, which left the spread as it
+was) keeps the held tree of R17, on the front end whose clock gates are no
+longer copied, and misses at the front end alone, by 3.9 ps. Its flat
+timing passes in both modes at SS and FF (setup +16.6 ps at SS, hold +4.2 ps
+at FF in ``func``). The spread stands in ``signoff/pending`` as a target missed by
 these attempts.
 
 3 Not run

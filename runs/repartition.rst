@@ -1,6 +1,6 @@
-=========================================
+===========================================
 The queues in the front end, 12 um channels
-=========================================
+===========================================
 
 1 Cause
 =======

@@ -45,6 +45,9 @@ R17   6d662ce    fte         routed     +13.4      0          +12.4     0      n
 R18   6d662ce    fte         routed     +18.3      0          +12.0     0      n/m          ``port_skew.rst``
 R19   6d662ce    fte         routed     +0.9       0          +12.2     0      n/m          ``port_skew.rst``
 R20   6d662ce    fte         routed     n/m        n/m        n/m       0      n/m          ``port_skew.rst``
+R21   886f15c    fte_front   routed     +2.1       0          +0.3      0      8,955        ``port_skew.rst``
+R21   886f15c    fte         routed     +23.0      0          +8.6      0      n/m          ``repartition.rst`` 3
+R22   b9d5a46    fte         routed     +24.2      0          +8.6      0      n/m          ``port_skew.rst``
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

@@ -21,24 +21,25 @@ verdicts and every open item are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The layout figures are from the routing runs recorded in
-`runs/repartition.rst` and `runs/runs.rst` (run R18, the last commit of the
-branch), and the sign-off figures from the runs in `runs/signoff.rst`.
-Timing with typical-only SRAM views is an estimate.
+The layout figures are from the last routing runs, R15 for the slice, R21
+for the front end and R22 for the top (commit b9d5a46), recorded in
+`runs/runs.rst`, `runs/repartition.rst` and `runs/port_skew.rst`, and the
+sign-off figures from `runs/signoff.rst`. Timing with typical-only SRAM
+views is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, sustained workload | at least 1.98 | 2.00 | bench `+test=workload` |
 | Latency, port to port | at most 18 cycles | 17 | bench `+test=latency` |
-| Setup at SS 0.63 V 100 C, 1.49 GHz | met | see `runs/runs.rst`, R18 | routed reports, flat timing |
-| Hold at FF | met | see `runs/runs.rst`, R18 | routed reports, flat timing |
-| Utilization at RTL freeze, placed | slice 59%, front end 63% | slice 59.7%, front end 62.5% (routed 63.5% and 66%) | utilization check |
+| Setup at SS 0.63 V 100 C, 1.49 GHz | met | slice +6.2 ps, front end +2.1, top +24.2 (flow); flat +16.6 | routed reports, flat timing |
+| Hold at FF | met | slice +3.9 ps, front end +0.3, top +8.6 (flow); flat +4.2 | routed reports, flat timing |
+| Utilization at RTL freeze, placed | slice 59%, front end 63% | slice 59.7%, front end 62.5% (routed 63.5% and 66.1%) | utilization check |
 | Top channels | at most 12 um | 11.83 to 11.95 um | floorplan check |
 | Routing layers | partitions M6, top M7 | slices M6, front end M5, top M7 | sign-off `routing` |
-| SLVT share | at most 35% | slice 11.5%, front end 8.6%, top 26.6% | SLVT check |
-| Static IR drop | 1% a partition, 2% top, 3% total | slice and front end pass `ir`; top VSS 1.215%, VDD 1.127% on the first 12 um floorplan's predecessor (run record of the top's drop) | sign-off `ir` |
-| Port-register skew | 5% of the period | within each level: met (sign-off `clocks`); across levels at SS 45.7 ps at the front end and 41.4 ps at S2 against 33.6 (open) | port skew check |
-| Size | about 280,000 placed instances, 36 macros | about 80,000 logic cells, 36 macros | routed reports |
+| SLVT share | at most 35% | slice 11.5%, front end 7.0%, top 17.6% | SLVT check |
+| Static IR drop | 1% a partition, 2% top, 3% total | slice passes `ir` (S5), front end passed on R15 (S6); top not run on this floorplan, 1.215% with the same grid on the previous one (open) | sign-off `ir`, `runs/top_ir.rst` |
+| Port-register skew | 5% of the period (33.6 ps) | within each level: met (sign-off `clocks`); across levels 37.5 ps at the front end at SS (open), every other boundary and FF met | port skew check, `runs/port_skew.rst` |
+| Size | about 280,000 placed instances, 36 macros | about 131,000 logic cells, 36 macros | routed reports |
 
 The design needs far fewer cells than the plan's estimate (about 18,000 a
 slice against 55,000 planned). `WAYS` stays at 4, the only setting that
@@ -67,7 +68,8 @@ utilization, IR drop); it stays outside CI.
 | Equivalence of the routed netlists | proved at every level |
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (run S5); front end SIGNOFF OPEN on the revision with copied clock gates (S6), not run again since; top not run on the final layout; see `runs/signoff.rst` |
-| Flat timing, port skew | see `runs/port_skew.rst` |
+| Flat timing of the hierarchy, both modes, SS and FF | passes (R22) |
+| Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
 
 ## Layout
