@@ -22,7 +22,7 @@ SCAN_FAULTS      ?= scan-in scan-enable cross
 SCAN_FAULT_LEVEL ?= fte_slice
 
 FOUR_STATE_CYCLES ?= 600
-FOUR_STATE_FAULTS ?= result-valid short-reset
+FOUR_STATE_FAULTS ?= result-valid
 
 scan_shift = SIMULATE=$(SIMULATE) $(PYTHON) tests/scripts/scan_shift.py --timeout $(SCAN_TIMEOUT)
 

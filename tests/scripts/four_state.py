@@ -33,14 +33,13 @@ DATA_SUFFIX = re.compile(r"^(\w+?)_(data|rdata|slice|seq)$")
 
 # Faults that the check must report, each with the output that must then
 # be unknown. A line taken out of a copy of the RTL removes one register's
-# reset. A reset of 0.2 ns, far below the minimum, asserts the synchronized
-# resets for two edges only, and the front end's result buffer takes an
-# unknown valid from the crossbar on its unreset input flops.
+# reset. A reset far below its minimum length is no fault of this kind any
+# more: since the result queues moved into the front end, every register
+# that feeds a port is cleared by its own level's synchronized reset, and a
+# reset of 0.2 ns left no output unknown.
 FAULTS = {
     "result-valid": {"file": "rtl/fte_res_port.sv", "line": r"^\s*out_valid\s*<=\s*1'b0;\s*\n",
                      "signal": "dut.res0_valid", "text": "a copy of rtl/fte_res_port.sv without the reset of out_valid"},
-    "short-reset": {"define": "RESET_NS=0.2",
-                    "signal": "dut.res0_valid", "text": "both resets asserted for 0.2 ns"},
 }
 
 RESULT_OK, RESULT_FAIL, RESULT_ERROR = 0, 1, 2
