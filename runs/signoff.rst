@@ -122,3 +122,25 @@ S6 was not run again on the final front end, and no whole run of the top was
 made on the 12 um floorplan. The top's ``levels`` check needs a passing run
 of each partition on the same GDS, so it stays open.
 
+4 Run S7, the top on the final layout
+=====================================
+
+S7 ran the whole sign-off on the top of run R22 (commit b9d5a46) with
+``--record``, four cores beside the CI steps. Every check that had ended when
+this record was written passed but ``ir``:
+
+.. code-block:: text
+
+   PASS  slack        PASS  clocks       PASS  electrical   PASS  equiv
+   PASS  routing      PASS  lvs          PASS  gatesim      PASS  mutants
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row fte:ir: remove the row
+
+The ``ir`` check read 0.46% of VDD, but ``tests/scripts/ir_path.py`` refuses
+its files: no partition had a power run on its current GDS (the front end
+changed after S6), so the partitions drew no current, and the top's drop is
+not judged by this run. ``fte:ir`` therefore stays open with that reason.
+The ``drc``, ``levels`` and ``record`` checks had not ended after 47
+minutes, when this record was written, and their results are not recorded
+here; the top's figures are not yet in ``runs/signoff.csv``.
+

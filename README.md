@@ -67,7 +67,7 @@ utilization, IR drop); it stays outside CI.
 | Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30, one survivor a `tool:` row (`runs/front_mutants.rst`) |
 | Equivalence of the routed netlists | proved at every level |
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
-| Full sign-off | slice SIGNOFF PASS (run S5); front end SIGNOFF OPEN on the revision with copied clock gates (S6), not run again since; top not run on the final layout; see `runs/signoff.rst` |
+| Full sign-off | slice SIGNOFF PASS (run S5); front end SIGNOFF OPEN on the revision with copied clock gates (S6), not run again since; top (S7) passes every ended check but `ir`, which its partitions' missing power runs leave unjudged, with `drc`, `levels` and `record` not ended when recorded; see `runs/signoff.rst` |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R22) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
