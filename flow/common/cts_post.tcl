@@ -173,17 +173,42 @@ if {[info exists ::env(PORT_GATE_VT)] && $::env(PORT_GATE_VT) ne ""} {
       incr swapped
     }
 
-    # The port's own buffer ahead of the gate goes, so the port drives it
-    set enable [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "name == ENA"]]
-    set driver [[$enable getNet] getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
-      if {$feed ne "NULL" && [llength [$feed getBTerms]]} {
-        set buffer [[$driver getInst] getName]
-        remove_buffers [get_cells $buffer]
-        puts "clock gates at ports: port buffer $buffer removed"
+    # The first buffer of the gated tree moves ahead of the gate, which then
+    # drives the next level itself. The gate's check comes that buffer's
+    # delay later, and its registers stay about where the tree put them.
+    # The port keeps its own buffer, which sign-off asks of every input.
+    set gate [$block findInst [get_full_name $cell]]
+    set clock_in [$gate findITerm CLK]
+    set clock_out [$gate findITerm GCLK]
+    set gated [$clock_out getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
     }
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]]} continue
+    set tree [[signal_iterm $root 1] getNet]
+    set leaves 1
+    foreach iterm [$tree getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set leaves 0
+      }
+    }
+    if {!$leaves} continue
+    set feed [$clock_in getNet]
+    $clock_in disconnect
+    $clock_out disconnect
+    [signal_iterm $root 0] disconnect
+    [signal_iterm $root 1] disconnect
+    [signal_iterm $root 0] connect $feed
+    [signal_iterm $root 1] connect $gated
+    $clock_in connect $gated
+    $clock_out connect $tree
+    $root setLocation {*}[$gate getLocation]
+    puts "clock gates at ports: [$root getName] moved ahead of [$gate getName]"
   }
   puts "clock gates at ports: $swapped on $::env(PORT_GATE_VT)"
 }
