@@ -55,6 +55,16 @@ do-route-eco:
 	  || { tail -n 20 $(LOG_DIR)/5_2_route_eco.log; exit 1; }
 	grep 'route eco:' $(LOG_DIR)/5_2_route_eco.log
 
+# ---------------------------------------------------------------- timing ECO
+# The partitions' port register latencies come from their views folders
+.PHONY: do-timing-eco
+do-timing-eco:
+	mkdir -p $(LOG_DIR)
+	PARTITION_VIEWS_DIR=$(PROJECT_DIR)/build \
+	  $(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/timing_eco.tcl > $(LOG_DIR)/5_2_timing_eco.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/5_2_timing_eco.log; exit 1; }
+	grep -E '(clock|hold) eco:' $(LOG_DIR)/5_2_timing_eco.log
+
 # ---------------------------------------------------------------- routed report
 do-routed-report:
 	mkdir -p $(LEVEL_REPORTS_DIR) $(LOG_DIR)

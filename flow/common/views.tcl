@@ -24,6 +24,47 @@ set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
 
+# ---------------------------------------------------------------- port registers
+# The model's clock tree paths span every register of the partition. The
+# top balances its clock pin to the registers behind the data ports instead,
+# whose mean latency is written beside the model.
+set quiet {core_clk core_rst_n scan_en scan_mode}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $quiet && ![string match scan_in* $name]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells]] {
+  dict set registers [get_full_name $cell] $cell
+}
+set times {}
+dict for {name cell} $registers {
+  set library_cell [get_lib_cells -quiet -of_objects $cell]
+  if {$library_cell eq "" || [get_property $library_cell is_clock_gate] || [get_property $library_cell is_memory]} continue
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $clock_pin] != 1} continue
+  with_output_to_variable text {report_arrival -digits 3 $clock_pin}
+  if {[regexp {\(core_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    lappend times [expr {($early + $late) / 2}]
+  }
+}
+if {![llength $times]} {
+  error "views: no clock arrival at the port registers"
+}
+set handle [open $::env(VIEWS_DIR)/${design}_$corner.latency w]
+puts $handle [format "port_registers %d\nmean_latency_ps %.1f" [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+close $handle
+
 if {$corner eq "slow"} {
   set lef $::env(VIEWS_DIR)/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef

@@ -76,3 +76,13 @@ export FASTROUTE_TCL = $(FLOW_LEVEL_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl
 
+
+# ---------------------------------------------------------------- timing ECO
+# After detailed routing, the clock buffers that serve one partition or one
+# leaf of the top's registers change flavour, so that their registers come
+# within the tolerance of the mean of the top's registers on the partitions'
+# paths, as long as setup and hold keep the slack given here. Hold is then
+# repaired on the extracted routes with its own margin.
+export TIMING_ECO_TOLERANCE_PS   = 3
+export TIMING_ECO_SLACK_PS       = 2
+export TIMING_ECO_HOLD_MARGIN_PS = 4
