@@ -239,8 +239,21 @@ The port budgets are read again over the built tree, before timing repair,
 because they count from the mean clock arrival. At the top the partitions
 are sinks, and the top's tree balances its own registers to the insertion
 delay at each partition's clock pin, taken from the partition's timing
-view. The clock arrival at the port registers of two levels that meet then
-spreads by no more than 5% of the period.
+view. That delay spans every register of the partition, so each partition
+also states the mean clock latency of its port registers beside its view.
+After detailed routing the top is extracted, and its clock buffers that
+serve one partition or one leaf change threshold flavour, without moving,
+until each partition's port registers (its pin's arrival plus that latency)
+and each leaf of the top's registers on the partitions' paths come near
+the mean arrival of those registers. The clock arrival at the port
+registers of two levels that meet then spreads by no more than 5% of the
+period.
+
+A clock gate whose enable comes from an input port is checked at its own
+clock pin, which stands high in the tree, while the port budget counts from
+the registers' mean arrival. The first buffer of such a gate's tree is
+therefore placed ahead of the gate, which then drives the next level
+itself, and the gate is SLVT.
 
 5 Resets
 ========

@@ -58,17 +58,60 @@ R21    tree held, no padding, final front end            37.5          pass     
 Runs R16 and R18 to R20 used forms of ``flow/fte/clock_balance.tcl``, whose
 last form commit 6d662ce holds and the next commit removes. At FF every
 partition passes in every run (19.7 to 30.4 ps at the front
-end). The padding was taken out again. The final layout (R21, and R22 with
+end). The padding was taken out again. The layout of R21 (and R22, with
 two more hold buffers at the top's scan inputs, which left the spread as it
-was) keeps the held tree of R17, on the front end whose clock gates are no
-longer copied, and misses at the front end alone, by 3.9 ps. Its flat
-timing passes in both modes at SS and FF (setup +16.6 ps at SS, hold +4.2 ps
-at FF in ``func``). The spread stands in ``signoff/pending`` as a target missed by
-these attempts.
+was) kept the held tree of R17, on the front end whose clock gates are no
+longer copied, and missed at the front end alone, by 3.9 ps, while its flat
+timing passed in both modes at SS and FF (setup +16.6 ps at SS, hold +4.2
+ps at FF in ``func``).
 
-3 Not run
+3 Balance on the extracted routes
+=================================
+
+The last form balances after detailed routing, on the extraction rules'
+parasitics, and moves no cell (``flow/common/timing_eco.tcl``, run R24 on
+commit 3b159ea). The partitions' views stage now writes each partition's
+mean clock latency at its port registers (242.7 ps for the front end and
+195.5 ps for a slice at SS). The top's arrival at each partition's clock
+pin plus that latency, and the mean arrival at each leaf of the top's
+registers on the partitions' paths, are brought to the mean of those
+registers, 384.2 ps at SS. Only the threshold flavour of clock buffers
+changes, first on the buffers that serve one partition or one leaf alone,
+then on buffers that several share, and a change that would take setup or
+hold below 2 ps, or below what it was, is refused. Hold is then repaired on
+the same parasitics, with 4 ps of margin, and the nets of new and moved
+cells are routed again.
+
+.. code-block:: text
+
+   clock eco: u_front    403.8 ->  399.1 ps at SS (+14.9 from the target), clkbuf_leaf_0_core_clk BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL
+   clock eco: u_slice2   401.9 ->  383.9 ps at SS ( -0.3 from the target), ...
+   clock eco: pass 1, clkbuf_2_0__f_core_clk BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, worst group 9.4 ps from the target
+   clock eco: pass 2, clkbuf_leaf_1_core_clk BUFx4_ASAP7_75t_SL to BUFx4_ASAP7_75t_R, worst group 8.3 ps from the target
+   clock eco: after, setup 22.0 ps, hold -1.6 ps, 42 buffers changed
+   hold eco: after, setup 22.0 ps, hold 6.5 ps
+
+The same run moved the front end's port-fed clock gates one buffer later in
+the tree (run R23, commit 8d6b264), which gave its entry registers up to
+10 ps more latency than its other port registers, so its own spread at SS
+grew from 10.4 to 18.8 ps.
+
+=====  ================================================  ============  ============  ===========
+Run    Change                                            u_front SS    worst other   Flat setup
+                                                         (ps)          SS (ps)       SS (ps)
+=====  ================================================  ============  ============  ===========
+R21    tree held, no padding (before)                    37.5          30.2          +16.6
+R24    flavours balanced on the extracted routes          30.1          14.4          +16.0
+=====  ================================================  ============  ============  ===========
+
+Every boundary passes in both modes at SS and FF (20 of 20 items; at FF
+the front end reads 21.0 ps). Flat hold at FF is +5.3 ps, at a mailbox
+input of the top, and ``port_skew_u_front_func_slow`` left
+``signoff/pending``.
+
+4 Not run
 =========
 
-No post-route clock ECO was tried; it would time the padding on extracted
-parasitics instead of an estimate. The flat timing was not run with the
-sign-off's own extraction.
+The flat timing was not run with the sign-off's own extraction. The
+latency that each partition writes is a mean, and the front end's entry
+registers lie 10 ps above it, which the balance does not see.
