@@ -117,7 +117,7 @@ $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
 # A level with partitions then balances their clocks and repairs hold on
 # the extracted routes (flow/common/timing_eco.tcl). A scripted ECO then
 # reroutes the nets of any faults that detailed routing left.
-$(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/views/$(level)_slow.latency)
+$(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(foreach corner,slow fast,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).latency))
 
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $(FLOW_DIR)/common/route_eco.tcl $$($(1)_latency) \
                 $(if $(PARTITIONS_OF_$(1)),$(FLOW_DIR)/common/timing_eco.tcl)
@@ -153,7 +153,7 @@ $(BUILD_DIR)/$(1)/views/views.done: $(BUILD_DIR)/$(1)/results/final.def \
 	touch $$@
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.done ;
-$(BUILD_DIR)/$(1)/views/$(1)_slow.latency: $(BUILD_DIR)/$(1)/views/views.done ;
+$(BUILD_DIR)/$(1)/views/$(1)_slow.latency $(BUILD_DIR)/$(1)/views/$(1)_fast.latency: $(BUILD_DIR)/$(1)/views/views.done ;
 
 # An analysis script in the level's flow environment
 script-$(1):

@@ -8,9 +8,10 @@
 # the routed level is extracted, and each partition's port registers (its
 # pin's arrival plus the latency that its views stage wrote), and each leaf
 # of the level's own registers on the partitions' paths, are brought to
-# those registers' mean arrival. Only the threshold voltage of buffers that
+# those registers' mean arrival, at SS and at FF alike. Only the threshold voltage of buffers that
 # clock one partition or one leaf alone changes, so no cell moves. Of every
-# choice of flavour for those buffers, the one nearest the target is kept,
+# choice of flavour for those buffers, the one nearest the target at the
+# worse of the two corners is kept,
 # as long as neither setup nor hold falls below TIMING_ECO_SLACK_PS, or
 # below what it was.
 #
@@ -102,22 +103,29 @@ foreach cell [concat [get_fanin -to $data_inputs -startpoints_only -only_cells] 
   if {[llength $clock_pin] != 1} continue
   dict set meeting [get_full_name $cell] $clock_pin
 }
-set times {}
+set times {slow {} fast {}}
 set leaf_registers {}
 dict for {name clock_pin} $meeting {
-  set time [clock_arrival $clock_pin slow]
-  if {$time eq ""} continue
-  lappend times $time
+  set slow [clock_arrival $clock_pin slow]
+  set fast [clock_arrival $clock_pin fast]
+  if {$slow eq "" || $fast eq ""} continue
+  dict lappend times slow $slow
+  dict lappend times fast $fast
   set driver [[sta::sta_to_db_pin $clock_pin] getNet]
   if {$driver ne "NULL"} {
     dict lappend leaf_registers [$driver getName] $clock_pin
   }
 }
-if {![llength $times]} {
+set count [llength [dict get $times slow]]
+if {!$count} {
   error "clock eco: no register of the level meets a partition"
 }
-set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts [format "clock eco: target %.1f ps at SS, the mean of %d registers that meet the partitions" $target [llength $times]]
+set target {}
+foreach corner {slow fast} {
+  dict set target $corner [expr {[tcl::mathop::+ {*}[dict get $times $corner]] / $count}]
+}
+puts [format "clock eco: target %.1f ps at SS and %.1f ps at FF, the mean of %d registers that meet the partitions" \
+  [dict get $target slow] [dict get $target fast] $count]
 
 # ---------------------------------------------------------------- buffers of one partition
 # From the partition's clock pin up, every buffer whose output drives one
@@ -179,7 +187,8 @@ proc apply_choice {buffers choice} {
 set groups {}
 foreach inst $partitions {
   set clock_iterm [$inst findITerm core_clk]
-  set latency [view_latency [[$inst getMaster] getName] slow]
+  set level [[$inst getMaster] getName]
+  set latency [list slow [view_latency $level slow] fast [view_latency $level fast]]
   dict set groups [$inst getName] [list [own_buffers $clock_iterm] [get_pins [$inst getName]/core_clk] $latency]
 }
 dict for {name pins} $leaf_registers {
@@ -192,13 +201,21 @@ dict for {name pins} $leaf_registers {
   foreach pin [$leaf getITerms] {
     if {[$pin isInputSignal]} { set input $pin }
   }
-  dict set groups $name [list [concat [list $leaf] [own_buffers $input]] $pins 0]
+  dict set groups $name [list [concat [list $leaf] [own_buffers $input]] $pins {slow 0 fast 0}]
 }
 
-proc group_arrival {group} {
+proc group_arrival {group corner} {
   lassign $group buffers pins latency
-  set times [lmap pin $pins {clock_arrival $pin slow}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $latency}]
+  set times [lmap pin $pins {clock_arrival $pin $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] + [dict get $latency $corner]}]
+}
+
+# Distance from the target at the corner where it is larger, with its sign
+proc group_error {group} {
+  global target
+  set slow [expr {[group_arrival $group slow] - [dict get $target slow]}]
+  set fast [expr {[group_arrival $group fast] - [dict get $target fast]}]
+  return [expr {abs($slow) >= abs($fast) ? $slow : $fast}]
 }
 
 # ---------------------------------------------------------------- balance
@@ -211,7 +228,7 @@ set setup_floor [expr {min($margin, $setup_before)}]
 set hold_floor [expr {min($margin, $hold_before)}]
 set order {}
 dict for {name group} $groups {
-  lappend order [list $name [expr {abs([group_arrival $group] - $target)}]]
+  lappend order [list $name [expr {abs([group_error $group])}]]
 }
 set changed 0
 foreach entry [lsort -real -decreasing -index 1 $order] {
@@ -219,14 +236,14 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   set group [dict get $groups $name]
   set buffers [lindex $group 0]
   set original [lmap buffer $buffers {[$buffer getMaster] getName}]
-  set before [group_arrival $group]
+  set before [group_error $group]
   set best $original
-  set best_error [expr {abs($before - $target)}]
+  set best_error [expr {abs($before)}]
   set best_swaps 0
   if {$best_error > $tolerance && [llength $buffers]} {
     foreach choice [flavour_choices $buffers] {
       apply_choice $buffers $choice
-      set error [expr {abs([group_arrival $group] - $target)}]
+      set error [expr {abs([group_error $group])}]
       lassign [worst_slacks] setup hold
       if {$setup < $setup_floor || $hold < $hold_floor} continue
       set swaps 0
@@ -241,9 +258,9 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
     }
     apply_choice $buffers $best
   }
-  set after [group_arrival $group]
-  puts [format "clock eco: %-24s %6.1f -> %6.1f ps at SS (%+5.1f from the target), %s" \
-    $name $before $after [expr {$after - $target}] \
+  set after [group_error $group]
+  puts [format "clock eco: %-24s %+5.1f -> %+5.1f ps from the target, %s" \
+    $name $before $after \
     [join [lmap buffer $buffers cell0 $original cell $best {
       expr {$cell eq $cell0 ? "[$buffer getName] $cell" : "[$buffer getName] $cell0 to $cell"}
     }] ", "]]
@@ -291,7 +308,7 @@ dict for {name group} $groups {
 
 set errors {}
 dict for {name group} $groups {
-  dict set errors $name [expr {[group_arrival $group] - $target}]
+  dict set errors $name [group_error $group]
 }
 proc balance_score {errors} {
   set worst 0.0
@@ -330,7 +347,7 @@ for {set pass 1} {$pass <= 3 && $worst > $tolerance} {incr pass} {
       if {$setup < $setup_floor || $hold < $hold_floor} continue
       set trial $errors
       foreach group_name $affected {
-        dict set trial $group_name [expr {[group_arrival [dict get $groups $group_name]] - $target}]
+        dict set trial $group_name [group_error [dict get $groups $group_name]]
       }
       lassign [balance_score $trial] trial_worst trial_squares
       lassign $best_score best_worst best_squares

@@ -31,6 +31,10 @@ export MACRO_ROWS_HALO_Y = 1
 # A port's registers are those within this many cells of its pins, and its
 # region reaches this far past the end pins of the interface
 export FTE_REGION_LOGIC_LEVELS   = 6
+
+# A row cut beside S3 and S0 keeps this many sites at the west die edge,
+# two for each row end
+export FTE_ROW_STUB_SITES        = 4
 export FTE_PORT_REGION_MARGIN_UM = 10
 
 # ---------------------------------------------------------------- scan

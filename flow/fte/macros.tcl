@@ -222,6 +222,10 @@ dict for {name port} $ports {
 # S0 landed and turned their wires through the channel's corners, and the
 # south channel east of S1, where the result ports' logic spread under S2.
 # The channel above S2 keeps its rows for the repeaters of S2's buses.
+# Beside S3 and S0 the west channel holds the only rows at their height, so
+# a stub of FTE_ROW_STUB_SITES sites stays at the die edge, which the row
+# ends fill: OpenROAD's placement check stops on a core with heights that
+# hold no row.
 proc fte_cut_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set cut 0
@@ -255,6 +259,7 @@ set s1_box [[$block findInst u_slice1] getBBox]
 set s3_box [[$block findInst u_slice3] getBBox]
 set s0_box [[$block findInst u_slice0] getBBox]
 set halo [fte_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
-set west [fte_cut_rows 0 [$s3_box yMin] [$s3_box xMin] [$s0_box yMax]]
+set stub [expr {$::env(FTE_ROW_STUB_SITES) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set west [fte_cut_rows [expr {[[$block getCoreArea] xMin] + $stub}] [$s3_box yMin] [$s3_box xMin] [$s0_box yMax]]
 set south [fte_cut_rows [expr {[$s1_box xMax] + $halo}] 0 $die_w [$s1_box yMin]]
 puts "macros: rows cut in $west rows beside S3 and S0 and in $south rows east of S1 under S2"
