@@ -72,3 +72,7 @@ Five mutants of the front end survive. None can be seen at the ports:
   against four credits.
 
 The design and the mutant seed were not changed.
+
+Run S8 tried the row again with the command's version 1.6d, on the front end
+of run R23. It caught the same 25 of 30 and left mutant 9 a survivor, so
+the ``tool:`` row stands.

@@ -96,18 +96,24 @@ the tree (run R23, commit 8d6b264), which gave its entry registers up to
 10 ps more latency than its other port registers, so its own spread at SS
 grew from 10.4 to 18.8 ps.
 
-=====  ================================================  ============  ============  ===========
-Run    Change                                            u_front SS    worst other   Flat setup
-                                                         (ps)          SS (ps)       SS (ps)
-=====  ================================================  ============  ============  ===========
-R21    tree held, no padding (before)                    37.5          30.2          +16.6
-R24    flavours balanced on the extracted routes          30.1          14.4          +16.0
-=====  ================================================  ============  ============  ===========
+Run R25 (commit 162222c) gave the top a row at every height of its core
+(``signoff.rst``, section 6), which gave a different tree, and the balance
+then took each group toward its target at FF as well as at SS.
 
-Every boundary passes in both modes at SS and FF (20 of 20 items; at FF
-the front end reads 21.0 ps). Flat hold at FF is +5.3 ps, at a mailbox
-input of the top, and ``port_skew_u_front_func_slow`` left
-``signoff/pending``.
+=====  ================================================  ==========  ==========  ============  ===========
+Run    Change                                            u_front SS  u_front FF  worst other   Flat setup
+                                                         (ps)        (ps)        (ps)          SS (ps)
+=====  ================================================  ==========  ==========  ============  ===========
+R21    tree held, no padding (before)                    37.5        19.7        30.2 (SS)     +16.6
+R24    flavours balanced on the extracted routes, SS     30.1        21.0        14.4 (SS)     +16.0
+R25    the same at SS and FF, row stubs                  22.0        30.7        26.7 (FF)     +23.7
+=====  ================================================  ==========  ==========  ============  ===========
+
+Every boundary passes in both modes at SS and FF (20 of 20 items), and
+``port_skew_u_front_func_slow`` left ``signoff/pending``. In R25 the
+tightest item is the front end at FF, 30.7 ps against 33.6, where its own
+port registers spread over 15 ps. Flat hold at FF is +3.2 ps, at a result
+port input of the top.
 
 4 Not run
 =========

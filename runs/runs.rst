@@ -50,6 +50,7 @@ R21   886f15c    fte         routed     +23.0      0          +8.6      0      n
 R22   b9d5a46    fte         routed     +24.2      0          +8.6      0      n/m          ``port_skew.rst``
 R23   8d6b264    fte_front   routed     +1.4       0          +3.0      0      8,903        ``signoff.rst`` 4
 R24   3b159ea    fte         routed     +21.5      0          +6.4      0      1,154        ``port_skew.rst`` 3
+R25   162222c    fte         routed     +30.2      0          +7.3      0      1,190        ``signoff.rst`` 6
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

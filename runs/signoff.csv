@@ -1,20 +1,36 @@
 name,figure,value
+fte,bench_cycles,14850
+fte,bench_latency_cycles,17
+fte,bench_lookups_per_cycle,2
+fte,cell_area_um2,1189.66
+fte,core_area_um2,185707
+fte,die_area_um2,186651
+fte,excepted_endpoints,1292
+fte,exceptions,20
+fte,hold_slack_ns,0.003077
+fte,max_delays_ns,0.671
+fte,period_ns,0.671
+fte,power_mw,346.757
+fte,setup_slack_ns,0.030945
+fte,synth_cells,3360
+fte,timed_endpoints,8384
+fte,wire_length_um,385927
 fte_front,bench_cycles,14850
 fte_front,bench_latency_cycles,17
 fte_front,bench_lookups_per_cycle,2
-fte_front,cell_area_um2,8909.71
+fte_front,cell_area_um2,8903.31
 fte_front,core_area_um2,17729.3
 fte_front,die_area_um2,18321.8
 fte_front,excepted_endpoints,8
 fte_front,exceptions,8
-fte_front,hold_slack_ns,0.002449
+fte_front,hold_slack_ns,0.000662
 fte_front,max_delays_ns,0.671
 fte_front,period_ns,0.671
-fte_front,power_mw,59.7318
-fte_front,setup_slack_ns,0.002786
+fte_front,power_mw,58.1673
+fte_front,setup_slack_ns,0.004623
 fte_front,synth_cells,39808
-fte_front,timed_endpoints,59278
-fte_front,wire_length_um,423953
+fte_front,timed_endpoints,58316
+fte_front,wire_length_um,418294
 fte_slice,bench_cycles,14850
 fte_slice,bench_latency_cycles,17
 fte_slice,bench_lookups_per_cycle,2

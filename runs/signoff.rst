@@ -92,7 +92,7 @@ not been looked into yet.
 The record check needs a run with ``--record`` on the final layout, whose
 figures are then committed in ``runs/signoff.csv``.
 
-3 Runs S5 and S6, after the repartition
+4 Runs S5 and S6, after the repartition
 =======================================
 
 S5 ran the whole sign-off on the slice of run R15 (commit 78eb4e2 and the
@@ -122,8 +122,8 @@ S6 was not run again on the final front end, and no whole run of the top was
 made on the 12 um floorplan. The top's ``levels`` check needs a passing run
 of each partition on the same GDS, so it stays open.
 
-4 Run S7, the top on the final layout
-=====================================
+5 Run S7, the top on the layout of R22
+======================================
 
 S7 ran the whole sign-off on the top of run R22 (commit b9d5a46) with
 ``--record``, four cores beside the CI steps. Every check that had ended when
@@ -143,4 +143,83 @@ not judged by this run. ``fte:ir`` therefore stays open with that reason.
 The ``drc``, ``levels`` and ``record`` checks had not ended after 47
 minutes, when this record was written, and their results are not recorded
 here; the top's figures are not yet in ``runs/signoff.csv``.
+
+
+6 Runs S8 to S11, after the clock balance
+=========================================
+
+S8 ran the whole sign-off with ``--record`` on the front end of run R23
+(commit 8d6b264). An earlier attempt on R21 had failed two checks, which
+R23 mends:
+
+.. code-block:: text
+
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: lk0_valid, lk1_valid
+   fail hold/func/FF: -0.000878 ns (at least 0), lk1_valid to u_lane1.lk_valid_q$_DFF_P_/D
+
+The lane ports had lost their input buffers to meet the clock gates'
+enable checks. They are back, and each port-fed gate is clocked one buffer
+later instead (specification, section 4). S8 then gave:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 482 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF OPEN fte_front (not signed off): 26 passed; open: mutants
+
+S9 ran it with ``--record`` on the slice of R15, rebuilt unchanged:
+``SIGNOFF PASS fte_slice: 28 passed``.
+
+S10 ran it with ``--record`` on the top of run R24 (commit 3b159ea), after
+S8 and S9 had given every partition a power run on its current GDS. The
+drop was judged with the partitions' current for the first time (VDD
+1.235%, VSS 0.790%, ``runs/top_ir.rst``), so the ``fte:ir`` row was stale
+and failed the check. The ``placement`` check could not run:
+
+.. code-block:: text
+
+   ERROR placement    3 of 4 items passed, 16 s
+         error legal: check_placement gave no verdict
+   RESULT 1 vector::_M_range_check: __n (which is 1866) >= this->size() (which is 1035)
+
+The top's core holds rows at 1,032 of its 1,872 heights: beside S3 and S0
+the west channel had the only rows, and they were cut to keep repair
+buffers off the buses to S0. OpenROAD's placement check indexes rows by
+height. In R25 each cut row keeps a stub of four sites at the die edge,
+which its row ends fill, and the check passes; a placement blockage over
+whole rows passed it too, but gave a tree 60 ps deeper and a setup miss of
+12.5 ps at ``lk0_ready``. Every other check of S10 passed; its ``levels``
+check was open on the front end's verdict.
+
+S11 ran the whole sign-off with ``--record`` on the top of run R25 (commit
+162222c), with the ``fte:ir`` row gone:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  ir           2 of 2 items passed, 305 s
+   PASS  lvs          7 of 7 items passed, 1137 s
+   PASS  drc          3 of 3 items passed, 1706 s
+   OPEN  levels       1 of 2 items passed, 0 s
+         fail fte_front: build/signoff/fte_front/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN fte (not signed off): 28 passed; open: levels
+
+The main figures of S8, S9 and S11 are listed in the following table, and
+``runs/signoff.csv`` holds the recorded ones.
+
+===========  ==========  ==========  ==========  ============  ===========  ==========
+Level        Setup (ps)  Hold (ps)   Power (mW)  Cell area     Drop VDD     Mutants
+                                                 (um2)         (%)          (%)
+===========  ==========  ==========  ==========  ============  ===========  ==========
+fte_slice    +11.9       +7.7        71.1        3,213         0.39         90.0
+fte_front    +4.6        +0.7        58.2        8,903         0.50         83.3
+fte          +30.9       +3.1        346.8       1,190         1.24         96.7
+===========  ==========  ==========  ==========  ============  ===========  ==========
+
+The front end's hold of +0.7 ps at FF is at ``us_data[42]``, an input from
+the slices whose budget counts from the registers' mean arrival with no
+minimum delay; flat timing reads every boundary path of the front end with
+at least 13 ps of hold. The project's own checks passed on the same
+layouts: flat timing, port skew (20 of 20), SLVT share, utilization and the
+IR total (at most 1.65%, VDD at S0).
 

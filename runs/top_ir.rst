@@ -176,3 +176,24 @@ and the split for each partition of a new run.
 without ``VSS.current.csv``, with that file cut in the middle of a row or
 4,173 rows short of its end, with ``VSS.voltage.csv`` cut to 70,000 rows,
 and on the files of a run whose partitions drew no current.
+
+5 On the final layout
+=====================
+
+Runs S10 and S11 judged the tops of runs R24 (commit 3b159ea) and R25
+(commit 162222c), after runs S8 and S9 had given every partition a power
+run on its current GDS, and read the same drop. The partitions drew
+83 mA (front end) and 101.5 mA (each slice), and the drop stayed on their
+M6 pins, as on the previous floorplan:
+
+.. code-block:: text
+
+   VDD: worst 8.65 mV (1.235% of 0.7 V) at u_slice0 (95.112, 438.663)
+   VSS: worst 5.53 mV (0.790% of 0.7 V) at u_slice2 (273.384, 67.473)
+   partition  entries  line       mA      mA/entry  near um  far um  drop mV  M6 mV  via mV
+   u_slice0   21       x=95.112   101.56  4.836     1.928    3.472   8.65     7.79   0.86
+
+Both rails pass the top's 2% share, and ``fte:ir`` left ``signoff/pending``.
+With the slice's own 0.39% (S9) the total stays within the 3% of the
+specification.
+

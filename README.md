@@ -16,29 +16,33 @@ lock, eight 256x128 SRAMs, SECDED, compare and owner mask).
 The RTL was frozen at commit c45f747 and reopened once, to move the
 crossbar's queues into the front end so that every channel of the top fits
 in 12 um; it is frozen again at commit 2c979a0. Every level is routed to GDS
-with no router fault. The design is not signed off: the sign-off command's
-verdicts and every open item are listed below and in `signoff/pending`.
+with no router fault. The design is not signed off: the slice gives SIGNOFF
+PASS, the front end SIGNOFF OPEN on one `tool:` row (a mutant that the
+command should set aside), and the top inherits that row through its
+`levels` check. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The layout figures are from the last routing runs, R15 for the slice, R21
-for the front end and R22 for the top (commit b9d5a46), recorded in
-`runs/runs.rst`, `runs/repartition.rst` and `runs/port_skew.rst`, and the
-sign-off figures from `runs/signoff.rst`. Timing with typical-only SRAM
-views is an estimate.
+The layout figures are from the last routing runs, R15 for the slice
+(commit 78eb4e2, rebuilt unchanged since), R23 for the front end (commit
+8d6b264) and R25 for the top (commit 162222c), recorded in `runs/runs.rst`,
+`runs/port_skew.rst` and `runs/signoff.rst`; the flat timing, port skew,
+SLVT and utilization checks were run on those layouts, and the sign-off
+figures come from runs S8 (front end), S9 (slice) and S11 (top). Timing
+with typical-only SRAM views is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, sustained workload | at least 1.98 | 2.00 | bench `+test=workload` |
 | Latency, port to port | at most 18 cycles | 17 | bench `+test=latency` |
-| Setup at SS 0.63 V 100 C, 1.49 GHz | met | slice +6.2 ps, front end +2.1, top +24.2 (flow); flat +16.6 | routed reports, flat timing |
-| Hold at FF | met | slice +3.9 ps, front end +0.3, top +8.6 (flow); flat +4.2 | routed reports, flat timing |
-| Utilization at RTL freeze, placed | slice 59%, front end 63% | slice 59.7%, front end 62.5% (routed 63.5% and 66.1%) | utilization check |
+| Setup at SS 0.63 V 100 C, 1.49 GHz | met | slice +6.2 ps, front end +1.4, top +30.2 (flow); flat +23.7; sign-off slice +11.9, front end +4.6, top +30.9 | routed reports, flat timing, sign-off `slack` |
+| Hold at FF | met | slice +3.9 ps, front end +3.0, top +7.3 (flow); flat +3.2; sign-off slice +7.7, front end +0.7, top +3.1 | routed reports, flat timing, sign-off `slack` |
+| Utilization at RTL freeze, placed | slice 59%, front end 63% | slice 59.7%, front end 62.5% (routed 63.5% and 65.9%) | utilization check |
 | Top channels | at most 12 um | 11.83 to 11.95 um | floorplan check |
 | Routing layers | partitions M6, top M7 | slices M6, front end M5, top M7 | sign-off `routing` |
-| SLVT share | at most 35% | slice 11.5%, front end 7.0%, top 17.6% | SLVT check |
-| Static IR drop | 1% a partition, 2% top, 3% total | slice passes `ir` (S5), front end passed on R15 (S6); top not run on this floorplan, 1.215% with the same grid on the previous one (open) | sign-off `ir`, `runs/top_ir.rst` |
-| Port-register skew | 5% of the period (33.6 ps) | within each level: met (sign-off `clocks`); across levels 37.5 ps at the front end at SS (open), every other boundary and FF met | port skew check, `runs/port_skew.rst` |
+| SLVT share | at most 35% | slice 11.5%, front end 7.4%, top 12.9% | SLVT check |
+| Static IR drop | 1% a partition, 2% top, 3% total | slice 0.39% (S9), front end 0.50% (S8), top VDD 1.235%, VSS 0.790% (S11); total at most 1.65% | sign-off `ir`, IR total check, `runs/top_ir.rst` |
+| Port-register skew | 5% of the period (33.6 ps) | within each level: met (sign-off `clocks`); across levels at most 30.7 ps (front end at FF), 22.0 ps at SS | port skew check, `runs/port_skew.rst` |
 | Size | about 280,000 placed instances, 36 macros | about 131,000 logic cells, 36 macros | routed reports |
 
 The design needs far fewer cells than the plan's estimate (about 18,000 a
@@ -67,8 +71,8 @@ utilization, IR drop); it stays outside CI.
 | Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30, one survivor a `tool:` row (`runs/front_mutants.rst`) |
 | Equivalence of the routed netlists | proved at every level |
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
-| Full sign-off | slice SIGNOFF PASS (run S5); front end SIGNOFF OPEN on the revision with copied clock gates (S6), not run again since; top (S7) passes every ended check but `ir`, which its partitions' missing power runs leave unjudged, with `drc`, `levels` and `record` not ended when recorded; see `runs/signoff.rst` |
-| Flat timing of the hierarchy, both modes, SS and FF | passes (R22) |
+| Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only, a `tool:` row (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
+| Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
 
