@@ -21,8 +21,11 @@ FLOW_THREADS ?= 2
 PARTITIONS_OF_fte = fte_slice fte_front
 
 # ---------------------------------------------------------------- stock flow of one level
+# A level's stages run one after another even under make -j, which runs
+# the levels side by side: the stock flow's goals on one command line build
+# on each other.
 define stock_flow
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) \
   NUM_CORES=$(FLOW_THREADS) \
