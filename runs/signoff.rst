@@ -223,3 +223,26 @@ at least 13 ps of hold. The project's own checks passed on the same
 layouts: flat timing, port skew (20 of 20), SLVT share, utilization and the
 IR total (at most 1.65%, VDD at S0).
 
+7 Run S12, make signoff from a clean checkout
+=============================================
+
+S12 is ``make signoff`` on a fresh clone of commit e389fcc, which rebuilt
+every level with eight threads and ran the command on each, then the
+project's own checks and their spoiled inputs. It ended with exit 0 after
+3,146 s. The rebuilt netlists equal those of S8, S9 and S11 byte for byte,
+and every ``record`` check now compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fte_front (not signed off): 27 passed; open: mutants
+   SIGNOFF OPEN fte (not signed off): 29 passed; open: levels
+   flat timing: 12 passed, 0 open, 0 failed
+   port skew: 20 passed, 0 open, 0 failed
+   IR drop: 10 passed, 0 open, 0 failed
+
+A first attempt on commit 162222c stopped after 13 s: the partitions are
+routed side by side with ``make -j2``, which reached the stock flow, and
+its copy of the floorplan database ran before the power grid stage had
+written it. Each level's stages now run one after another.
+
