@@ -70,3 +70,8 @@ min = 1.98
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline: the L's bounding box, 368.496 x 506.52 um, with every channel at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 186652

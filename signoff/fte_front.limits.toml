@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                 # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at the second RTL freeze: 166.32 x 110.16 um, at 63% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 18322

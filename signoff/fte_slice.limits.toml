@@ -28,7 +28,7 @@ modes = ["shift"]
 period_ns = 5.0                 # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.020]
 
-# Outline at RTL freeze: 168.48 x 112.32 um, at 59% utilization of the frozen netlist
+# Outline at the second RTL freeze: 166.32 x 112.32 um, at 59% utilization of the frozen netlist
 [[goal]]
 figure = "die_area_um2"
-max = 18924
+max = 18682
