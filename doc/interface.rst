@@ -12,6 +12,10 @@ update messages on the mailbox. A request/acknowledge register port on the
 management clock gives status, error injection, owner-table reads and host
 lookups.
 
+This specification covers the base revision and the owner revocation
+revision, which adds an epoch to every owner. Where the two differ, the text
+names the revision, and every other statement holds for both.
+
 Bit 0 is the least significant bit of every field. A range ``[a:b]`` has
 ``a`` as its most significant bit.
 
@@ -136,6 +140,12 @@ bucket, so at most one way matches.
 * ``action`` is the matching way's action when ``hit`` is 1, and 0 otherwise,
   including a match that the owner mask removed.
 
+In the owner revocation revision a way is also *stale* when it is valid, not
+faulty, and its corrected epoch differs from the current epoch of the owner
+in its corrected owner field (section 6). A stale way never matches, so a
+lookup that finds only a stale way with its signature returns ``hit`` = 0
+and action 0. A stale way does not set ``fault``.
+
 A single-bit error in a way is corrected for the lookup and stays in the
 SRAM. It is removed only when the way is written again.
 
@@ -145,14 +155,28 @@ SRAM. It is removed only when the way is written again.
 An update locks its bucket in its slice from its read to its write-back. A
 lookup of a locked bucket waits in the slice, and lookups of other buckets
 may pass it. The slice's single SRAM port serves the sweep first, then an
-update's write-back, then an update's read, then lookups. A lookup therefore sees the bucket either wholly before or
-wholly after an update. Which one is not specified relative to the lookup's
-acceptance at ``lk*``, because updates reach the slices through the mailbox
-path with its own latency. Every lookup accepted after the update's status is
-readable in ``UPD_STATUS`` (section 8) sees the update.
+update's write-back, then an update's read, then lookups. A lookup therefore
+sees the bucket either wholly before or wholly after an update. Which one is
+not specified relative to the lookup's acceptance at ``lk*``, because updates
+reach the slices through the mailbox path with its own latency. Every lookup
+accepted after the update's status is readable in ``UPD_STATUS`` (section 8)
+sees the update.
 
 Two lookups of one lane to one bucket may be served by the slice out of
 order. Their results still leave in lane order.
+
+In the owner revocation revision an epoch command (section 4.3) changes the
+owner's epoch in each slice at once, and each slice's scrubber then writes
+the empty code word into the stale ways of every bucket. The scrubber locks
+each bucket from its read to its write-back, or to its decision when no way
+is stale, and lookups of the bucket wait as they do for an update. A scrub
+read or write takes a cycle in which no lookup issues. Once it has waited 8
+cycles it takes the next cycle, and lookup issue is held in that cycle.
+
+A lookup in flight while a slice takes the new epoch may see either epoch. A
+stale way gives the same outcome whether or not the scrubber has emptied it,
+because both miss. Every lookup accepted after the epoch command's outcome
+is readable in ``UPD_STATUS`` sees the new epoch in every slice.
 
 4 Mailbox
 =========
@@ -182,12 +206,17 @@ Code    Type            Beats  Beats after the header
 1       owner set       4      key[63:0], key[127:64], tag
 2       insert          5      key[63:0], key[127:64], key[143:128] in bits [15:0], tag
 3       delete          5      key[63:0], key[127:64], key[143:128] in bits [15:0], tag
-4-15    reserved        any    rejected as a bad message
+4       epoch           2      tag
+5-15    reserved        any    rejected as a bad message
 ======  ==============  =====  ==================================================================
 
-The header argument holds the host grant in bit 0 for an owner set and the
-action in bits [14:0] for an insert. Unused header and beat bits must be 0
-and are covered by the tag, but their value does not change the outcome.
+Code 4 exists in the owner revocation revision only. The base revision
+rejects it as a reserved code.
+
+The header argument holds the host grant in bit 0 for an owner set, the
+action in bits [14:0] for an insert and the new epoch in bits [3:0] for an
+epoch command. Unused header and beat bits must be 0 and are covered by the
+tag, but their value does not change the outcome.
 
 A null message has no outcome: it is neither counted nor recorded in
 ``UPD_STATUS``. Beats that are discarded are not counted either.
@@ -203,8 +232,8 @@ including the next beat with ``mb_last``.
 The tag is SipHash-2-4 with the owner's 128-bit tag key (k0 = key[63:0],
 k1 = key[127:64]) over every beat of the message before the tag beat. Each
 beat is taken as eight bytes, least significant byte first, so an insert
-hashes 32 bytes and an owner set 24. The 64-bit result must equal the tag
-beat.
+hashes 32 bytes, an owner set 24 and an epoch command its header's 8. The
+64-bit result must equal the tag beat.
 
 4.3 Commit rules
 ----------------
@@ -219,17 +248,18 @@ Outcome                     Condition
 0 committed                 all checks passed and the table was written
 1 bad tag                   the tag does not verify under the owner's current key
 2 stale sequence            sequence (or sequence start) is not greater than the commit sequence
-3 owner not configured      an insert or delete names an owner without a tag key
+3 owner not configured      an insert, delete or epoch command names an owner without a tag key
 4 bucket full               insert: no way matches and no way is free
 5 not found                 delete: no way matches
 6 owner conflict            insert or delete: the matching way belongs to another owner
 7 bad message               reserved opcode or wrong length
 ==========================  =================================================================
 
-The checks are made in the order of the table, except that an insert or
-delete of an unconfigured owner is rejected as owner not configured without
-a tag check. For an insert or delete of a configured owner the tag is
-checked, then the sequence number against the owner's commit sequence. The
+The checks are made in the order of the table, except that an insert,
+delete or epoch command of an unconfigured owner is rejected as owner not
+configured without a tag check. For an insert or delete of a configured
+owner the tag is checked, then the sequence number against the owner's
+commit sequence. The
 message then goes to its slice. When the slice has answered, the owner's
 commit sequence becomes the message's sequence number, whatever the slice's
 outcome (0, 4, 5 or 6). A message refused in its bucket therefore uses up
@@ -245,6 +275,24 @@ key, the host grant and the commit sequence. An owner set reaches all four
 slices, which take the new host grant, and commits when all four have
 acknowledged it. Lookups in flight at that time see either grant.
 
+In the owner revocation revision an epoch command of a configured owner is
+checked for its tag, then for its sequence number against the owner's commit
+sequence. It then goes to all four slices, which each take the new epoch at
+once and acknowledge after a scrub pass over every bucket (section 3.5). The
+command commits when all four have acknowledged: the outcome is 0, the
+owner's commit sequence becomes the message's sequence number and
+``UPD_COMMITS`` counts it. Its only outcomes are 0, 1, 2, 3 and 7, and a
+rejected epoch command changes no epoch. The front end processes no other
+update message before the command commits, and the mailbox stops accepting
+beats when its buffer is full. When no other message or host lookup is in
+progress meanwhile, the outcome is recorded within 6,400 core cycles of the
+edge that accepts the command's last beat.
+
+A host lookup (section 8.2) and an epoch command are served in the order in
+which they reach the front end, as an update message is. A host lookup that
+reaches the front end after an epoch command sees the new epoch in every
+slice. Whether it is answered before that command commits is not specified.
+
 A sequence number of 0xFFFFFFFF is accepted once. No later update of that
 owner can pass the sequence check, so the owner stays fixed until a core
 reset. A core reset makes every owner unconfigured again, so the protection
@@ -254,8 +302,8 @@ configure each owner afresh after a core reset.
 4.4 Insert and delete in the bucket
 -----------------------------------
 
-An insert writes the key's signature, the owner, the action and epoch 0 into
-one way:
+An insert writes the key's signature, the owner, the action and an epoch
+into one way:
 
 * the way that matches the key, when its owner is the insert's owner;
 * else the lowest-numbered free way, a free way being one whose valid bit is
@@ -267,6 +315,12 @@ outcome is owner conflict. A delete of a matching way of the same owner
 writes the empty code word into that way. A delete that matches nothing is
 not found, and one that matches another owner's way is owner conflict. Only
 the chosen way is written. Each outcome releases the bucket.
+
+The base revision writes epoch 0. The owner revocation revision writes the
+owner's current epoch, and a stale way (section 3.4) counts as free,
+whatever its signature and owner. A stale way with the key's signature is
+therefore not a match for an insert, and a delete finds no match in it. Only
+a way that is not stale can give an owner conflict.
 
 4.5 Reset and framing
 ---------------------
@@ -290,7 +344,7 @@ Bits          Field        Meaning
 [134:1]       signature    hashed key bits z[143:10]
 [142:135]     owner        owner index
 [157:143]     action       action
-[161:158]     epoch        written as 0 in this revision
+[161:158]     epoch        owner's epoch at the insert (0 in the base)
 [239:162]     reserved     written as 0
 ============  ===========  ====================================
 
@@ -318,6 +372,10 @@ Each of the 256 owners has a tag key, a host grant, a commit sequence and a
 configured flag. A core reset makes every owner unconfigured, with key 0,
 grant 0 and commit sequence 0. The host grant controls host lookups only: a
 lookup with ``host`` = 0 matches regardless of the grant.
+
+In the owner revocation revision each owner also has a 4-bit epoch, set by
+the epoch command and held in each slice. A core reset sets every epoch to
+0. The epochs cannot be read through the register port.
 
 7 Resets
 ========
@@ -361,7 +419,7 @@ ignored. Fields not listed read 0.
 =======  ===============  ====  ==============================================================
 Addr     Name             Acc   Fields
 =======  ===============  ====  ==============================================================
-0x000    ID               RO    [31:16] 0x4654, [7:4] ways per bucket, [3:0] revision (0)
+0x000    ID               RO    [31:16] 0x4654, [7:4] ways per bucket, [3:0] revision
 0x004    STATUS           RO    [0] every sweep done, [1] update busy, [2] host lookup busy
 0x008    UPD_STATUS       RO    [2:0] outcome of the last message, [15:8] its owner,
                                 [19:16] its opcode, [31] 1 once any message has ended
@@ -383,10 +441,14 @@ Addr     Name             Acc   Fields
 
 Counters are 32 bits and wrap. A core reset clears every register.
 
+The ID register's revision field reads 0 in the base revision and 1 in the
+owner revocation revision.
+
 STATUS bit 1 is 1 while a message is being processed or beats wait in the
-front end's mailbox buffer. It falls in the cycle in which the outcome of
-the message is written to UPD_STATUS and its counter, unless beats of a
-later message are waiting. A read of STATUS that starts after a read has
+front end's mailbox buffer. In the owner revocation revision this includes
+the wait of an epoch command for the acknowledgements of the four slices.
+It falls in the cycle in which the outcome of the message is written to
+UPD_STATUS and its counter, unless beats of a later message are waiting. A read of STATUS that starts after a read has
 shown the outcome of the last message sent therefore returns bit 1 = 0.
 
 STATUS bit 2 is 1 from a write of HL_CMD until HL_RESULT is written with

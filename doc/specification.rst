@@ -863,65 +863,229 @@ behind and a held result port before the lane stops.
 11.1 Function
 -------------
 
-The final RTL drop adds owner revocation, which is planned here but not yet
-built. Each owner gets a 4-bit epoch, held in flops in each slice and cleared
-by a core reset. A new mailbox command (opcode 4, reserved in the base) sets
-an owner's epoch, normally to its current value plus one. It is checked like
-an insert, with a tag under the owner's key and a sequence number above the
-commit sequence, and it reaches all four slices as the epoch operation on the
-update channel. The planned message is a header, whose argument holds the new
-epoch in bits [3:0], followed by the tag beat. The interface specification
-will give the layout when the revision is built.
+The owner revocation revision is the final RTL drop. It gives each owner a
+4-bit epoch, which a new mailbox command changes. A way stored under an
+earlier epoch of its owner no longer matches, and a scrubber in each slice
+empties such ways. Sections 1 to 10 hold for this revision except where this
+section differs. The interface specification covers both revisions and marks
+each difference at the ports and registers.
 
-An insert stores the owner's current epoch in the way. A way whose epoch
-differs from its owner's current epoch is stale. A stale way never matches,
-so a lookup that finds it misses. An insert treats it as a free way, and a
-delete as no match. An idle-slot scrubber in each slice visits the buckets in
-turn and writes the empty code word into their stale ways, under the bucket
-lock. The slice's lock check then compares against two entries, the update's
-and the scrubber's, which still fits one cycle.
+Each slice holds the epochs of all 256 owners in 256 x 4 flops, which a core
+reset clears to 0. An owner's epoch is written when the slice's operation
+register takes an epoch operation for that owner (``up_t.op`` = 4,
+``UP_EPOCH``), from ``up_t.epoch``, and it applies at once. The epochs cannot
+be read through the register port.
+
+The epoch command is mailbox opcode 4, which the base rejects as reserved. It
+has two beats, a header whose argument bits [3:0] hold the new epoch and a tag
+beat. The front end checks it like an insert and sends the epoch operation to
+all four slices (``up_valid`` = 4'b1111). The command commits only when all
+four slices have acknowledged it on ``us_*`` with ``US_DONE``, and the front
+end sends no other mailbox update before then. The new epoch may be any of the
+16 values, and the security processor normally sends the current value plus
+one, so that 15 is followed by 0. The message, its checks and its outcomes are
+given in the interface specification, sections 4.1 to 4.3.
+
+An insert stores its owner's current epoch in the way's epoch field (entry
+bits [161:158]). A way is *stale* when it is valid and not faulty and its
+epoch differs from the current epoch of the owner named in its owner field.
+The requests that meet a stale way treat it as listed in the following
+table.
+
+==========  ==================================================================
+Request     Treatment of a stale way
+==========  ==================================================================
+Lookup      never matches, so a lookup that finds only a stale way with its
+            signature misses with action 0, on the lanes and from the
+            register port alike
+Insert      free, whatever its signature and owner, and never a match. The
+            free ways are those that are invalid, faulty or stale, and the
+            lowest-numbered is taken.
+Delete      no match, so the outcome is not found unless a way that is not
+            stale matches. Owner conflict comes only from such a way.
+Scrubber    written with the empty code word
+==========  ==================================================================
+
+A faulty way is never stale and keeps the treatment of the base. A stale way
+does not set ``fault``.
+
+The stale check adds no cycle to a lookup, so the latency stays 17 cycles.
+The corrected register holds each way's epoch beside its owner. In the
+compare cycle each way's corrected owner field selects its owner's epoch, a
+4-bit selection from 256, which is compared with the way's epoch in parallel
+with the 134-bit signature compare. The result gates the way's match and
+joins the free set that the compare register takes.
+
+Each slice has one scrubber, which is idle except after an epoch operation.
+It then makes one pass over buckets 0 to 255, which begins after the slice
+has taken the new epoch, and the slice acknowledges the operation on
+``us_*`` when the pass has ended. Every epoch operation starts a pass,
+including one that writes the epoch already held. For each bucket the scrubber reads
+the four ways, finds the stale ways with the epochs current at its compare,
+and writes the empty code word (the word of the table sweep) into exactly
+those ways. A bucket with no stale way is not written. An idle scrubber
+loads no register, so an idle slice passes no edge through its clock gates.
+
+The scrubber holds the bucket lock of section 2.3 from its read to its
+write-back, or to its decision when no way is stale, and lookups of the
+bucket wait as they do for an update. Scrub operations and update operations
+(insert, delete and host lookup) never overlap in a slice. An update that
+arrives during a pass waits at most for the bucket in progress and then
+runs, and the pass goes on with the next bucket after it. The slice
+therefore keeps one lock entry, which either of them holds. The bucket of
+that entry is held in a register, so the lock check still compares flops
+within one cycle.
+
+The scrubber's reads and writes share the slice's single SRAM port. A scrub
+access takes a cycle in which no lookup issues (an idle slot). Once its
+request has waited 8 cycles, it takes the next slot, and lookup issue is
+held for that cycle. The port serves its requests in the order listed in the
+following table.
+
+=====  ======================================================
+Order  Access
+=====  ======================================================
+1      table sweep after a core reset
+2      update write-back
+3      update read
+4      scrub read or write whose request has waited 8 cycles
+5      lookup
+6      scrub read or write
+=====  ======================================================
+
+Scrub and update accesses never meet, because their operations never overlap.
+At the uniform load of section 10.5 half the slots are idle, so the forced
+slot is taken only while lookups crowd one slice. Each forced slot follows 8
+cycles in which lookups issued, so a pass takes at most one slot in nine from
+lookups.
+
+A lookup whose compare comes before its slice takes the new epoch sees the
+old epoch, and one whose compare comes later sees the new one. Lookups in
+flight when a slice takes the change may therefore see either epoch. A stale
+way gives the same outcome whether or not the scrubber has emptied it yet,
+because both miss and both are free. A lookup accepted on ``lk*_`` after the
+command's outcome is readable in ``UPD_STATUS`` sees the new epoch in every
+slice. A host lookup that reaches the front end after the command follows it
+on the update channel and sees the new epoch in every slice as well.
+
+At the register port the ID register's revision field reads 1 (0 in the
+base), and STATUS bit 1 (update busy) stays 1 while an epoch command waits
+for its acknowledgements. No other register changes.
 
 11.2 Epoch wrap
 ---------------
 
-The epoch has 16 values, and 16 commands bring an owner back to an epoch that
-an old way may still carry. The revision must meet the following rule.
+The epoch has 16 values, so 16 commands bring an owner back to an epoch that
+an old way may still carry. A slice acknowledges a command only after a pass
+that began after it took the new epoch, and that pass has emptied every way of
+the owner whose epoch differs from the new one. The front end commits the
+command only after all four slices have acknowledged it, and it sends no
+insert or delete before then. When an epoch command commits, every valid way
+of the owner therefore carries the current epoch. No way stored under an
+earlier epoch is left to match when the epoch comes round to its value again,
+however quickly the commands follow each other.
 
-* A slice applies a new epoch at once, so stale ways miss from the first
-  lookup that issues after the change.
-* A slice acknowledges the command only after a complete scrub pass that
-  began after the change. The slice records the scrubber's position when the
-  epoch changes and acknowledges when the scrubber has come round to it
-  again.
-* The scrubber is guaranteed SRAM slots. The planned figure is one slot in
-  16 cycles, which bounds a pass of at most 256 reads and 256 writes to
-  8,192 cycles (5.5 us). The guaranteed slot is taken only while an
-  acknowledgement waits for a pass, and idle slots serve the scrubber at
-  other times.
+The acknowledgement waits for the pass, so the pass must be bounded under
+any lookup load. The worst case is full lookup load, in which a lookup wants
+every slot, each scrub access waits the full 8 cycles, and every bucket holds
+a stale way. The cycles of one bucket in that case are derived in the
+following table from the slice's pipeline, in which a read passes the issue
+register, the macro's read register, the corrected register and the compare
+register, and a write-back leaves from its own register.
 
-The front end commits the command only after all four slices have
-acknowledged it, and it sends no other update before then. When a command is
-acknowledged, every valid way of the owner therefore carries the current
-epoch. A way stored under an earlier epoch is removed before the next change
-can begin. It therefore cannot match again after sixteen increments.
+==================================================================  ======
+Step                                                                Cycles
+==================================================================  ======
+Wait for a read slot, at most                                       8
+Read slot, in which the macros and the issue register take the      1
+read
+Macro read into the read register                                   1
+ECC correction into the corrected register                          1
+Stale check into the compare register                               1
+Decision into the write-back register                               1
+Wait for a write slot, at most                                      8
+Write slot                                                          1
+Total                                                               22
+==================================================================  ======
+
+A pass therefore takes at most 256 x 22 = 5,632 cycles of these steps. A
+bucket with no stale way ends at its decision, after at most 13 cycles. The
+bound is 24 cycles a bucket, or 6,144 core cycles (4.12 us) a pass, from the
+cycle in which the slice takes the command to its acknowledgement, with no
+update in the pass. It leaves 512 cycles over the derived figure for the
+scrubber's own steps between buckets and at the start and end of the pass.
+The RTL must meet the bound under full lookup load. An update served during
+a pass adds its own cycles.
+
+At the mailbox, the outcome of an epoch command (``UPD_STATUS`` and
+``UPD_COMMITS``) must arrive within 6,400 cycles (4.29 us) of the edge that
+accepts the command's last beat. The 256 cycles over the pass bound cover
+the mailbox register, the front end's tag and sequence checks, the
+crossings of ``up_*`` and ``us_*``, and the commit.
 
 11.3 Verification
 -----------------
 
-The revision needs a testbench run (``+test=epoch``) that inserts flows of one
-owner, changes its epoch and checks that host and data-plane lookups of those
-flows miss and that their ways are free for new inserts. The run then sends
-sixteen more epoch commands while both lanes drive all lookups to the same
-slice, checks that each acknowledgement arrives within the pass bound, and
-checks that the old flows still miss when the epoch has returned to its
-first value. The lock pipeline model gains the scrubber, with a 1-bit epoch
-so that a wrap takes two commands. Neither exists yet.
+The revision runs the base's testbench on its own sources. Every run of the
+base applies, except that the revision changes the outcome of opcode 4 and
+the ID register's revision field, and the expectations of those two change
+with it. A run ``+test=epoch`` is added, which checks the revision from the
+ports only. Its cases are listed in the following table.
+
+==================  ============================================================
+Case                Check
+==================  ============================================================
+Revocation          Owners A and B are configured and flows of both are
+                    inserted, some in the same buckets. After an epoch
+                    command of A, data-plane and host lookups of A's flows
+                    miss and B's flows still hit.
+Reuse               A bucket whose four ways held flows of A takes four new
+                    inserts, which all commit. An insert of an old key of A
+                    commits and then hits, and a delete of an old key of A
+                    is not found.
+Pass bound          Sixteen more epoch commands of A are sent while both
+                    lanes drive lookups at full rate to one slice. Each
+                    outcome (outcome 0 in ``UPD_STATUS``, ``UPD_COMMITS`` one
+                    higher) arrives within 6,400 cycles of the command's last
+                    beat.
+Wrap                When A's epoch has come back to its first value, the old
+                    flows of A still miss.
+Rejections          An epoch command with a bad tag, a stale sequence, an
+                    unconfigured owner or a wrong length gets its outcome and
+                    changes no epoch, so the old flows keep their outcome.
+Order               Lookups accepted after a command's outcome is readable
+                    see the new epoch in every slice.
+==================  ============================================================
+
+The lock pipeline model of the *Miramichi-FTE protocol models* is extended
+with the scrubber and the epoch command, in a new model that leaves the
+base's as it is. It has two owners, two buckets of two ways, one slice and a
+1-bit epoch, so that a wrap takes two commands. Cycle by cycle it
+holds lookups, an insert or delete with its lock, the scrubber's read and
+write-back under the lock, the slot rule with a shorter wait, the epoch
+applied at once and the acknowledgement after a pass. It checks that no
+stale way matches, that a slice acknowledges only after a pass that began
+after the change, that no valid way of the owner carries an old epoch at
+the acknowledgement, that no old flow matches after a wrap, and that every
+request is answered. The protocol models document records what it leaves
+out. Neither the run nor the model has a result recorded here.
 
 11.4 Physical
 -------------
 
 The revision keeps the outline, partition shapes, pin positions and latency
-of the base. The base already carries the epoch field in the entry and in the
-update channel, driven as 0 and unread. The drop adds about 8% logic, mostly
-on the slices' hit path. That takes the slices from 59% to about 64%
-(59 x 1.08), and to near 65% with the added buffering.
+of the base. The base already carries the epoch field in the entry and in
+``up_t``, driven as 0 and unread, so no port or pin changes. The drop adds about 8%
+logic, mostly on the slices' hit path. That takes the slices from 59% to
+about 64% (59 x 1.08), and to near 65% with the added buffering.
+
+Both revisions build from one checkout, each in its own build folder. The
+revision's sources are the base's with the patch ``eco/final.patch``
+applied, in a copy that make builds with ``REVISION=final``. The base's
+sources are not edited for it, so the base rebuilds unchanged. The
+revision has its own sign-off configurations (``fte_slice_final``,
+``fte_front_final`` and ``fte_final``) with locked limits equal to the
+base's. At every level a ``[frozen]`` table compares its routed layout with
+the base's, so that its layouts keep the base's outlines, partition shapes
+and pin positions. The top of each revision reads only the partition views
+and sign-off reports of the same revision.
