@@ -8,6 +8,7 @@ LEVELS := fte_slice fte_front fte
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 include $(wildcard tests/*.mk)
 
@@ -30,7 +31,8 @@ help:
 	@echo "make scan-check      a shift through every scan chain of every level"
 	@echo "make four-state      the four-state reset simulation"
 	@echo "make own-checks      flat timing, port skew, SLVT share, utilization and IR drop"
-	@echo "make signoff         every level to GDS and the whole sign-off (outside CI)"
+	@echo "make signoff         both revisions, every level to GDS and the whole sign-off (outside CI)"
+	@echo "REVISION=final       any target above for the owner revocation revision (default base)"
 
 # ---------------------------------------------------------------- reference model
 .PHONY: ref-test vectors vectors-check
@@ -51,8 +53,8 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
-$(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS)
+$(addprefix bench-,$(LEVELS)): bench-%: sources
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --only $(BENCH_CHECKS) --out build/signoff/bench_$*$(SIGNOFF_SUFFIX)
 
 # ---------------------------------------------------------------- flow through placement
 # The top places against the partitions' placed views
@@ -67,13 +69,13 @@ early: $(addprefix early-,$(LEVELS))
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: def-%
-	signoff run signoff/$*.toml --early build/$*/results/placed.def --out build/signoff/early_$*
+	signoff run signoff/$*$(SIGNOFF_SUFFIX).toml --early $(BUILD_DIR)/$*/results/placed.def --out build/signoff/early_$*$(SIGNOFF_SUFFIX)
 
 floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-faults
 
 .PHONY: $(addprefix floorplan-check-,$(LEVELS))
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: def-%
-	$(PYTHON) tests/scripts/check_floorplan.py --level $* --def build/$*/results/placed.def
+	$(PYTHON) tests/scripts/check_floorplan.py --level $* --def $(BUILD_DIR)/$*/results/placed.def
 
 # Each spoiled copy of a placed level must fail the check
 FLOORPLAN_FAULTS = fte_slice:pin-edge fte_slice:pin-layer fte_slice:macro-turn fte_slice:keep-out \
@@ -82,8 +84,8 @@ FLOORPLAN_FAULTS = fte_slice:pin-edge fte_slice:pin-layer fte_slice:macro-turn f
 floorplan-check-faults: def-fte_slice def-fte
 	for fault in $(FLOORPLAN_FAULTS); do \
 	  level=$${fault%%:*}; \
-	  if $(PYTHON) tests/scripts/check_floorplan.py --level $$level --def build/$$level/results/placed.def \
-	       --mutate $${fault#*:} > build/floorplan_fault.log 2>&1; then \
+	  if $(PYTHON) tests/scripts/check_floorplan.py --level $$level --def $(BUILD_DIR)/$$level/results/placed.def \
+	       --mutate $${fault#*:} > $(BUILD_DIR)/floorplan_fault.log 2>&1; then \
 	    echo "floorplan check passed a spoiled $$level ($${fault#*:})"; exit 1; \
 	  fi; \
 	  echo "floorplan check fails a spoiled $$level as it must ($${fault#*:})"; \
@@ -102,22 +104,22 @@ route: route-partitions
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-faults
 
 $(addprefix route-check-,$(LEVELS)): route-check-%: final-%
-	$(PYTHON) tests/scripts/check_routed.py --level $* --report build/$*/reports/routed.txt \
-	  --log build/$*/orfs/logs/asap7/$*/base/routed_report.log
+	$(PYTHON) tests/scripts/check_routed.py --level $* --report $(BUILD_DIR)/$*/reports/routed.txt \
+	  --log $(BUILD_DIR)/$*/orfs/logs/asap7/$*/base/routed_report.log
 
 # A spoiled copy of the slice's routed report, with one router fault, and one
 # of the top's, with an untimed endpoint that no constraint names, must fail
 route-check-faults: final-fte_slice final-fte
-	sed 's/^router DRC violations 0$$/router DRC violations 1/' build/fte_slice/reports/routed.txt > build/route_fault.txt
-	if $(PYTHON) tests/scripts/check_routed.py --level fte_slice --report build/route_fault.txt \
-	     --log build/fte_slice/orfs/logs/asap7/fte_slice/base/routed_report.log > build/route_fault.log 2>&1; then \
+	sed 's/^router DRC violations 0$$/router DRC violations 1/' $(BUILD_DIR)/fte_slice/reports/routed.txt > $(BUILD_DIR)/route_fault.txt
+	if $(PYTHON) tests/scripts/check_routed.py --level fte_slice --report $(BUILD_DIR)/route_fault.txt \
+	     --log $(BUILD_DIR)/fte_slice/orfs/logs/asap7/fte_slice/base/routed_report.log > $(BUILD_DIR)/route_fault.log 2>&1; then \
 	  echo "routed check passed a spoiled report"; exit 1; \
 	fi
 	echo "routed check fails a spoiled report as it must"
 	awk '/^Warning: There are [0-9]+ unconstrained endpoints\.$$/ { $$4 = $$4 + 1; print; print "  u_res_port0.unlisted/D"; next } { print }' \
-	  build/fte/reports/routed.txt > build/route_fault_top.txt
-	if $(PYTHON) tests/scripts/check_routed.py --level fte --report build/route_fault_top.txt \
-	     --log build/fte/orfs/logs/asap7/fte/base/routed_report.log > build/route_fault_top.log 2>&1; then \
+	  $(BUILD_DIR)/fte/reports/routed.txt > $(BUILD_DIR)/route_fault_top.txt
+	if $(PYTHON) tests/scripts/check_routed.py --level fte --report $(BUILD_DIR)/route_fault_top.txt \
+	     --log $(BUILD_DIR)/fte/orfs/logs/asap7/fte/base/routed_report.log > $(BUILD_DIR)/route_fault_top.log 2>&1; then \
 	  echo "routed check passed an unconstrained endpoint that no constraint names"; exit 1; \
 	fi
 	echo "routed check fails an endpoint that no constraint names, as it must"
@@ -128,9 +130,20 @@ test: ref-test vectors-check bench place early floorplan-check four-state four-s
       route route-check eq eq-faults scan-check scan-check-faults
 
 # ---------------------------------------------------------------- full sign-off, outside CI
-# Every level from a clean checkout to GDS, the command on each, then the
-# project's own checks
-.PHONY: signoff
-signoff: route
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+# Both revisions from a clean checkout to GDS, the command on every level,
+# then the project's own checks. The owner revocation revision comes second,
+# because its frozen check compares its layouts with the base's.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-base signoff-final signoff-revision
+signoff: signoff-final
+
+signoff-base:
+	$(MAKE) --no-print-directory REVISION=base signoff-revision
+
+signoff-final: signoff-base
+	$(MAKE) --no-print-directory REVISION=final signoff-revision
+
+signoff-revision: route
+	for level in $(LEVELS); do signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) || exit 1; done
 	$(MAKE) own-checks own-checks-faults

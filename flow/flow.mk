@@ -9,8 +9,48 @@
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-BUILD_DIR   ?= $(PROJECT_DIR)/build
 FLOW_HOME   ?= /opt/orfs/flow
+
+# ---------------------------------------------------------------- revisions
+# REVISION=final builds the owner revocation revision: the base's sources
+# with eco/final.patch applied, in a copy under build/final/src, and every
+# level in build/final. The base builds from the sources as they stand.
+REVISION ?= base
+
+ifeq ($(REVISION),final)
+BUILD_DIR      ?= $(PROJECT_DIR)/build/final
+SOURCE_DIR     := $(BUILD_DIR)/src
+SIGNOFF_SUFFIX := _final
+SOURCE_STAMP   := $(SOURCE_DIR)/applied
+else ifeq ($(REVISION),base)
+BUILD_DIR      ?= $(PROJECT_DIR)/build
+SOURCE_DIR     := $(PROJECT_DIR)
+SIGNOFF_SUFFIX :=
+SOURCE_STAMP   := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+
+RTL_DIR     := $(SOURCE_DIR)/rtl
+SOURCE_PATH := $(patsubst $(PROJECT_DIR)/%,%,$(SOURCE_DIR))
+ECO_PATCH := $(PROJECT_DIR)/eco/final.patch
+
+# The copy is made afresh whenever the base's sources or the patch change
+ifeq ($(REVISION),final)
+$(SOURCE_STAMP): $(ECO_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv \
+                $(PROJECT_DIR)/designs/*.json $(PROJECT_DIR)/tests/cases/*.txt $(PROJECT_DIR)/tests/cases/*.py)
+	rm -rf $(@D)
+	mkdir -p $(@D)/tests
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/designs $(@D)/
+	cp -r $(PROJECT_DIR)/tests/cases $(@D)/tests/
+	patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -i -E 's#"(rtl|tb|tests)/#"$(SOURCE_PATH)/\1/#' $(@D)/designs/*.json
+	sed -i 's#"tests/cases/"#"$(SOURCE_PATH)/tests/cases/"#' $(@D)/tb/*.sv
+	touch $@
+endif
+
+.PHONY: sources
+sources: $(SOURCE_STAMP)
 
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -28,6 +68,8 @@ define stock_flow
 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) \
+  PARTITION_BUILD_DIR=$(BUILD_DIR) \
+  RTL_DIR=$(RTL_DIR) \
   NUM_CORES=$(FLOW_THREADS) \
   $(FLOW_ARGS)
 endef
@@ -61,7 +103,7 @@ image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_placed.png
 views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
 
 # synthesis: the netlist keeps its date when a rebuild gives the same one
-$$($(1)_stamp): $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/constraints/$(1).func.sdc \
+$$($(1)_stamp): $(SOURCE_STAMP) $(PROJECT_DIR)/constraints/$(1).func.sdc \
                 $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $$($(1)_settings)
 	$(call stock_flow,$(1)) do-synthesis
 	touch $$@

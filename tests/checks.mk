@@ -6,7 +6,7 @@ CHECK_INPUTS     ?= final
 CHECK_LEVELS     := fte_slice fte_front fte
 CHECKS_DIR       ?= $(BUILD_DIR)/checks
 CHECK_SCRIPTS    := $(PROJECT_DIR)/tests/scripts
-SIGNOFF_DIR      ?= $(BUILD_DIR)/signoff
+SIGNOFF_DIR      ?= $(PROJECT_DIR)/build/signoff
 PYTHON           ?= python3
 
 # Timer of the flat timing runs, which takes OpenROAD's command line
@@ -142,8 +142,8 @@ utilization: $(call missing_placed_defs,$(CHECK_LEVELS))
 
 # ---------------------------------------------------------------- IR drop
 ir-drop:
-	$(PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --reports $(SIGNOFF_DIR) --top $(FLAT_TOP) \
-	  $(foreach copy,$(PARTITION_COPIES),--copy $(subst :,=,$(copy)))
+	$(PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --reports $(SIGNOFF_DIR) --top $(FLAT_TOP)$(SIGNOFF_SUFFIX) \
+	  $(foreach copy,$(PARTITION_COPIES),--copy $(subst :,=,$(copy))$(SIGNOFF_SUFFIX))
 
 # ---------------------------------------------------------------- spoiled inputs
 # Each fault target passes only where its check fails on a spoiled input, by

@@ -78,12 +78,13 @@ scan-check-faults: $(call scan_inputs,$(SCAN_FAULT_LEVEL))
 	done
 
 # ---------------------------------------------------------------- four-state reset
-four_state = SIMULATE=$(SIMULATE) $(PYTHON) tests/scripts/four_state.py --cycles $(FOUR_STATE_CYCLES)
+four_state = SIMULATE=$(SIMULATE) $(PYTHON) tests/scripts/four_state.py --cycles $(FOUR_STATE_CYCLES) \
+  --design designs/fte$(SIGNOFF_SUFFIX).json
 
-four-state:
+four-state: sources
 	$(four_state) --work $(FOUR_STATE_DIR)/check
 
-four-state-faults:
+four-state-faults: sources
 	mkdir -p $(FOUR_STATE_DIR)/faults
 	for fault in $(FOUR_STATE_FAULTS); do \
 	  log=$(FOUR_STATE_DIR)/faults/$$fault.log; \

@@ -18,8 +18,11 @@ export DESIGN_NICKNAME = $(DESIGN_NAME)
 export FLOW_VARIANT    = base
 
 # ---------------------------------------------------------------- build folders
-# Every result of a level stays below build/<level>
+# Every result of a level stays below build/<level>, or build/final/<level>
+# for the owner revocation revision, whose partitions' views come from the
+# same revision's build folder
 export LEVEL_BUILD_DIR   ?= $(PROJECT_DIR)/build/$(DESIGN_NAME)
+export PARTITION_BUILD_DIR ?= $(PROJECT_DIR)/build
 export WORK_HOME          = $(LEVEL_BUILD_DIR)/orfs
 export SYNTH_DIR          = $(LEVEL_BUILD_DIR)/synth
 export HANDOFF_DIR        = $(LEVEL_BUILD_DIR)/results
@@ -28,8 +31,9 @@ export VIEWS_DIR          = $(LEVEL_BUILD_DIR)/views
 export IMAGES_DIR         = $(LEVEL_BUILD_DIR)/images
 
 # ---------------------------------------------------------------- sources and constraints
-export VERILOG_FILES   = $(PROJECT_DIR)/rtl/fte_pkg.sv $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv
-export RTL_SEARCH_DIRS = $(PROJECT_DIR)/rtl
+export RTL_DIR        ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES   = $(RTL_DIR)/fte_pkg.sv $(RTL_DIR)/$(DESIGN_NAME).sv
+export RTL_SEARCH_DIRS = $(RTL_DIR)
 export SDC_FILE        = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).func.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 
@@ -41,11 +45,11 @@ export CORNER       = WC
 export CORNERS      = slow fast
 
 # The kit's macros have one typical view, which serves every corner. A
-# hardened level has a view per corner in build/<level>/views/, written by
+# hardened level has a view per corner in its views/ folder, written by
 # its views stage from its placed database.
 MACRO_LEF_FILES = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIB_FILES = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-PARTITION_VIEWS = $(foreach level,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(level)/views/$(level)$(1))
+PARTITION_VIEWS = $(foreach level,$(PARTITION_NAMES),$(PARTITION_BUILD_DIR)/$(level)/views/$(level)$(1))
 
 export ADDITIONAL_LEFS += $(MACRO_LEF_FILES) $(call PARTITION_VIEWS,.lef)
 export ADDITIONAL_LIBS += $(MACRO_LIB_FILES) $(call PARTITION_VIEWS,_typ.lib)

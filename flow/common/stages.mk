@@ -60,7 +60,7 @@ do-route-eco:
 .PHONY: do-timing-eco
 do-timing-eco:
 	mkdir -p $(LOG_DIR)
-	PARTITION_VIEWS_DIR=$(PROJECT_DIR)/build \
+	PARTITION_VIEWS_DIR=$(PARTITION_BUILD_DIR) \
 	  $(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/timing_eco.tcl > $(LOG_DIR)/5_2_timing_eco.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/5_2_timing_eco.log; exit 1; }
 	grep -E '(clock|hold) eco:' $(LOG_DIR)/5_2_timing_eco.log

@@ -57,7 +57,7 @@ export PLACE_DENSITY = 0.60
 
 # ---------------------------------------------------------------- GDS
 # The partitions' own GDS goes into the top's
-export ADDITIONAL_GDS = $(foreach level,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(level)/results/final.gds)
+export ADDITIONAL_GDS = $(foreach level,$(PARTITION_NAMES),$(PARTITION_BUILD_DIR)/$(level)/results/final.gds)
 
 # ---------------------------------------------------------------- clock tree and repair
 # The top's long wires cross the partitions, where no buffer can stand, so

@@ -96,7 +96,13 @@ def write_checks(files, work):
 def spoil(fault, files, work):
     if "file" not in fault:
         return files
-    original = PROJECT / fault["file"]
+    # The file of that name in the design's list, which is a patched copy in
+    # the owner revocation revision
+    name = Path(fault["file"]).name
+    matches = [Path(path) for path in files if Path(path).name == name]
+    if len(matches) != 1:
+        raise BenchError(f"{fault['file']}: the design lists {len(matches)} files of that name")
+    original = matches[0]
     text, count = re.subn(fault["line"], "", original.read_text(), count=1, flags=re.M)
     if count != 1:
         raise BenchError(f"{fault['file']}: the line to take out was not found")

@@ -1,0 +1,98 @@
+# fte_final: top level, with u_front and u_slice0 to u_slice3 hardened, owner revocation revision
+include = "signoff/fte_final.limits.toml"
+design = "build/final/src/designs/fte.json"
+
+[files]
+synth = "build/final/fte/results/1_synth.v"
+def = "build/final/fte/results/final.def"
+gds = "build/final/fte/results/final.gds"
+
+# Pins and outline are the base revision's, from its routed layout
+[frozen]
+start = "build/fte/results/final.def"
+keep = ["pins", "outline"]
+reason = "the owner revocation revision keeps the base's outline, partition shapes and pin positions"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fte.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fte.shift.sdc"]
+
+[[macro]]
+name = "fte_slice"
+report = "build/signoff/fte_slice_final/report.json"
+lef = "build/final/fte_slice/views/fte_slice.lef"
+gds = "build/final/fte_slice/results/final.gds"
+lib = { slow = "build/final/fte_slice/views/fte_slice_slow.lib", typical = "build/final/fte_slice/views/fte_slice_typ.lib", fast = "build/final/fte_slice/views/fte_slice_fast.lib" }
+
+[[macro]]
+name = "fte_front"
+report = "build/signoff/fte_front_final/report.json"
+lef = "build/final/fte_front/views/fte_front.lef"
+gds = "build/final/fte_front/results/final.gds"
+lib = { slow = "build/final/fte_front/views/fte_front_slow.lib", typical = "build/final/fte_front/views/fte_front_typ.lib", fast = "build/final/fte_front/views/fte_front_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+# The raw reset enters each partition, which releases it through its own
+# two-stage synchronizer; that crossing is signed off at the partition
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_front.core_rst_n", "u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes core_rst_n itself, with the two-stage reset synchronizer that its own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.u_core.ack_toggle", "u_reg_bridge.u_mgmt.req_toggle"]
+reason = "request and acknowledge toggles of the register bridge, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.u_core.rsp_rdata"]
+to = ["u_reg_bridge.u_mgmt.reg_rdata"]
+reason = "read data held from before the acknowledge toggles until the next request; the management side loads it only once the synchronized toggle has arrived (assertion a_response_word_stable)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.u_mgmt.req_we", "u_reg_bridge.u_mgmt.req_wdata", "u_reg_bridge.u_mgmt.req_addr"]
+to = ["u_reg_bridge.u_core.cr_we", "u_reg_bridge.u_core.cr_wdata", "u_reg_bridge.u_core.cr_addr"]
+reason = "request words held from before the request toggles until it is acknowledged; the core side loads them only once the synchronized toggle has arrived (assertion a_request_words_stable)"
+
+# In func mode scan_en holds every scan flop on its functional input, so
+# nothing samples the scan inputs that pass to the partitions' chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_front.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, unused in func mode; shift mode times them against the shift clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage reset synchronizer of its own clock"
+
+# Scan ports in shift, at 200 MHz from the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,61 @@
+# fte_slice_final: slice partition, owner revocation revision
+include = "signoff/fte_slice_final.limits.toml"
+design = "build/final/src/designs/fte_slice.json"
+
+[files]
+synth = "build/final/fte_slice/results/1_synth.v"
+def = "build/final/fte_slice/results/final.def"
+gds = "build/final/fte_slice/results/final.gds"
+
+# Pins and outline are the base revision's, from its routed layout
+[frozen]
+start = "build/fte_slice/results/final.def"
+keep = ["pins", "outline"]
+reason = "the owner revocation revision keeps the base's outline, partition shapes and pin positions"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fte_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fte_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# The bench's copy of the front end holds the reorder buffers
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-stage reset synchronizer"
+
+# Partition port budgets: 30% of the period inside the partition, the rest
+# outside it (the top's flop, wire and buffers)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4697]
+output_ns = [0.0, 0.4697]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
