@@ -90,8 +90,11 @@ A slice issues a lookup only while it holds a result credit for the lookup's
 lane, so the front end's result queues never overflow. The operations on
 ``up_*`` are insert, delete, grant (the owner's host grant into the slice's
 grant flops), lookup (a host lookup from the register port, answered in
-``us_*`` with hit, fault and action) and epoch, which this revision answers
-with done and does not act on.
+``us_*`` with hit, fault and action) and epoch. The base revision answers an
+epoch operation with done at once and does not act on it. The owner
+revocation revision writes the owner's epoch in the slice's epoch flops and
+answers with done after a scrub pass over every bucket (specification,
+section 11.1).
 
 4 Top, ``fte``
 ==============

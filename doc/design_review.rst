@@ -12,10 +12,11 @@ rules, row R16 from the derivation of the queue depths in the
 specification, section 10.7, rows R17 to R19 from the protocol models,
 row R20 from the first routing of the top, rows R21 to R23 from the review
 of the plan's second round, in which the crossbar's queues moved into the
-front end, and rows R24 to R28 from a reading of the changed specification
-by a reader who had only the requirements and that specification. The
-faults are listed in the following table, with the fix and the test or run
-that covers each.
+front end, rows R24 to R28 from a reading of the changed specification
+by a reader who had only the requirements and that specification, and rows
+R29 to R33 from a reading of the owner revocation revision's specification
+by such a reader. The faults are listed in the following table, with the
+fix and the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +141,10 @@ that covers each.
      - high
      - A slice applies a new epoch at once but acknowledges the command only
        after a complete scrub pass that began after the change, with SRAM
-       slots guaranteed to the scrubber. This belongs to the revocation
-       revision, which is not built yet.
-     - ``+test=epoch`` of the revision's testbench and the lock pipeline
-       model with the scrubber, both still to be written.
+       slots guaranteed to the scrubber (specification, section 11).
+     - ``+test=epoch`` of the owner revocation revision, cases Pass bound
+       and Wrap, and the lock pipeline model with the scrubber
+       (specification, section 11.3).
    * - R12
      - An owner set for a configured owner without a tag, or with a low
        sequence start, moves the commit sequence backwards, and a recorded
@@ -330,12 +331,86 @@ that covers each.
        with the channel snapped down onto them (specification, section 7.1).
      - The router's pin access at every partition pin (zero router faults
        on the routed top).
+   * - R29
+     - Owner A has flow F in bucket 255 of slice 0. The epoch command of A
+       has its last beat accepted at cycle 0 with the front end idle, and
+       a lane 0 lookup of F is accepted at cycle 300. The scrubber reaches
+       bucket 255 about 1,300 cycles into the pass, or up to about 6,000
+       under load. The ports promised the new epoch only after the outcome
+       was readable, when the scrubber had emptied every stale way, so a
+       slice with no stale check on the hit path met every rule at the
+       ports. The stale rules for inserts and deletes cannot be reached
+       from the ports at all.
+     - high
+     - With no other message or host lookup in the front end, every lookup
+       accepted 256 or more cycles after the command's last beat sees the
+       new epoch in every slice. The insert and delete rules for stale ways
+       are stated as the slice's, holding by construction (specification,
+       section 11.1, interface specification, section 3.5).
+     - ``+test=epoch``, case Taking effect, on a flow in bucket 255 before
+       the command's outcome is recorded. The insert and delete rules for
+       stale ways are slice-level only, not reachable from the ports.
+   * - R30
+     - Sixteen epoch commands sent back to back give the second an outcome
+       about 6,700 cycles after its last beat and the third about 10,000,
+       against a bound of 6,400 cycles from the last beat. The outcome's
+       arrival was not defined at the ports, where the registers are read
+       on ``mgmt_clk``.
+     - medium
+     - The bound runs from the later of the command's last beat and the
+       end of the message or host lookup served before it. The outcome
+       arrives when ``UPD_STATUS`` and ``UPD_COMMITS`` take it in the core
+       clock domain, and a read whose request rises after that returns it
+       within the register port's access time (specification, section
+       11.2, interface specification, section 4.3).
+     - ``+test=epoch``, case Pass bound, which sends each timed command
+       after the previous outcome.
+   * - R31
+     - The Pass bound case could not reach the worst case. After the first
+       command no stale way remained, so later passes wrote nothing back.
+       Both lanes at full rate to one slice cannot make lookups want every
+       slot, because the result credits (4 per lane, loop 9) allow at most 8
+       issues in 9 cycles, so the forced slot always fell on an idle slot.
+     - medium
+     - The forced slot is kept as a guard for the slice on its own. From the
+       block's ports an idle slot comes within 9 cycles, so the forced slot
+       never acts and the pass bound holds by idle slots alone
+       (specification, section 11.1). Before one timed command the bench
+       fills at least 32 buckets of the loaded slice with flows of the
+       owner, so that its pass writes back.
+     - ``+test=epoch``, case Pass bound. The forced slot itself is
+       slice-level only, not reachable from the ports.
+   * - R32
+     - The Wrap case looked up the old flows after 1 + 16 commands, when
+       they miss through the stale check alone even if the scrubber has
+       left them in place.
+     - medium
+     - Every flow of the owner is looked up, in every slice, right after
+       the commit of the command that brings the owner's epoch back to the
+       value that the flows were stored under, 16 commands after their
+       insert (specification, section 11.3).
+     - ``+test=epoch``, case Wrap.
+   * - R33
+     - A host lookup during an epoch command had two rules: served one at a
+       time in arrival order, and run after the bucket in progress of a
+       pass. The outcome bound was dropped while a host lookup was in
+       progress.
+     - medium
+     - Host lookups and messages are served one at a time in arrival
+       order, as in the base. A host lookup written during the wait is held
+       until the command commits, so it cannot lengthen a pass, and its
+       result comes within the command's outcome bound plus the time of a
+       host lookup alone (specification, sections 2.2 and 11.1, interface
+       specification, sections 4.3 and 8.2).
+     - ``+test=epoch``, case Host lookup.
 
 2 Status of the runs
 ====================
 
 Every testbench run named in the table passes on the RTL of the second
 freeze (commit 2c979a0) at every level, through the sign-off command's bench check,
-and the runs together reach 100% of the lines and branches. The routed
+and the runs together reach 100% of the lines and branches. The exception is
+``+test=epoch``, which runs only on the owner revocation revision's sources
+and has no result recorded here. The routed
 results of each level and the sign-off runs are recorded in the run records
 under ``runs/``.

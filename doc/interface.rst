@@ -171,12 +171,19 @@ the empty code word into the stale ways of every bucket. The scrubber locks
 each bucket from its read to its write-back, or to its decision when no way
 is stale, and lookups of the bucket wait as they do for an update. A scrub
 read or write takes a cycle in which no lookup issues. Once it has waited 8
-cycles it takes the next cycle, and lookup issue is held in that cycle.
+cycles it takes the next cycle, and lookup issue is held in that cycle. The
+result credits of the lanes let a slice issue at most 8 lookups in any 9
+cycles, so a scrub access always finds a cycle without a lookup in time, and
+lookup issue is never held for it in the block.
 
 A lookup in flight while a slice takes the new epoch may see either epoch. A
 stale way gives the same outcome whether or not the scrubber has emptied it,
-because both miss. Every lookup accepted after the epoch command's outcome
-is readable in ``UPD_STATUS`` sees the new epoch in every slice.
+because both miss. When no other update message or host lookup is in
+progress or waiting in the front end, every lookup accepted 256 or more core
+cycles after the edge that accepts the epoch command's last beat sees the
+new epoch in every slice, whether or not the scrubber has reached its
+bucket. Every lookup accepted after the epoch command's outcome is readable
+in ``UPD_STATUS`` sees the new epoch in every slice.
 
 4 Mailbox
 =========
@@ -284,14 +291,22 @@ owner's commit sequence becomes the message's sequence number and
 ``UPD_COMMITS`` counts it. Its only outcomes are 0, 1, 2, 3 and 7, and a
 rejected epoch command changes no epoch. The front end processes no other
 update message before the command commits, and the mailbox stops accepting
-beats when its buffer is full. When no other message or host lookup is in
-progress meanwhile, the outcome is recorded within 6,400 core cycles of the
-edge that accepts the command's last beat.
+beats when its buffer is full.
 
-A host lookup (section 8.2) and an epoch command are served in the order in
-which they reach the front end, as an update message is. A host lookup that
-reaches the front end after an epoch command sees the new epoch in every
-slice. Whether it is answered before that command commits is not specified.
+The outcome of an epoch command is recorded in ``UPD_STATUS`` and
+``UPD_COMMITS`` within 6,400 core cycles. The cycles are counted from the
+later of the edge that accepts the command's last beat and the edge at which
+the message or host lookup served before it ended, with its outcome recorded
+or its result written in ``HL_RESULT``. A read of either register whose
+``reg_req`` rises after the outcome is recorded returns the new value, and
+it is acknowledged within the access time of section 8.4.
+
+A host lookup (section 8.2) and an epoch command are served one at a time,
+in the order in which they reach the front end, as an update message is. A
+host lookup written while an epoch command waits for its slices is held
+until the command commits, and it sees the new epoch in every slice.
+``HL_RESULT`` is written with done = 1 after the command's outcome, within
+the bound above plus the time of a host lookup served alone.
 
 A sequence number of 0xFFFFFFFF is accepted once. No later update of that
 owner can pass the sequence check, so the owner stays fixed until a core
@@ -320,7 +335,10 @@ The base revision writes epoch 0. The owner revocation revision writes the
 owner's current epoch, and a stale way (section 3.4) counts as free,
 whatever its signature and owner. A stale way with the key's signature is
 therefore not a match for an insert, and a delete finds no match in it. Only
-a way that is not stale can give an owner conflict.
+a way that is not stale can give an owner conflict. These rules cannot be
+seen at the ports, because no insert or delete is sent to a slice while an
+epoch command is in progress, and a committed epoch command leaves no stale
+way.
 
 4.5 Reset and framing
 ---------------------
@@ -470,9 +488,10 @@ and reads its bucket as a lookup with ``host`` = 1 (section 3.4). A write to
 HL_CMD clears ``HL_RESULT.done``, and the result is written with done = 1. A
 write to HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0,
 until that lookup has finished. A read of HL_CMD is not held by a host
-lookup and returns 0. Host lookups and
-update messages share one path to the slices and are served one at a time in
-the order in which they arrive at the front end. The beats that the front end
+lookup and returns 0. Host lookups and update messages share one path to the
+slices. They are served one at a time, in the order in which they reach the
+front end, and each ends, with its result written or its outcome recorded,
+before the next is sent to a slice. The beats that the front end
 discards after a core reset (section 4.5) are not a message, and a host
 lookup never waits for them.
 

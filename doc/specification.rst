@@ -104,8 +104,9 @@ commit rules and the outcomes are given in the interface specification,
 sections 4.1 to 4.4.
 
 Host lookups from the register port use the update channel with ``host``
-set. They are served one at a time with the update messages, in the order in
-which they reach the front end.
+set. Host lookups and update messages are served one at a time, in the order
+in which they reach the front end. Each ends, with its result written or its
+outcome recorded, before the next is sent to a slice.
 
 2.3 Bucket lock
 ---------------
@@ -373,8 +374,9 @@ Each macro sits behind a wrapper (``fte_sram_256x128``,
 ``fte_regfile_64x64``) with a simulation model, which starts from
 random contents. A way is two 256x128 macros at one address. Its 240 data
 bits hold the valid bit, the signature, the owner, the action and a 4-bit
-epoch, which is written as 0 in this revision. The entry and code-word
-layouts are given in the interface specification, section 5.
+epoch. The base revision writes the epoch as 0, and the owner revocation
+revision writes the owner's current epoch (section 11.1). The entry and
+code-word layouts are given in the interface specification, section 5.
 
 7 Floorplan
 ===========
@@ -880,8 +882,9 @@ The epoch command is mailbox opcode 4, which the base rejects as reserved. It
 has two beats, a header whose argument bits [3:0] hold the new epoch and a tag
 beat. The front end checks it like an insert and sends the epoch operation to
 all four slices (``up_valid`` = 4'b1111). The command commits only when all
-four slices have acknowledged it on ``us_*`` with ``US_DONE``, and the front
-end sends no other mailbox update before then. The new epoch may be any of the
+four slices have acknowledged it on ``us_*`` with ``US_DONE``. The front end
+sends nothing else on ``up_*`` before then, neither an update message nor a
+host lookup. The new epoch may be any of the
 16 values, and the security processor normally sends the current value plus
 one, so that 15 is followed by 0. The message, its checks and its outcomes are
 given in the interface specification, sections 4.1 to 4.3.
@@ -909,6 +912,12 @@ Scrubber    written with the empty code word
 A faulty way is never stale and keeps the treatment of the base. A stale way
 does not set ``fault``.
 
+Only the lookup and scrubber rules can be seen at the ports. The front end
+sends no insert or delete while a pass runs, and a completed pass leaves no
+stale way, so an insert or delete never meets a stale way. The insert and
+delete rules are specified for the slice and hold there by construction, and
+no run at the ports can check them.
+
 The stale check adds no cycle to a lookup, so the latency stays 17 cycles.
 The corrected register holds each way's epoch beside its owner. In the
 compare cycle each way's corrected owner field selects its owner's epoch, a
@@ -929,12 +938,11 @@ loads no register, so an idle slice passes no edge through its clock gates.
 The scrubber holds the bucket lock of section 2.3 from its read to its
 write-back, or to its decision when no way is stale, and lookups of the
 bucket wait as they do for an update. Scrub operations and update operations
-(insert, delete and host lookup) never overlap in a slice. An update that
-arrives during a pass waits at most for the bucket in progress and then
-runs, and the pass goes on with the next bucket after it. The slice
-therefore keeps one lock entry, which either of them holds. The bucket of
-that entry is held in a register, so the lock check still compares flops
-within one cycle.
+(insert, delete and host lookup) never overlap in a slice, because the front
+end sends no operation on ``up_*`` while the slices acknowledge an epoch
+operation. The slice therefore keeps one lock entry, which either of them
+holds. The bucket of that entry is held in a register, so the lock check
+still compares flops within one cycle.
 
 The scrubber's reads and writes share the slice's single SRAM port. A scrub
 access takes a cycle in which no lookup issues (an idle slot). Once its
@@ -954,19 +962,37 @@ Order  Access
 =====  ======================================================
 
 Scrub and update accesses never meet, because their operations never overlap.
-At the uniform load of section 10.5 half the slots are idle, so the forced
-slot is taken only while lookups crowd one slice. Each forced slot follows 8
-cycles in which lookups issued, so a pass takes at most one slot in nine from
-lookups.
+The forced slot is kept as a guard for the slice on its own. In the block,
+a slice issues a lookup only with a result credit of its lane, and the
+credits of section 10.7 (4 per lane, loop 9) allow at most 8 lookup issues
+in any 9 cycles. An idle slot therefore comes within 9 cycles, so the forced
+slot never acts when the slice is driven from the block's ports, and the
+pass bound of section 11.2 is met by idle slots alone.
 
 A lookup whose compare comes before its slice takes the new epoch sees the
 old epoch, and one whose compare comes later sees the new one. Lookups in
 flight when a slice takes the change may therefore see either epoch. A stale
 way gives the same outcome whether or not the scrubber has emptied it yet,
-because both miss and both are free. A lookup accepted on ``lk*_`` after the
-command's outcome is readable in ``UPD_STATUS`` sees the new epoch in every
-slice. A host lookup that reaches the front end after the command follows it
-on the update channel and sees the new epoch in every slice as well.
+because both miss and both are free.
+
+At the ports the new epoch takes effect within 256 core cycles. When no
+other message or host lookup is in progress or waiting, every lookup
+accepted on ``lk*_`` 256 or more core cycles after the edge that accepts the
+command's last beat sees the new epoch in every slice, so a stale way misses
+whether or not the scrubber has reached its bucket. The 256 cycles cover the
+mailbox register, the tag and sequence checks, the crossing of ``up_*`` and
+the slice's operation register, and they end long before the scrubber
+reaches the last buckets. A lookup accepted after the command's outcome is
+readable in ``UPD_STATUS`` sees the new epoch in every slice, also when
+other messages were waiting. The interface specification, section 3.5, gives
+both rules.
+
+A host lookup that reaches the front end while an epoch command waits for
+its slices is held until the command commits, as any host lookup waits for
+the message ahead of it (section 2.2). It therefore cannot lengthen a pass,
+and it sees the new epoch in every slice. Its result is written after the
+command's outcome, within the outcome bound of section 11.2 plus the time of
+a host lookup served alone.
 
 At the register port the ID register's revision field reads 1 (0 in the
 base), and STATUS bit 1 (update busy) stays 1 while an epoch command waits
@@ -986,12 +1012,14 @@ earlier epoch is left to match when the epoch comes round to its value again,
 however quickly the commands follow each other.
 
 The acknowledgement waits for the pass, so the pass must be bounded under
-any lookup load. The worst case is full lookup load, in which a lookup wants
-every slot, each scrub access waits the full 8 cycles, and every bucket holds
-a stale way. The cycles of one bucket in that case are derived in the
-following table from the slice's pipeline, in which a read passes the issue
-register, the macro's read register, the corrected register and the compare
-register, and a write-back leaves from its own register.
+any lookup load. The worst case for the slice is a lookup that wants every
+slot, so that each scrub access waits the full 8 cycles, and a stale way in
+every bucket. From the block's ports a scrub access also waits at most 8
+cycles, for an idle slot (section 11.1), so the same steps apply. The cycles
+of one bucket in that case are derived in the following table from the
+slice's pipeline, in which a read passes the issue register, the macro's
+read register, the corrected register and the compare register, and a
+write-back leaves from its own register.
 
 ==================================================================  ======
 Step                                                                Cycles
@@ -1011,17 +1039,21 @@ Total                                                               22
 A pass therefore takes at most 256 x 22 = 5,632 cycles of these steps. A
 bucket with no stale way ends at its decision, after at most 13 cycles. The
 bound is 24 cycles a bucket, or 6,144 core cycles (4.12 us) a pass, from the
-cycle in which the slice takes the command to its acknowledgement, with no
-update in the pass. It leaves 512 cycles over the derived figure for the
-scrubber's own steps between buckets and at the start and end of the pass.
-The RTL must meet the bound under full lookup load. An update served during
-a pass adds its own cycles.
+cycle in which the slice takes the command to its acknowledgement. It leaves
+512 cycles over the derived figure for the scrubber's own steps between
+buckets and at the start and end of the pass. The RTL must meet the bound
+under any lookup load.
 
-At the mailbox, the outcome of an epoch command (``UPD_STATUS`` and
-``UPD_COMMITS``) must arrive within 6,400 cycles (4.29 us) of the edge that
-accepts the command's last beat. The 256 cycles over the pass bound cover
-the mailbox register, the front end's tag and sequence checks, the
-crossings of ``up_*`` and ``us_*``, and the commit.
+At the ports, the outcome of an epoch command must arrive within 6,400
+cycles (4.29 us). The cycles are counted from the later of the edge that
+accepts the command's last beat and the edge at which the previous message's
+outcome is recorded, or the result of a host lookup served before the
+command is written. Commands sent back to back therefore do not add up their
+passes. The outcome arrives when ``UPD_STATUS`` and ``UPD_COMMITS`` take it
+in the core clock domain. The interface specification, section 4.3, gives
+the rule at the register port. The 256 cycles over the pass bound cover the
+mailbox register, the front end's tag and sequence checks, the crossings of
+``up_*`` and ``us_*``, and the commit.
 
 11.3 Verification
 -----------------
@@ -1039,17 +1071,32 @@ Revocation          Owners A and B are configured and flows of both are
                     inserted, some in the same buckets. After an epoch
                     command of A, data-plane and host lookups of A's flows
                     miss and B's flows still hit.
+Taking effect       A flow of A is stored in bucket 255, the last bucket that
+                    the scrubber visits. With no other message or host
+                    lookup in the front end, lookups of it accepted 256 or
+                    more cycles after the epoch command's last beat, and
+                    before the command's outcome is recorded, miss.
 Reuse               A bucket whose four ways held flows of A takes four new
                     inserts, which all commit. An insert of an old key of A
                     commits and then hits, and a delete of an old key of A
-                    is not found.
+                    is not found. The pass has emptied those ways by then,
+                    so the case checks the pass and not the slice's insert
+                    and delete rules for stale ways.
 Pass bound          Sixteen more epoch commands of A are sent while both
-                    lanes drive lookups at full rate to one slice. Each
+                    lanes drive lookups at full rate to one slice, each
+                    after the previous command's outcome. Before one of
+                    them, flows of A are inserted into at least 32 buckets
+                    of that slice, so that its pass writes back. Each
                     outcome (outcome 0 in ``UPD_STATUS``, ``UPD_COMMITS`` one
                     higher) arrives within 6,400 cycles of the command's last
                     beat.
-Wrap                When A's epoch has come back to its first value, the old
-                    flows of A still miss.
+Wrap                Flows of A are stored in every slice under one epoch.
+                    Right after the commit of the command that brings A's
+                    epoch back to that value, 16 commands after their
+                    insert, every one of them is looked up and misses.
+Host lookup         A host lookup of a flow of A is written while an epoch
+                    command of A waits for its slices. Its result is written
+                    after the command's outcome, and it misses.
 Rejections          An epoch command with a bad tag, a stale sequence, an
                     unconfigured owner or a wrong length gets its outcome and
                     changes no epoch, so the old flows keep their outcome.
