@@ -256,6 +256,45 @@ the registers' mean arrival. The first buffer of such a gate's tree is
 therefore placed ahead of the gate, which then drives the next level
 itself, and the gate is SLVT.
 
+Every clock gate of the front end is an ICG cell behind ``fte_clock_gate``,
+with its test enable on ``scan_en``. In ``func`` a gate passes a clock edge
+only in the cycles listed in the following table, so its registers load
+only then. Paths are given below ``u_front``, and ``*`` stands for both
+lanes (``u_lane0``, ``u_lane1``, ``u_rob0``, ``u_rob1``), each of the four
+slices (``g_request[0]`` to ``g_request[3]``) or each of the eight entries
+of a request queue (``g_entry[0]`` to ``g_entry[7]``).
+
+======================================================  ==========================  ==============================================================
+Gate                                                    Registers                   Cycles in which they load
+======================================================  ==========================  ==============================================================
+``u_lane*.u_entry_gate``                                lane input word             every cycle with ``lk*_valid`` high at the port
+``u_lane*.u_first_gate``                                first skid entry            a lookup enters an empty skid buffer, or the skid buffer
+                                                                                    moves on while it holds a second lookup or takes a new one
+``u_lane*.u_second_gate``                               second skid entry           a lookup enters the skid buffer while its first entry stays
+                                                                                    full
+``u_lane*.u_hash.u_first_gate``                         first mixing stage          a lookup enters the mixing stage
+``u_lane*.u_hash.u_second_gate``                        mixed key                   the mixing stage holds a lookup and the issue stage is free
+                                                                                    or issues
+``u_queues.g_request[*].u_queue.g_entry[*].u_gate``     request queue entry         a lane issues (to any slice) and the entry is the queue's
+                                                                                    next free slot or the one after it
+``u_queues.g_request[*].u_queue.u_send_gate``           ``rq`` output register      the queue holds a credit of its slice and is not empty, or
+                                                                                    a lane issues
+``u_rob*.u_head_gate``                                  reorder-buffer head         the head result is read towards the result port, and while
+                                                                                    the core reset is asserted
+``u_owner.u_row_key_gate``                              owner row tag key           the cycle after each owner-table read of a message
+``u_update.u_host_hash.u_first_gate``                   host key, first stage       the cycle after the ``HL_CMD`` write that starts a host lookup
+``u_update.u_host_hash.u_second_gate``                  host key, mixed             the cycle after the first stage loads
+``u_update.u_message_hash.u_first_gate``                message key, first stage    the tag beat of an insert or delete is taken
+``u_update.u_message_hash.u_second_gate``               message key, mixed          the cycle after the first stage loads
+``u_update.u_siphash.u_state_gate``                     SipHash state words         one cycle to load the tag key, five after each absorbed
+                                                                                    word and nine after the last word
+======================================================  ==========================  ==============================================================
+
+Two consequences are checked by the testbench. With every port idle and
+every queue drained, no gate of the front end passes an edge. The SipHash
+state loads in bursts of exactly 1, 5 or 9 consecutive cycles, with at
+least one idle cycle between bursts, unless a core reset cuts a burst.
+
 5 Resets
 ========
 
