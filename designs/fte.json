@@ -66,6 +66,7 @@
     "top": "fte_tb",
     "files": [
       "tb/fte_tb_monitor.sv",
+      "tb/fte_tb_gates.sv",
       "tb/fte_tb.sv"
     ],
     "inc": [],
