@@ -38,10 +38,11 @@ ECO_PATCH := $(PROJECT_DIR)/eco/final.patch
 # The copy is made afresh whenever the base's sources or the patch change
 ifeq ($(REVISION),final)
 $(SOURCE_STAMP): $(ECO_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv \
-                $(PROJECT_DIR)/designs/*.json $(PROJECT_DIR)/tests/cases/*.txt $(PROJECT_DIR)/tests/cases/*.py)
+                $(PROJECT_DIR)/designs/*.json $(PROJECT_DIR)/ref/*.py \
+                $(PROJECT_DIR)/tests/cases/*.txt $(PROJECT_DIR)/tests/cases/*.py)
 	rm -rf $(@D)
 	mkdir -p $(@D)/tests
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/designs $(@D)/
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/designs $(PROJECT_DIR)/ref $(@D)/
 	cp -r $(PROJECT_DIR)/tests/cases $(@D)/tests/
 	patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	sed -i -E 's#"(rtl|tb|tests)/#"$(SOURCE_PATH)/\1/#' $(@D)/designs/*.json
@@ -69,6 +70,7 @@ $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) \
   PARTITION_BUILD_DIR=$(BUILD_DIR) \
+  REVISION=$(REVISION) \
   RTL_DIR=$(RTL_DIR) \
   NUM_CORES=$(FLOW_THREADS) \
   $(FLOW_ARGS)

@@ -136,7 +136,7 @@ missing_placed_defs = $(foreach level,$(1),$(if $(wildcard $(PLACED_DEF_$(level)
 
 utilization: $(call missing_placed_defs,$(CHECK_LEVELS))
 	failed=0; \
-	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) \
+	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) --revision $(REVISION) \
 	  --placed-def $(PLACED_DEF_$(level)) $(call utilization_routed,$(level)) || failed=1; ) \
 	exit $$failed
 

@@ -31,6 +31,11 @@ export CORE_AREA = 1.08 1.08 165.24 111.24
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.65
 
+# The owner revocation revision's epoch table fills the same rows to 79%
+ifeq ($(REVISION),final)
+export PLACE_DENSITY = 0.84
+endif
+
 # ---------------------------------------------------------------- clock tree
 # The way macros hold their inputs 50 ps past the clock edge, so each macro
 # is clocked one tree level ahead of its registers, which spares the hold

@@ -16,8 +16,13 @@ PROJECT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 
-# Specification: utilization at RTL freeze (percent) and the widest channel
-UTILIZATION_TARGET = {"fte_slice": 59.0, "fte_front": 63.0}
+# Specification: utilization at RTL freeze (percent) and the widest channel.
+# The owner revocation revision keeps the base's outlines, and its slices
+# were planned near 65%.
+UTILIZATION_TARGETS = {"base": {"fte_slice": 59.0, "fte_front": 63.0},
+                       "final": {"fte_slice": 65.0, "fte_front": 63.0}}
+UTILIZATION_TARGET = UTILIZATION_TARGETS["base"]
+SUFFIX = {"base": "", "final": "_final"}
 UTILIZATION_ABOVE = 2.0
 UTILIZATION_BELOW = 10.0
 CHANNEL_MAX_UM = 12.0
@@ -907,14 +912,18 @@ def main():
     source.add_argument("--odb", help="placed database, written to DEF by $OPENROAD_EXE")
     parser.add_argument("--mutate", action="append", default=[], choices=MUTATIONS,
                         help="spoil the design this way before the checks (the run must then fail)")
+    parser.add_argument("--revision", choices=sorted(UTILIZATION_TARGETS), default="base")
     arguments = parser.parse_args()
+    UTILIZATION_TARGET.clear()
+    UTILIZATION_TARGET.update(UTILIZATION_TARGETS[arguments.revision])
+    name = arguments.level + SUFFIX[arguments.revision]
 
     report = Report()
     try:
         names = ["MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "CORE_AREA", "MACRO_NAMES", "PARTITION_NAMES",
                  "SCAN_CHAINS", "FTE_CHANNEL_UM"]
         settings = settings_of(arguments.level, names)
-        limits = tomllib.loads((PROJECT / "signoff" / f"{arguments.level}.limits.toml").read_text())["routing"]
+        limits = tomllib.loads((PROJECT / "signoff" / f"{name}.limits.toml").read_text())["routing"]
         lef = read_lefs(arguments.level, settings)
         with tempfile.TemporaryDirectory() as work:
             layout = Def(layout_file(arguments, work))
@@ -931,8 +940,9 @@ def main():
         report.item("run", False, f"the check could not run: {type(error).__name__}: {error}")
     # Misses listed in signoff/pending stay open and printed. A listed row
     # with nothing failing under it is itself a failure, as in the sign-off.
-    listed = set() if arguments.mutate else pending_keys(arguments.level)
-    keys = {name: f"floorplan_{arguments.level}_{name.replace('/', '_')}" for name, _, _ in report.results}
+    listed = set() if arguments.mutate else {key for key in pending_keys(name)
+                                             if arguments.revision != "base" or not key.startswith(f"floorplan_{name}_final_")}
+    keys = {item: f"floorplan_{name}_{item.replace('/', '_')}" for item, _, _ in report.results}
     missed = [name for name, ok, _ in report.results if not ok]
     still_open = [name for name in missed if keys[name] in listed]
     stale = sorted(listed - {keys[name] for name in missed})

@@ -46,14 +46,16 @@ def main():
     parser.add_argument("--routed-def", help="DEF of the routed level; left out until the level is routed")
     parser.add_argument("--mutate", action="append", default=[], choices=("outline",),
                         help="spoil the layout this way (the run must then fail)")
+    parser.add_argument("--revision", choices=sorted(check_floorplan.UTILIZATION_TARGETS), default="base")
     arguments = parser.parse_args()
+    name = arguments.level + check_floorplan.SUFFIX[arguments.revision]
 
     report = Report()
     try:
         names = ["MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "CORE_AREA", "MACRO_NAMES", "PARTITION_NAMES",
                  "SCAN_CHAINS", "FTE_CHANNEL_UM"]
         settings = check_floorplan.settings_of(arguments.level, names)
-        limits = tomllib.loads((check_floorplan.PROJECT / "signoff" / f"{arguments.level}.limits.toml").read_text())
+        limits = tomllib.loads((check_floorplan.PROJECT / "signoff" / f"{name}.limits.toml").read_text())
         lef = check_floorplan.read_lefs(arguments.level, settings)
         placed = read_design(arguments.level, arguments.placed_def, settings, limits, lef)
         routed = None
@@ -67,11 +69,11 @@ def main():
             print("      spoiled on purpose: outline")
 
         percent, figures = figures_of(placed)
-        target = check_floorplan.UTILIZATION_TARGET.get(arguments.level)
+        target = check_floorplan.UTILIZATION_TARGETS[arguments.revision].get(arguments.level)
         if target is None:
-            report.item(arguments.level, True, f"placed {figures}, no target at this level")
+            report.item(name, True, f"placed {figures}, no target at this level")
         else:
-            report.item(arguments.level, abs(percent - target) <= TOLERANCE,
+            report.item(name, abs(percent - target) <= TOLERANCE,
                         f"placed {figures}, target {target:g}% within {TOLERANCE:g} points")
         if routed:
             report.info(f"routed {figures_of(routed)[1]}, with the clock tree and hold buffers")
@@ -81,7 +83,7 @@ def main():
             check_floorplan.CheckError) as error:
         report.item("run", False, f"the check could not run: {type(error).__name__}: {error}")
 
-    listed = set() if arguments.mutate else pending_keys("utilization_") & {f"utilization_{arguments.level}"}
+    listed = set() if arguments.mutate else pending_keys("utilization_") & {f"utilization_{name}"}
     return report.close(f"{arguments.level} utilization", "utilization_", listed)
 
 
