@@ -6,15 +6,16 @@ Miramichi-FTE protocol models
 ========
 
 The update protocol and the slice's bucket lock are checked in two Murphi
-models before their RTL, at the smallest size at which requests collide.
-Both are explicit-state models checked with rumur, whose generated C is
+models before their RTL, at the smallest size at which requests collide, and
+a third model adds the epoch change and the scrubber of the owner revocation
+revision (section 8). All are explicit-state models checked with rumur, whose generated C is
 compiled with ``-O2 -mcx16`` and run on two threads. ``make model`` runs
-both, outside CI, and fails when a model reports an error, gives no verdict
+all three, outside CI, and fails when a model reports an error, gives no verdict
 or runs past five minutes. ``make model-findings`` runs each model once more
 with one rule set back to the specification's wording, and passes only when
 that run fails with the expected property (section 4).
 
-The two models are listed in the following table, with the figures of the
+The models are listed in the following table, with the figures of the
 last run.
 
 ==========================  ===================================  ==========  ===========  ========
@@ -24,6 +25,8 @@ Source                      Contents                             States      Rul
                             ``up_*``/``us_*``, core reset
 ``fte_lock_pipeline.m``     slice issue stage, bucket lock,      9,800,400   23,946,108   76 s
                             SRAM port, read pipeline, credits
+``fte_epoch_scrub.m``       epoch flops, stale check, scrubber,  17,833,055  37,762,263   190 s
+                            two lock entries, acknowledgement
 ==========================  ===================================  ==========  ===========  ========
 
 Idle fields (an empty buffer slot, pipeline stage, way, channel or message)
@@ -414,3 +417,203 @@ specification's rule it finds the copy of step 4 committing. That source
 made the model too large for five minutes, so the model checks the
 sequence property of section 2.2 instead, which implies the replay
 property.
+
+8 Epoch and scrubber model
+==========================
+
+8.1 Contents
+------------
+
+The model ``fte_epoch_scrub.m`` advances one core cycle per clock rule, as
+the lock pipeline model does, and holds one slice with the epoch flops of
+its owners, the request buffer, the update input register, the read
+pipeline, the scrubber, the two lock entries (the update's and the
+scrubber's) and the status register towards the front end. An epoch change
+is written into the slice's epoch flops at the edge at which the slice
+takes it, and the scrubber starts a pass at bucket 0 at the same edge. For
+each bucket the scrubber reads the ways, finds the stale ways in the
+compare stage with the epochs of that cycle, and writes the empty code word
+into exactly those ways. The bucket is locked from the read to the
+write-back, or to the decision cycle when no way is stale. After the last
+bucket the slice sends the acknowledgement on the status register.
+
+The SRAM slots are given in this order: the write-back of an update, the
+read of a waiting update (insert, delete or host lookup) unless the
+scrubber holds a bucket, the scrubber's write-back, the scrubber's read
+when no update waits or runs, then the oldest lookup whose bucket is not
+locked. A scrub request takes a slot only when no lookup issues in it, or
+any slot once it has waited 2 cycles, and lookup issue is held in that
+slot. The design waits 8 cycles. The wait is scaled to 2 so that a forced
+slot is reached within the model's short passes, and every cycle of the
+wait counts, those in which an update holds the port included.
+
+The front end sends an insert, delete or epoch change only when nothing is
+outstanding, and a host lookup also while an epoch change waits for its
+acknowledgement. The epoch has one bit, so the second command of an owner
+brings it back to its first value. Each command sets the owner's epoch to
+its current value plus one.
+
+The sizes are listed in the following table.
+
+======================  ======  ==============================================
+Item                    Size    Full design
+======================  ======  ==============================================
+Owners                  2       256
+Keys                    2       any
+Buckets                 2       256 per slice
+Ways                    2       4
+Epoch                   1 bit   4 bits
+Request buffer          2       8 (``SQ_DEPTH``)
+Scrub slot wait         2       8
+Slices                  1       4
+======================  ======  ==============================================
+
+Lookups reach the request buffer whenever it has room, so every slot can be
+wanted. The crossbar, the result credits and the lanes are left out, because
+the lock pipeline model covers them and their flow control can only make
+slots idle. Only one lookup at a time is marked and followed to its
+compare. It compares against the SRAM as it stands at its compare, and the
+model asserts that no write reaches its bucket between its read and its
+compare, so this equals the word that it read.
+
+Every valid way of an owner is given a revoked mark (a model variable with
+no hardware) when that owner's epoch changes. A way is revoked when it was
+written under an earlier epoch command than the current one, whatever its
+stored epoch, so a way that survives a wrap is found although its epoch
+matches again.
+
+8.2 Properties
+--------------
+
+The properties are listed in the following table.
+
+==================  ==================================================================
+Property            Check
+==================  ==================================================================
+Stale way           A lookup (data plane or host) hits only on a way whose stored
+                    epoch equals its owner's epoch at the compare.
+Wrap                No revoked way ever matches a lookup, so a flow written before a
+                    wrap never matches after it.
+Whole pass          The acknowledgement is sent only after every bucket has been
+                    scrubbed in a pass that began after the change.
+Clean table         When the acknowledgement is sent, no valid way carries an epoch
+                    other than its owner's, and no revoked way is valid. Between
+                    commands no revoked way is valid.
+Scrub write         The scrubber clears only ways that are still stale at the
+                    write-back, and never a way that is not revoked.
+Atomic read         No lookup reads a bucket between the read and the write-back of
+                    an update or of the scrubber.
+Separation          Scrub and update operations never hold the slice together, an
+                    epoch change never arrives during a pass or an operation, and
+                    the operation register is never overwritten.
+Free set            Live (valid and not stale) ways of a bucket hold distinct keys.
+Status              Every status answers what the front end waits for, and the front
+                    end takes it as the answer of the right operation.
+Lookup wait         The marked lookup waits at most 24 cycles in the request buffer.
+==================  ==================================================================
+
+A limit of 18 cycles fails, and 24 passes. The limits between were not
+settled within the time given to the runs. The longest waits found are
+chains of locks on one bucket: a host lookup's lock, a second host lookup's,
+then the scrubber's, whose write-back waits for its forced slot behind
+lookups of the other bucket. A scrub request waits at most 2 cycles for a slot unless an
+update holds the slice, so every pass ends.
+
+8.3 Finding: the acknowledgement looks like a host lookup's status
+------------------------------------------------------------------
+
+An epoch change and a host lookup can be outstanding in one slice at the
+same time, and both are answered with ``US_DONE`` on ``us_*``. If the front
+end takes a status as the host lookup's answer whenever a host lookup is
+outstanding, the acknowledgement is taken for the host lookup and the host
+lookup's status for the acknowledgement. The shortest trace has an empty
+table: an epoch change is taken, the scrubber passes bucket 0, and a host
+lookup reaches the slice while the scrubber holds bucket 1. The host lookup
+waits for the bucket, the pass ends and the acknowledgement is sent first.
+
+The specification should state one of two rules. Either the
+acknowledgement carries its own code on ``us_*``, or the front end sends no
+host lookup while an epoch change waits for its acknowledgements. The model
+uses the first (``ACK_MARKED``), and ``make model-findings`` reproduces the
+trace with the order rule.
+
+8.4 Choices made in the model
+-----------------------------
+
+The final revision's description leaves the following points open. The
+model takes the choice below, and the specification should state it.
+
+* The slot wait of a scrub request counts every cycle since the request was
+  raised, including those in which an update holds the slice. A request that
+  has reached the limit takes the first slot in which no update waits.
+* An update that reaches the slice while a scrub request waits goes first.
+  It waits only for a bucket whose read the scrubber has already issued.
+* The scrubber's write-back request is raised in the cycle after its
+  compare, the cycle in which an update is written back.
+* The epoch change is taken at the edge at which the update register would
+  take the command. It takes no SRAM slot and no status, and its only answer
+  is the acknowledgement.
+* A lookup that reads a bucket in the same cycle as the change compares with
+  the new epoch, because the compare is three cycles after the read.
+* The lock of the scrubber can hold a lookup for longer than an update's
+  lock does. At full size the read-to-write-back lock lasts up to 4 + 8 + 1
+  cycles, and after a host lookup's lock the lookup may wait about 20 cycles.
+  Section 10.8 of the specification leaves 47 cycles for such waits.
+
+8.5 Testbench scenarios
+-----------------------
+
+Each counterexample is written below as a scenario for the testbench. Every
+scenario starts after the sweep with an owner set of owner 1 and a null
+message, and a valid tag is the SipHash-2-4 of the message under the
+owner's current key.
+
+=====  ============================================================  ============================================================
+Test   Stimulus                                                      Expected outcome
+=====  ============================================================  ============================================================
+E1     Epoch command for owner 1, then, once a slice has passed      HL_RESULT reports the host lookup's own result (a miss,
+       bucket 0, a host lookup by HL_CMD whose key falls in bucket   done) only after that slice has scrubbed the bucket, and
+       255 of that slice.                                            the epoch command's outcome 0 follows the last slice's
+                                                                     acknowledgement, never before.
+E2     Insert key X for owner 1 in a bucket above 127. Epoch         Each outcome 0 follows a whole pass. After the second
+       command, then a second one.                                   command a lookup of X on lane 0 misses and an insert of X
+                                                                     by owner 2 finds a free way.
+E3     Insert key X for owner 1. Epoch command. While the slice      Every lookup is answered. Lookups of the scrubbed bucket
+       scrubs the bucket of X, lookups of that bucket and of         wait at most for the locks of section 8.4, lookups of the
+       another bucket of the slice on both lanes every cycle.        other bucket keep their latency of 17 cycles, and the
+                                                                     outcome arrives within 6,400 cycles of the last beat.
+E4     Insert key X for owner 1 and key Y for owner 2 in one         After the epoch command's outcome the way of X is written
+       bucket. Epoch command for owner 1.                            empty and Y still hits.
+=====  ============================================================  ============================================================
+
+8.6 What the model leaves out
+-----------------------------
+
+The model leaves out the crossbar, the lanes, the result credits and the
+order of results, the owner mask and host grants, actions, ECC and the
+fault bit, error injection, core reset during a pass, the other three
+slices and the front end's wait for all four acknowledgements, and the
+mailbox and its checks. Epoch commands that keep the current value are not
+sent. The pass bound of 6,144 cycles is not checked, because the model's
+passes have 2 buckets. The waits of the epoch acknowledgement and of an
+update are not counted either. Rumur's liveness check for them ran past
+five minutes at these sizes and was dropped. Only the marked lookup's wait
+is bounded by a counter, and the scrubber's progress follows from its
+forced slot, which the checked properties do not cover.
+
+8.7 Checks of the model
+-----------------------
+
+Each of the following changes was run by hand on a copy of the model and
+not kept. The runs are listed in the following table.
+
+===============================================  ==========================================================
+Change                                           Result
+===============================================  ==========================================================
+Acknowledgement after bucket 0 (half a pass)     acknowledged before a whole pass (5,389 states)
+As above, whole-pass assertion removed           acknowledged with a stale way (63,427 states)
+The scrubber sets no lock                        lookup read a bucket that the scrubber will write (1,840)
+Compare without the stale check                  stale way matched a lookup (24,254 states)
+Front end tells statuses apart by order          status taken as the answer of another operation (46,018)
+Lookup wait limit 18                             lookup starved (1,945,091 states)
+===============================================  ==========================================================

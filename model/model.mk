@@ -9,7 +9,7 @@ MODEL_LIMIT   ?= 300
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 
-MODEL_NAMES   := fte_update_messages fte_lock_pipeline
+MODEL_NAMES   := fte_update_messages fte_lock_pipeline fte_epoch_scrub
 
 .PHONY: model model-findings
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
@@ -71,3 +71,4 @@ $(eval $(call model-finding,waiting_beat,fte_update_messages,WAITING_BEAT_INTERR
 $(eval $(call model-finding,issue_in_order,fte_lock_pipeline,ISSUE_RULE,ISSUE_IN_ORDER,lookup starved while its lane holds a credit))
 $(eval $(call model-finding,issue_any_credit,fte_lock_pipeline,ISSUE_RULE,ISSUE_ANY_CREDIT,lookup starved while its lane holds a credit))
 $(eval $(call model-finding,lookup_priority,fte_lock_pipeline,UPDATE_PRIORITY,false,update waited for the SRAM port))
+$(eval $(call model-finding,ack_order,fte_epoch_scrub,ACK_MARKED,false,status taken as the answer of another operation))
