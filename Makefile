@@ -31,20 +31,21 @@ help:
 	@echo "make scan-check      a shift through every scan chain of every level"
 	@echo "make four-state      the four-state reset simulation"
 	@echo "make own-checks      flat timing, port skew, SLVT share, utilization and IR drop"
+	@echo "make handoff         hand-off views of every routed level (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff         both revisions, every level to GDS and the whole sign-off (outside CI)"
 	@echo "REVISION=final       any target above for the owner revocation revision (default base)"
 
 # ---------------------------------------------------------------- reference model
 .PHONY: ref-test vectors vectors-check
-ref-test:
-	$(PYTHON) -m pytest -q ref/tests
+ref-test: sources
+	cd $(SOURCE_DIR) && $(PYTHON) -m pytest -q ref/tests
 
 vectors:
 	$(PYTHON) tests/cases/generate.py
 
 # The committed vectors must be what the generator gives today
-vectors-check:
-	$(PYTHON) tests/cases/generate.py --check
+vectors-check: sources
+	cd $(SOURCE_DIR) && $(PYTHON) tests/cases/generate.py --check
 
 # ---------------------------------------------------------------- sign-off checks on the sources
 # Coverage counts from RTL freeze on
@@ -125,9 +126,19 @@ route-check-faults: final-fte_slice final-fte
 	echo "routed check fails an endpoint that no constraint names, as it must"
 
 # ---------------------------------------------------------------- CI
-.PHONY: test
-test: ref-test vectors-check bench place early floorplan-check four-state four-state-faults \
-      route route-check eq eq-faults scan-check scan-check-faults
+# The source checks of both revisions, and the layout path of the owner
+# revocation revision, whose flow is the base's
+RTL_TESTS    = ref-test vectors-check bench four-state four-state-faults
+LAYOUT_TESTS = place early floorplan-check route route-check eq eq-faults scan-check scan-check-faults
+
+.PHONY: test test-base test-final
+test: test-base test-final
+
+test-base:
+	$(MAKE) --no-print-directory REVISION=base $(RTL_TESTS)
+
+test-final:
+	$(MAKE) --no-print-directory REVISION=final $(RTL_TESTS) $(LAYOUT_TESTS)
 
 # ---------------------------------------------------------------- full sign-off, outside CI
 # Both revisions from a clean checkout to GDS, the command on every level,

@@ -31,6 +31,8 @@ else
 $(error REVISION is base or final, not $(REVISION))
 endif
 
+SLACK_ECO_LEVELS := $(if $(filter final,$(REVISION)),fte_slice fte_front)
+
 RTL_DIR     := $(SOURCE_DIR)/rtl
 SOURCE_PATH := $(patsubst $(PROJECT_DIR)/%,%,$(SOURCE_DIR))
 ECO_PATCH := $(PROJECT_DIR)/eco/final.patch
@@ -55,7 +57,7 @@ sources: $(SOURCE_STAMP)
 
 include $(PROJECT_DIR)/tools/tools.mk
 
-FLOW_LEVELS  ?= $(sort $(notdir $(patsubst %/config.mk,%,$(wildcard $(FLOW_DIR)/*/config.mk))))
+FLOW_LEVELS  ?= $(filter-out common,$(sort $(notdir $(patsubst %/config.mk,%,$(wildcard $(FLOW_DIR)/*/config.mk)))))
 FLOW_THREADS ?= 2
 
 # The top's GDS takes in its partitions' own
@@ -162,13 +164,17 @@ $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
 	$(call stock_flow,$(1)) do-5_1_grt
 
 # A level with partitions then balances their clocks and repairs hold on
-# the extracted routes (flow/common/timing_eco.tcl). A scripted ECO then
+# the extracted routes (flow/common/timing_eco.tcl). The owner revocation
+# revision's partitions take hold buffers out of paths short of setup and
+# repair hold on the extracted routes (flow/common/slack_eco.tcl). A scripted ECO then
 # reroutes the nets of any faults that detailed routing left.
 $(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(foreach corner,slow fast,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).latency))
 
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $(FLOW_DIR)/common/route_eco.tcl $$($(1)_latency) \
-                $(if $(PARTITIONS_OF_$(1)),$(FLOW_DIR)/common/timing_eco.tcl)
-	$(call stock_flow,$(1)) do-5_2_route $(if $(PARTITIONS_OF_$(1)),do-timing-eco) do-route-eco
+                $(if $(PARTITIONS_OF_$(1)),$(FLOW_DIR)/common/timing_eco.tcl) \
+                $(if $(filter $(1),$(SLACK_ECO_LEVELS)),$(FLOW_DIR)/common/slack_eco.tcl)
+	$(call stock_flow,$(1)) do-5_2_route $(if $(PARTITIONS_OF_$(1)),do-timing-eco) \
+	  $(if $(filter $(1),$(SLACK_ECO_LEVELS)),do-slack-eco) do-route-eco
 
 $$($(1)_results)/5_route.odb: $$($(1)_results)/5_2_route.odb
 	$(call stock_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -65,6 +65,14 @@ do-timing-eco:
 	  || { tail -n 20 $(LOG_DIR)/5_2_timing_eco.log; exit 1; }
 	grep -E '(clock|hold) eco:' $(LOG_DIR)/5_2_timing_eco.log
 
+# ---------------------------------------------------------------- slack ECO
+.PHONY: do-slack-eco
+do-slack-eco:
+	mkdir -p $(LOG_DIR)
+	$(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/slack_eco.tcl > $(LOG_DIR)/5_2_slack_eco.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/5_2_slack_eco.log; exit 1; }
+	grep 'slack eco:' $(LOG_DIR)/5_2_slack_eco.log
+
 # ---------------------------------------------------------------- routed report
 do-routed-report:
 	mkdir -p $(LEVEL_REPORTS_DIR) $(LOG_DIR)

@@ -49,3 +49,14 @@ export ABSTRACT_OPEN_LAYERS = M6
 
 # ---------------------------------------------------------------- power grid
 export DENSE_GRID_MACROS = fakeregfile_64x64
+
+# ---------------------------------------------------------------- slack ECO
+# Owner revocation revision only (flow/common/slack_eco.tcl). Hold is
+# repaired to 4.5 ps here, because the sign-off read the base's slice result
+# inputs 2.3 ps shorter than the flow (+0.7 against +3.0 ps). A hold buffer
+# measured 11.4 to 12.2 ps at FF with its wire.
+ifeq ($(REVISION),final)
+export SLACK_ECO_SETUP_MARGIN_PS = 2
+export SLACK_ECO_HOLD_MARGIN_PS  = 4.5
+export SLACK_ECO_BUFFER_DELAY_PS = 12.5
+endif

@@ -44,3 +44,11 @@ endif
 # leaves is never captured later than it is launched.
 export MACRO_CLOCK_LEAD_LEVELS = 1
 export SCAN_ORDER_BY_ARRIVAL   = 1
+
+# ---------------------------------------------------------------- slack ECO
+# Owner revocation revision only (flow/common/slack_eco.tcl).
+ifeq ($(REVISION),final)
+export SLACK_ECO_SETUP_MARGIN_PS = 2
+export SLACK_ECO_HOLD_MARGIN_PS  = 4
+export SLACK_ECO_BUFFER_DELAY_PS = 12.5
+endif

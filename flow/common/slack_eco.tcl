@@ -1,0 +1,123 @@
+# ============================================================================
+# slack_eco.tcl: hold buffer trim and hold repair on the extracted routes
+# ============================================================================
+
+# Hold buffers go in at the clock tree, against estimated wires and an
+# unbalanced tree. On the extracted routes some of them leave far more hold
+# slack than the margin, while their path misses setup: the front end's
+# slice result inputs carried three buffers with 17 ps of hold to spare and
+# missed setup by 1 ps. Such a buffer is taken out when the hold slack
+# through it stays above the margin without it. Hold is then repaired with
+# the partition's own margin, and the nets of every moved or new cell are
+# routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block       [ord::get_db_block]
+set margin      $::env(SLACK_ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(SLACK_ECO_HOLD_MARGIN_PS)
+
+# The fast corner's delay of a hold buffer with its wire, taken at the top
+# of its range so that a removal leaves at least the margin
+set buffer_delay $::env(SLACK_ECO_BUFFER_DELAY_PS)
+
+# ---------------------------------------------------------------- parasitics
+proc extract_routes {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_slack_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_slack_eco.spef
+}
+extract_routes
+
+proc worst_slacks {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+lassign [worst_slacks] setup_before hold_before
+puts [format "slack eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
+
+# ---------------------------------------------------------------- hold buffer trim
+# Paths short of the setup margin at SS, each given up to the buffers that
+# cover its shortfall at 25 ps a buffer
+set removed {}
+set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+             -slack_max $margin -sort_by_slack]
+foreach path $paths {
+  set shortfall [expr {$margin - [get_property $path slack]}]
+  set taken {}
+  foreach point [get_property $path points] {
+    if {$shortfall <= 0} break
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_property $pin instance]
+    set name [get_full_name $inst]
+    if {![string match hold* $name] || [dict exists $removed $name]} continue
+    if {![string match BUF* [get_property [get_property $inst liberty_cell] name]]} continue
+    set spare [expr {[get_property $pin slack_min] - [llength $taken] * $buffer_delay}]
+    if {$spare - $buffer_delay < $hold_margin} continue
+    lappend taken $name
+    set shortfall [expr {$shortfall - 25.0}]
+  }
+  foreach name $taken {
+    dict set removed $name 1
+  }
+}
+puts "slack eco: [dict size $removed] hold buffers taken out of [llength $paths] paths short of setup"
+set joined {}
+dict for {name -} $removed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set joined [$net getName] 1
+    }
+  }
+}
+if {[dict size $removed]} {
+  remove_buffers [dict keys $removed]
+}
+
+# ---------------------------------------------------------------- hold repair
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+
+# Every net of a new, moved or removed cell loses its wires and is routed again
+set torn {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set torn [$net getName] $net
+  }
+}
+dict for {name -} $joined {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set torn $name $net
+  }
+}
+dict for {name net} $torn {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "slack eco: [dict size $torn] nets routed again"
+if {[dict size $torn]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  extract_routes
+}
+lassign [worst_slacks] setup_after hold_after
+puts [format "slack eco: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
