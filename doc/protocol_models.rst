@@ -531,11 +531,14 @@ table: an epoch change is taken, the scrubber passes bucket 0, and a host
 lookup reaches the slice while the scrubber holds bucket 1. The host lookup
 waits for the bucket, the pass ends and the acknowledgement is sent first.
 
-The specification should state one of two rules. Either the
-acknowledgement carries its own code on ``us_*``, or the front end sends no
-host lookup while an epoch change waits for its acknowledgements. The model
-uses the first (``ACK_MARKED``), and ``make model-findings`` reproduces the
-trace with the order rule.
+Either the acknowledgement must carry its own code on ``us_*``, or the
+front end must send no host lookup while an epoch change waits for its
+acknowledgements. The design takes the second rule: the specification's
+section 2.2 serves host lookups and messages one at a time, so a host lookup
+written during the wait is held until the command commits. The model keeps
+the first (``ACK_MARKED``), which also lets it send host lookups during a
+pass and so covers more orders than the design can produce, and ``make
+model-findings`` reproduces the trace with the order rule alone.
 
 8.4 Choices made in the model
 -----------------------------
