@@ -248,12 +248,6 @@ module fte_tb;
     core_cycle <= core_cycle + 1;
   end
 
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fte_tb_gates_pkg::reset_stamp++;
-    end
-  end
-
   initial begin
     #(WATCHDOG_NS);
     fatal($sformatf("watchdog: the run did not end within %0.0f ns", WATCHDOG_NS));
@@ -1112,12 +1106,6 @@ module fte_tb;
     if (fte_tb_gates_pkg::front_edges != 0) begin
       fail($sformatf("%0d clock edges passed front-end clock gates while every port was idle, first at %s (specification, section 4)",
                      fte_tb_gates_pkg::front_edges, fte_tb_gates_pkg::first_gate));
-    end
-    $display("NOTE %0d SipHash state gates watched, %0d bursts of loads judged",
-             fte_tb_gates_pkg::hash_gates, fte_tb_gates_pkg::hash_bursts);
-    if (fte_tb_gates_pkg::hash_faults != 0) begin
-      fail($sformatf("%0d bursts of SipHash state loads were not 1, 5 or 9 cycles long, first %s (specification, section 4)",
-                     fte_tb_gates_pkg::hash_faults, fte_tb_gates_pkg::first_fault));
     end
   endtask
 

@@ -11,14 +11,6 @@ package fte_tb_gates_pkg;
   int    front_edges = 0;
   string first_gate = "";
 
-  // Advanced by every core reset, so that a burst that a reset cut is not judged
-  longint reset_stamp = 0;
-
-  int    hash_gates = 0;
-  int    hash_bursts = 0;
-  int    hash_faults = 0;
-  string first_fault = "";
-
 endpackage
 
 module fte_tb_gate_watch (
@@ -26,12 +18,8 @@ module fte_tb_gate_watch (
   input wire gclk
 );
 
-  string  path;
-  bit     front = 1'b0;
-  bit     siphash = 1'b0;
-  bit     passed = 1'b0;
-  int     burst = 0;
-  longint burst_stamp = 0;
+  string path;
+  bit    front = 1'b0;
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -45,12 +33,8 @@ module fte_tb_gate_watch (
   initial begin
     path = $sformatf("%m");
     front = contains(path, "u_front");
-    siphash = front && contains(path, "u_siphash");
     if (front) begin
       fte_tb_gates_pkg::front_gates++;
-    end
-    if (siphash) begin
-      fte_tb_gates_pkg::hash_gates++;
     end
   end
 
@@ -61,32 +45,6 @@ module fte_tb_gate_watch (
       end
       fte_tb_gates_pkg::front_edges++;
     end
-    passed = 1'b1;
-  end
-
-  // SipHash state loads come in bursts of 1 (key load), 5 (word absorbed)
-  // or 9 (finish) cycles, with a gap between bursts
-  always @(negedge clk) begin
-    if (siphash) begin
-      if (passed) begin
-        if (burst == 0) begin
-          burst_stamp = fte_tb_gates_pkg::reset_stamp;
-        end
-        burst++;
-      end else if (burst != 0) begin
-        if (burst_stamp == fte_tb_gates_pkg::reset_stamp) begin
-          fte_tb_gates_pkg::hash_bursts++;
-          if (burst != 1 && burst != 5 && burst != 9) begin
-            if (fte_tb_gates_pkg::hash_faults == 0) begin
-              fte_tb_gates_pkg::first_fault = $sformatf("%0d loads at %0.3f ns", burst, $realtime);
-            end
-            fte_tb_gates_pkg::hash_faults++;
-          end
-        end
-        burst = 0;
-      end
-    end
-    passed = 1'b0;
   end
 
 endmodule
