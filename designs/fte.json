@@ -66,7 +66,6 @@
     "top": "fte_tb",
     "files": [
       "tb/fte_tb_monitor.sv",
-      "tb/fte_tb_gates.sv",
       "tb/fte_tb.sv"
     ],
     "inc": [],

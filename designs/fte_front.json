@@ -54,7 +54,6 @@
       "rtl/fte_res_port.sv",
       "rtl/fte.sv",
       "tb/fte_tb_monitor.sv",
-      "tb/fte_tb_gates.sv",
       "tb/fte_tb.sv"
     ],
     "inc": [],

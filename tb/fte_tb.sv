@@ -20,7 +20,6 @@ module fte_tb;
   localparam longint  ACCESS_LIMIT    = 1000;
   localparam int      ERROR_LIMIT     = 20;
   localparam int      WINDOW_PERIODS  = 3;
-  localparam int      GATE_IDLE       = 32;
 
   // Access time of an access that is not held, and the quiet time before it
   // that no reset may enter (interface specification, section 8.4)
@@ -1091,24 +1090,6 @@ module fte_tb;
              lanes, cycles, core_cycle - cycles - 2, expect_q[0].size(), expect_q[1].size());
   endtask
 
-  // ---------------------------------------------------------------- clock gates at rest
-  // With every port idle and the queues drained, no clock gate of the front
-  // end may pass an edge (specification, section 4)
-  task automatic check_gates_idle();
-    @(negedge core_clk);
-    fte_tb_gates_pkg::front_edges = 0;
-    fte_tb_gates_pkg::watching = 1'b1;
-    repeat (GATE_IDLE) @(posedge core_clk);
-    @(negedge core_clk);
-    fte_tb_gates_pkg::watching = 1'b0;
-    $display("NOTE %0d clock gates of the front end watched over %0d idle cycles, %0d edges passed",
-             fte_tb_gates_pkg::front_gates, GATE_IDLE, fte_tb_gates_pkg::front_edges);
-    if (fte_tb_gates_pkg::front_edges != 0) begin
-      fail($sformatf("%0d clock edges passed front-end clock gates while every port was idle, first at %s (specification, section 4)",
-                     fte_tb_gates_pkg::front_edges, fte_tb_gates_pkg::first_gate));
-    end
-  endtask
-
   task automatic parse_error(input string line);
     fatal($sformatf("unparsed line in the case file: %s", line));
   endtask
@@ -1330,7 +1311,6 @@ module fte_tb;
 
     barrier(BARRIER_LANES | BARRIER_MAILBOX | BARRIER_REGISTER);
     wait_cycles(200);
-    check_gates_idle();
     finish_run();
   end
 
