@@ -290,10 +290,12 @@ Gate                                                    Registers               
                                                                                     word and nine after the last word
 ======================================================  ==========================  ==============================================================
 
-Two consequences are checked by the testbench. With every port idle and
-every queue drained, no gate of the front end passes an edge. The SipHash
-state loads in bursts of exactly 1, 5 or 9 consecutive cycles, with at
-least one idle cycle between bursts, unless a core reset cuts a burst.
+Two consequences follow. With every port idle and every queue drained, no
+gate of the front end passes an edge. The SipHash state loads in bursts of
+exactly 1, 5 or 9 consecutive cycles, with at least one idle cycle between
+bursts, unless a core reset cuts a burst. Neither is visible at the ports,
+and the testbench may not observe the gates inside the design, so neither
+is checked by simulation.
 
 5 Resets
 ========
