@@ -31,7 +31,7 @@ else
 $(error REVISION is base or final, not $(REVISION))
 endif
 
-SLACK_ECO_LEVELS := $(if $(filter final,$(REVISION)),fte_slice fte_front)
+SLACK_ECO_LEVELS := $(if $(filter final,$(REVISION)),fte_slice fte_front fte)
 
 RTL_DIR     := $(SOURCE_DIR)/rtl
 SOURCE_PATH := $(patsubst $(PROJECT_DIR)/%,%,$(SOURCE_DIR))
@@ -164,9 +164,9 @@ $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
 	$(call stock_flow,$(1)) do-5_1_grt
 
 # A level with partitions then balances their clocks and repairs hold on
-# the extracted routes (flow/common/timing_eco.tcl). The owner revocation
-# revision's partitions take hold buffers out of paths short of setup and
-# repair hold on the extracted routes (flow/common/slack_eco.tcl). A scripted ECO then
+# the extracted routes (flow/common/timing_eco.tcl). In the owner
+# revocation revision every level then takes hold buffers out of paths short
+# of setup and repairs hold again (flow/common/slack_eco.tcl). A scripted ECO then
 # reroutes the nets of any faults that detailed routing left.
 $(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(foreach corner,slow fast,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).latency))
 

@@ -18,9 +18,13 @@ set block       [ord::get_db_block]
 set margin      $::env(SLACK_ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(SLACK_ECO_HOLD_MARGIN_PS)
 
-# The fast corner's delay of a hold buffer with its wire, taken at the top
-# of its range so that a removal leaves at least the margin
-set buffer_delay $::env(SLACK_ECO_BUFFER_DELAY_PS)
+# The fast corner's delay of a buffer or a hold cell with its wire, taken
+# at the top of its range so that a removal leaves at least the margin
+set buffer_delay    $::env(SLACK_ECO_BUFFER_DELAY_PS)
+set hold_cell_delay 30.0
+if {[info exists ::env(SLACK_ECO_HOLD_CELL_DELAY_PS)]} {
+  set hold_cell_delay $::env(SLACK_ECO_HOLD_CELL_DELAY_PS)
+}
 
 # ---------------------------------------------------------------- parasitics
 proc extract_routes {} {
@@ -52,6 +56,7 @@ set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_pat
 foreach path $paths {
   set shortfall [expr {$margin - [get_property $path slack]}]
   set taken {}
+  set spent 0.0
   foreach point [get_property $path points] {
     if {$shortfall <= 0} break
     set pin [get_property $point pin]
@@ -59,10 +64,18 @@ foreach path $paths {
     set inst [get_property $pin instance]
     set name [get_full_name $inst]
     if {![string match hold* $name] || [dict exists $removed $name]} continue
-    if {![string match BUF* [get_property [get_property $inst liberty_cell] name]]} continue
-    set spare [expr {[get_property $pin slack_min] - [llength $taken] * $buffer_delay}]
-    if {$spare - $buffer_delay < $hold_margin} continue
+    set cell [get_property [get_property $inst liberty_cell] name]
+    if {[string match BUF* $cell]} {
+      set delay $buffer_delay
+    } elseif {[string match HB* $cell]} {
+      set delay $hold_cell_delay
+    } else {
+      continue
+    }
+    set spare [expr {[get_property $pin slack_min] - $spent}]
+    if {$spare - $delay < $hold_margin} continue
     lappend taken $name
+    set spent [expr {$spent + $delay}]
     set shortfall [expr {$shortfall - 25.0}]
   }
   foreach name $taken {

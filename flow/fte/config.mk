@@ -90,3 +90,14 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_LEVEL_DIR)/grt_post.tcl
 export TIMING_ECO_TOLERANCE_PS   = 3
 export TIMING_ECO_SLACK_PS       = 2
 export TIMING_ECO_HOLD_MARGIN_PS = 4
+
+# ---------------------------------------------------------------- slack ECO
+# Owner revocation revision only (flow/common/slack_eco.tcl). Its top came
+# out of the clock ECO with the mailbox inputs 1.7 ps from setup behind two
+# hold cells.
+ifeq ($(REVISION),final)
+export SLACK_ECO_SETUP_MARGIN_PS   = 10
+export SLACK_ECO_HOLD_MARGIN_PS    = 4
+export SLACK_ECO_BUFFER_DELAY_PS   = 12.5
+export SLACK_ECO_HOLD_CELL_DELAY_PS = 30
+endif
