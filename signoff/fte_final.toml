@@ -96,3 +96,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The front end sends nothing on up_* until every slice has acknowledged its
+# pass, so no epoch change reaches a slice with a scrubbed bucket still open
+[[coverage.exclude]]
+module = "fte_slice_update"
+text = ["scrub_count_q <= ((scrub_open_q | scrub_claim) & !scrub_release) ?"]
+reason = "an epoch change while a scrubbed bucket is open is a slice-level guard that no port sequence reaches (specification, section 11.1)"

@@ -59,3 +59,10 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# The front end sends nothing on up_* until every slice has acknowledged its
+# pass, so no epoch change reaches a slice with a scrubbed bucket still open
+[[coverage.exclude]]
+module = "fte_slice_update"
+text = ["scrub_count_q <= ((scrub_open_q | scrub_claim) & !scrub_release) ?"]
+reason = "an epoch change while a scrubbed bucket is open is a slice-level guard that no port sequence reaches (specification, section 11.1)"
