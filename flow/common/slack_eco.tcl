@@ -44,7 +44,7 @@ puts [format "slack eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hol
 
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # ---------------------------------------------------------------- hold buffer trim
@@ -97,15 +97,24 @@ if {[dict size $removed]} {
 }
 
 # ---------------------------------------------------------------- hold repair
+# The sign-off found eight pins 0.8 ps over the 320 ps slew limit in the
+# front end, so a level that sets SLACK_ECO_SLEW_MARGIN repairs its slews
+# with that margin first. The top does not: its design repair buffers the
+# long wires over the partitions, which cost 72 ps of setup.
 global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+if {[info exists ::env(SLACK_ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(SLACK_ECO_SLEW_MARGIN)
+}
+repair_timing -hold -setup_margin $margin -hold_margin $hold_margin
 detailed_placement
 
-# Every net of a new, moved or removed cell loses its wires and is routed again
+# Every net of a new, moved, resized or removed cell loses its wires and is
+# routed again
 set torn {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

@@ -87,6 +87,10 @@ do-routed-report:
 # every arc of the model. The views come from the routed database and its
 # extracted parasitics. A view passes to the views folder only when it
 # differs, so that an unchanged partition leaves the top as it is.
+# The owner revocation revision takes the port register latency with the
+# clock port driven as the level's constraints drive it (flow/common/views.tcl)
+VIEW_LATENCY_SDC = $(if $(filter final,$(REVISION)),$(SDC_FILE))
+
 do-views:
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(OBJECTS_DIR)/views
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $(OBJECTS_DIR)/views.sdc
@@ -96,7 +100,7 @@ do-views:
 	    fast) libs='$(FAST_LIB_FILES)' ;; \
 	    typ)  libs='$(TYP_LIB_FILES)' ;; \
 	  esac; \
-	  VIEWS_DIR=$(OBJECTS_DIR)/views VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" ODB_FILE=$(FINAL_ODB) VIEW_SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
+	  VIEWS_DIR=$(OBJECTS_DIR)/views VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_LATENCY_SDC=$(VIEW_LATENCY_SDC) ODB_FILE=$(FINAL_ODB) VIEW_SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEW_SDC_FILE=$(OBJECTS_DIR)/views.sdc \
 	    $(OPENROAD_CMD) -no_splash $(FLOW_COMMON_DIR)/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	  test -s $(OBJECTS_DIR)/views/$(DESIGN_NAME)_$$corner.lib || exit 1; \

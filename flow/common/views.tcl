@@ -27,7 +27,15 @@ write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$
 # ---------------------------------------------------------------- port registers
 # The model's clock tree paths span every register of the partition. The
 # top balances its clock pin to the registers behind the data ports instead,
-# whose mean latency is written beside the model.
+# whose mean latency is written beside the model. Where VIEW_LATENCY_SDC
+# names the level's own constraints, the latency is taken with the clock
+# port driven as they drive it: with an ideal edge at the port, the owner
+# revocation revision's slice read 28.7 ps below its latency in the top.
+if {[info exists ::env(VIEW_LATENCY_SDC)] && $::env(VIEW_LATENCY_SDC) ne ""} {
+  read_sdc $::env(VIEW_LATENCY_SDC)
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 set quiet {core_clk core_rst_n scan_en scan_mode}
 set inputs {}
 foreach port [all_inputs] {

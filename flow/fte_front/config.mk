@@ -59,4 +59,5 @@ ifeq ($(REVISION),final)
 export SLACK_ECO_SETUP_MARGIN_PS = 2
 export SLACK_ECO_HOLD_MARGIN_PS  = 4.5
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
+export SLACK_ECO_SLEW_MARGIN     = 5
 endif
