@@ -1165,7 +1165,15 @@ The revision keeps the outline, partition shapes, pin positions and latency
 of the base. The base already carries the epoch field in the entry and in
 ``up_t``, driven as 0 and unread, so no port or pin changes. The drop adds about 8%
 logic, mostly on the slices' hit path. That takes the slices from 59% to
-about 64% (59 x 1.08), and to near 65% with the added buffering.
+about 64% (59 x 1.08), and to near 65% with the added buffering. As built,
+the slice's synthesized logic grew by 33.5% (2,497 to 3,335 um2, 14,373 to
+19,209 cells): the 1,024 epoch flops with their 256 row gates take about
+370 um2 and the five 256-to-1 selections (four ways and the insert) about
+390 um2. The slice therefore places at 78.5% and routes at 82.5% in the
+base's outline, with no router fault and positive slack (run R26).
+
+The revision's RTL is frozen at commit fd4eacf, the commit that adds
+``eco/final.patch``; later changes of the patch touch only the bench.
 
 Both revisions build from one checkout, each in its own build folder. The
 revision's sources are the base's with the patch ``eco/final.patch``

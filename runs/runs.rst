@@ -51,6 +51,9 @@ R22   b9d5a46    fte         routed     +24.2      0          +8.6      0      n
 R23   8d6b264    fte_front   routed     +1.4       0          +3.0      0      8,903        ``signoff.rst`` 4
 R24   3b159ea    fte         routed     +21.5      0          +6.4      0      1,154        ``port_skew.rst`` 3
 R25   162222c    fte         routed     +30.2      0          +7.3      0      1,190        ``signoff.rst`` 6
+R26   fd4eacf    fte_slice   routed     +13.0      0          +4.7      0      4,270        ``final_revision.rst``
+R27   fd4eacf    fte_front   routed     +0.0       0          +4.9      0      8,843        ``final_revision.rst``
+R28   fd4eacf    fte         routed     +8.1       0          +8.4      0      1,243        ``final_revision.rst``
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each
