@@ -13,15 +13,37 @@ lock, eight 256x128 SRAMs, SECDED, compare and owner mask).
 
 ![Routed top level](runs/fte_routed.png)
 
-The RTL was frozen at commit c45f747 and reopened once, to move the
+The base's RTL was frozen at commit c45f747 and reopened once, to move the
 crossbar's queues into the front end so that every channel of the top fits
-in 12 um; it is frozen again at commit 2c979a0. Every level is routed to GDS
-with no router fault. The design is not signed off: the slice gives SIGNOFF
-PASS, the front end SIGNOFF OPEN on one `tool:` row (a mutant that the
-command should set aside), and the top inherits that row through its
-`levels` check. Every open item is listed below and in `signoff/pending`.
+in 12 um; it is frozen again at commit 2c979a0. The owner revocation
+revision (specification, section 11) is the base's sources with
+`eco/final.patch` applied, built with `make REVISION=final` into
+`build/final`; its RTL is frozen at commit fd4eacf. Both revisions route at
+every level with no router fault, in the same outlines and pin positions.
 
-## Targets and results
+Neither revision is signed off. In the base the slice gives SIGNOFF PASS,
+and the front end and the top stay open on the front end's mutant score
+(25 of 30 against 26; `signoff/pending`). The owner revocation revision's
+slice and front end were run through the sign-off once (S13, S14) and its
+top not at all; what failed and what followed is in
+`runs/final_revision.rst`. No release was made.
+
+## Owner revocation revision
+
+| Item | State |
+|---|---|
+| Specification and interface (epoch command, stale ways, scrubber, bounds) | written, reviewed once, five findings fixed (`doc/design_review.rst` R29 to R33) |
+| Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
+| RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
+| Bench `+test=epoch` | passes on the slice and the front end with the final bench (S14 and a bench run of the slice), and passed at the top with an earlier bench; slice mutants 28 of 30, lines 100%, branches 100% with one excluded guard; front end mutants 25 of 30 |
+| Slice utilization | 78.5% placed, 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
+| Routed layouts (R26 to R28, commit fd4eacf) | slice +13.0 / +4.7 ps, front end +0.0 / +4.9, top +8.1 / +8.4 (setup SS / hold FF, flow) |
+| Sign-off | S13 slice: every layout and timing check passed, `design` and `mutants` failed on a bench since changed; S14 front end: mutants 25 of 30, -0.36 ps setup and 0.8 ps of slew, since repaired in the flow but not signed off; top not run |
+| Port skew across levels | failed at 44.7 ps on the first layouts; the views' latency was corrected and not measured again |
+| Hand-off views | `make handoff [REVISION=final]` (tested on the base) and `doc/integration.rst` |
+| `make signoff` of both revisions from a clean checkout, `--release` | not run |
+
+## Targets and results of the base
 
 The layout figures are from the last routing runs, R15 for the slice
 (commit 78eb4e2, rebuilt unchanged since), R23 for the front end (commit
@@ -51,27 +73,29 @@ gives the 36 macros (specification, section 10.1).
 
 ## Checks
 
-`make test` is the test command, and CI runs it through `.ci/run`. It runs
-the reference model's tests and the vector check, the sign-off command's
-lock, design, bench, mutant and coverage checks on every level, the
-four-state reset simulation, every level through placement with the early
+`make test` is the test command, and CI runs it through `.ci/run`. For
+both revisions it runs the reference model's tests and the vector check,
+the sign-off command's lock, design, bench, mutant and coverage checks on
+every level and the four-state reset simulation. For the owner revocation
+revision it then takes every level through placement with the early
 sign-off and the floorplan check, every level through routing, fill, GDS
 and views, a check of each routed database (unrouted nets, supply pins,
 placement, router faults, unconstrained endpoints, unmatched constraints
 and slack against `signoff/pending`), the equivalence of every routed
 netlist with its RTL, and a shift through every scan chain. Each of the
 project's own checks also runs once on a spoiled input, which it must fail.
-`make signoff` rebuilds every level, runs the sign-off command on each and
-then the project's own checks (flat timing, port skew, SLVT share,
-utilization, IR drop); it stays outside CI.
+CI leaves the base's layout path, which the revision's shares, to `make
+signoff`. `make signoff` rebuilds both revisions, runs the sign-off command
+on every level and then the project's own checks (flat timing, port skew,
+SLVT share, utilization, IR drop); it stays outside CI.
 
 | Check | Status |
 |---|---|
 | Bench, twelve runs on the RTL | all pass at every level; 100% of lines and branches |
-| Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30, one survivor a `tool:` row (`runs/front_mutants.rst`) |
+| Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30 against 26, listed in `signoff/pending` (a gate monitor that caught the rest bound into the design, which the command refuses) |
 | Equivalence of the routed netlists | proved at every level |
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
-| Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only, a `tool:` row (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
+| Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
 | `make signoff` from a clean checkout (commit e389fcc, 52 min) | the same three verdicts, every `record` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
