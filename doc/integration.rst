@@ -350,11 +350,28 @@ Outcome of an epoch command       none                       recorded within 6,4
 ================================  =========================  =====================================
 
 Every other port and register behaves alike in both revisions. The
-revision adds about 8% logic, mostly in the slices, so its timing models,
+revision adds a third to the slices' logic (section 11.4 of the
+specification), so its timing models,
 netlists, parasitics and scan chain lengths are its own. They are built
 with ``make REVISION=final handoff`` and must not be mixed with the base's.
 
 10 Open items
 =============
 
-This section lists what is open at release.
+No release has been made, and neither revision is signed off. The open
+items are listed in the following table, with the run records that hold
+their figures.
+
+==========================================  ==================================================
+Item                                        State
+==========================================  ==================================================
+Front-end mutant score, both revisions      25 of 30 against 26 (``signoff/pending``), so the
+                                            front end and the top of either revision cannot
+                                            reach SIGNOFF PASS
+Revision's sign-off                         slice and front end run once on earlier layouts,
+                                            top not run (runs record of the revision)
+Revision's port skew across levels          44.7 ps against 33.6 ps on the first layouts; not
+                                            measured on the current ones
+Revision's slice utilization                78.5% placed against the plan's 65%
+Both revisions from a clean checkout        ``make signoff`` and ``--release`` not run
+==========================================  ==================================================
