@@ -47,14 +47,24 @@ without it, repairs hold on the extracted routes (4.5 ps in the front end,
 whose inputs the sign-off read 2.3 ps shorter than the flow in the base),
 and routes the touched nets again.
 
+The following table gives the flow's own timing of run R29 (commit
+8d663ad), before and after the stage. The top's figures before it are
+those after its clock and hold ECO.
+
 ===========  =====================  =====================
 Level        Setup SS / hold FF     Setup SS / hold FF
              before (ps)            after (ps)
 ===========  =====================  =====================
-fte_slice    +14.3 / +4.7           +13.0 / +4.7
+fte_slice    +14.3 / +4.7           +6.3 / +5.3
 fte_front    -1.1 / +1.3            +0.8 / +4.9
-fte          +20.3 / +8.6           +20.3 / +8.6
+fte          +20.4 / +8.6           +20.4 / +8.6
 ===========  =====================  =====================
+
+In R29 the stage also routes again the nets of cells that hold repair
+resized: in the top of an earlier run, five resized cells left 16 nets open,
+which extraction refused. Every level of R29 routes with no router fault.
+The pictures are ``runs/fte_slice_final_routed.png``,
+``runs/fte_front_final_routed.png`` and ``runs/fte_final_routed.png``.
 
 3 Sign-off and own checks
 =========================

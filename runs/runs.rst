@@ -54,6 +54,9 @@ R25   162222c    fte         routed     +30.2      0          +7.3      0      1
 R26   fd4eacf    fte_slice   routed     +13.0      0          +4.7      0      4,270        ``final_revision.rst``
 R27   fd4eacf    fte_front   routed     +0.0       0          +4.9      0      8,843        ``final_revision.rst``
 R28   fd4eacf    fte         routed     +8.1       0          +8.4      0      1,243        ``final_revision.rst``
+R29   8d663ad    fte_slice   routed     +6.2       0          +5.3      0      4,270        ``final_revision.rst``
+R29   8d663ad    fte_front   routed     +0.8       0          +4.9      0      8,844        ``final_revision.rst``
+R29   8d663ad    fte         routed     +20.3      0          +8.6      0      1,180        ``final_revision.rst``
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each
