@@ -1173,7 +1173,8 @@ the slice's synthesized logic grew by 33.5% (2,497 to 3,335 um2, 14,373 to
 base's outline, with no router fault and positive slack (run R26).
 
 The revision's RTL is frozen at commit fd4eacf, the commit that adds
-``eco/final.patch``; later changes of the patch touch only the bench.
+``eco/final.patch``; later changes of the patch touch only the bench and
+one assertion of the slice, which synthesis does not read.
 
 Both revisions build from one checkout, each in its own build folder. The
 revision's sources are the base's with the patch ``eco/final.patch``

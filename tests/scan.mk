@@ -79,7 +79,7 @@ scan-check-faults: $(call scan_inputs,$(SCAN_FAULT_LEVEL))
 
 # ---------------------------------------------------------------- four-state reset
 four_state = SIMULATE=$(SIMULATE) $(PYTHON) tests/scripts/four_state.py --cycles $(FOUR_STATE_CYCLES) \
-  --design designs/fte$(SIGNOFF_SUFFIX).json
+  --design $(SOURCE_DIR)/designs/fte.json
 
 four-state: sources
 	$(four_state) --work $(FOUR_STATE_DIR)/check
