@@ -86,6 +86,15 @@ Run S14 (``fte_front_final``, the layout before the slew repair) failed on
 slew against 320 ps) and ``record``. The flow's slew repair and hold repair
 with a setup margin followed; the new layout was not signed off.
 
+Run S15 (``fte_front_final``, layout of R29, commit 8d663ad) gave SIGNOFF
+FAIL on ``electrical`` alone among the judged checks: the same eight pins
+at 320.8 ps slew against 320 ps, which the flow's slew repair with a 5%
+margin did not reach, so the flow's slew figures at these pins differ from
+the sign-off's. ``mutants`` stayed open on its pending row (25 of 30) and
+``record`` had no row yet. Setup is +1.7 ps and hold +4.2 ps, against the
+base's +4.6 and +0.7 ps (S8); ``frozen``, ``drc``, ``lvs``, ``ir``,
+``gatesim``, ``bench`` and ``coverage`` passed.
+
 The first flat run of the revision (layouts of R26 to R28) passed flat
 timing (setup +6.0 ps, hold +5.6 ps at FF) but failed port skew: u_front
 44.7 ps and u_slice3 44.7 ps at SS against 33.6 ps. The top's clock ECO
