@@ -370,8 +370,7 @@ Front-end mutant score, both revisions      25 of 30 against 26 (``signoff/pendi
                                             reach SIGNOFF PASS
 Revision's sign-off                         slice and front end run once on earlier layouts,
                                             top not run (runs record of the revision)
-Revision's port skew across levels          44.7 ps against 33.6 ps on the first layouts; not
-                                            measured on the current ones
-Revision's slice utilization                78.5% placed against the plan's 65%
+Revision's port skew across levels          u_front 42.7 ps against 33.6 ps at SS (run R29)
+Revision's slice utilization                78.0% placed against the plan's 65%
 Both revisions from a clean checkout        ``make signoff`` and ``--release`` not run
 ==========================================  ==================================================

@@ -105,4 +105,19 @@ so it slowed the slices that were already late. The views of the revision
 now take the latency with the driven port; the port skew check was not run
 again on the result.
 
-The top of the revision was not signed off.
+The project's own checks were then run on R29 (commit 8d663ad):
+
+===================  ==============================================================
+Check                Result
+===================  ==============================================================
+Flat timing          passes: setup +8.2 ps at SS, hold +1.5 ps at FF (``func``)
+Port skew            19 of 20 pass; u_front at SS 42.7 ps against 33.6 ps, its own
+                     port registers spreading from 377.4 to 410.4 ps
+SLVT share           slice 25.6%, front end 8.4%, top 7.9% (limit 35%)
+Utilization          slice 78.0% placed (listed against 65%), front end 62.5%
+===================  ==============================================================
+
+The front end's own port registers now spread 33 ps, so the top's clock
+cannot bring the boundary within the limit. IR drop totals were not run,
+because the top was not signed off. The top of the revision was not signed
+off.

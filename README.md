@@ -36,10 +36,10 @@ top not at all; what failed and what followed is in
 | Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
 | Bench `+test=epoch` | passes on the slice and the front end with the final bench (S14 and a bench run of the slice), and passed at the top with an earlier bench; slice mutants 28 of 30, lines 100%, branches 100% with one excluded guard; front end mutants 25 of 30 |
-| Slice utilization | 78.5% placed, 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
+| Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
 | Routed layouts (R29, commit 8d663ad) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +20.3 / +8.6 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
 | Sign-off | S13 slice: every layout and timing check passed, `design` and `mutants` failed on a bench since changed; S15 front end (R29): SIGNOFF FAIL on eight pins 0.8 ps over the slew limit, mutants open at 25 of 30, setup +1.7 ps, hold +4.2 ps (base +0.7); top not run |
-| Port skew across levels | failed at 44.7 ps on the first layouts; the views' latency was corrected and not measured again |
+| Port skew across levels | R29: 19 of 20 pass; u_front 42.7 ps at SS against 33.6, where the front end's own port registers spread 33 ps; flat timing passes (+8.2 / +1.5 ps) |
 | Hand-off views | `make handoff [REVISION=final]` (tested on the base) and `doc/integration.rst` |
 | `make signoff` of both revisions from a clean checkout, `--release` | not run |
 
