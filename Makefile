@@ -76,7 +76,7 @@ floorplan-check: $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-faults
 
 .PHONY: $(addprefix floorplan-check-,$(LEVELS))
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: def-%
-	$(PYTHON) tests/scripts/check_floorplan.py --level $* --revision $(REVISION) --def $(BUILD_DIR)/$*/results/placed.def
+	FTE_BUILD_DIR=$(BUILD_DIR) $(PYTHON) tests/scripts/check_floorplan.py --level $* --revision $(REVISION) --def $(BUILD_DIR)/$*/results/placed.def
 
 # Each spoiled copy of a placed level must fail the check
 FLOORPLAN_FAULTS = fte_slice:pin-edge fte_slice:pin-layer fte_slice:macro-turn fte_slice:keep-out \
@@ -85,7 +85,7 @@ FLOORPLAN_FAULTS = fte_slice:pin-edge fte_slice:pin-layer fte_slice:macro-turn f
 floorplan-check-faults: def-fte_slice def-fte
 	for fault in $(FLOORPLAN_FAULTS); do \
 	  level=$${fault%%:*}; \
-	  if $(PYTHON) tests/scripts/check_floorplan.py --level $$level --revision $(REVISION) --def $(BUILD_DIR)/$$level/results/placed.def \
+	  if FTE_BUILD_DIR=$(BUILD_DIR) $(PYTHON) tests/scripts/check_floorplan.py --level $$level --revision $(REVISION) --def $(BUILD_DIR)/$$level/results/placed.def \
 	       --mutate $${fault#*:} > $(BUILD_DIR)/floorplan_fault.log 2>&1; then \
 	    echo "floorplan check passed a spoiled $$level ($${fault#*:})"; exit 1; \
 	  fi; \

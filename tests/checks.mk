@@ -136,7 +136,7 @@ missing_placed_defs = $(foreach level,$(1),$(if $(wildcard $(PLACED_DEF_$(level)
 
 utilization: $(call missing_placed_defs,$(CHECK_LEVELS))
 	failed=0; \
-	$(foreach level,$(CHECK_LEVELS),$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) --revision $(REVISION) \
+	$(foreach level,$(CHECK_LEVELS),FTE_BUILD_DIR=$(BUILD_DIR) $(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level $(level) --revision $(REVISION) \
 	  --placed-def $(PLACED_DEF_$(level)) $(call utilization_routed,$(level)) || failed=1; ) \
 	exit $$failed
 
@@ -179,7 +179,7 @@ slvt-share-faults: $(CHECK_PREPARE)
 	  --mutate slvt,slvt_share_slvt)
 
 utilization-faults: $(call missing_placed_defs,fte_slice)
-	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level fte_slice \
+	$(call expect_failure,FTE_BUILD_DIR=$(BUILD_DIR) $(PYTHON) $(CHECK_SCRIPTS)/utilization.py --level fte_slice \
 	  --placed-def $(PLACED_DEF_fte_slice) $(call utilization_routed,fte_slice) --mutate outline,utilization_outline)
 
 # The committed case stands in for the sign-off's reports: it must pass as

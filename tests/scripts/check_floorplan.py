@@ -15,6 +15,8 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
+# The revision's build folder, which holds the partitions' abstracts
+BUILD = Path(os.environ.get("FTE_BUILD_DIR", PROJECT / "build"))
 
 # Specification: utilization at RTL freeze (percent) and the widest channel.
 # The owner revocation revision keeps the base's outlines, and its slices
@@ -137,7 +139,7 @@ def read_lefs(level, settings):
     for macro in settings["MACRO_NAMES"].split():
         lef.read(PLATFORM / "lef" / f"{macro}.lef")
     for partition in settings["PARTITION_NAMES"].split():
-        view = PROJECT / "build" / partition / "views" / f"{partition}.lef"
+        view = BUILD / partition / "views" / f"{partition}.lef"
         if not view.is_file():
             raise CheckError(f"no abstract {view}")
         lef.read(view)
