@@ -47,3 +47,19 @@ fte_slice,setup_slack_ns,0.011924
 fte_slice,synth_cells,14365
 fte_slice,timed_endpoints,22030
 fte_slice,wire_length_um,220993
+fte_slice_final,bench_cycles,14850
+fte_slice_final,bench_latency_cycles,17
+fte_slice_final,bench_lookups_per_cycle,2
+fte_slice_final,cell_area_um2,4269.68
+fte_slice_final,core_area_um2,18083.9
+fte_slice_final,die_area_um2,18681.1
+fte_slice_final,excepted_endpoints,8
+fte_slice_final,exceptions,8
+fte_slice_final,hold_slack_ns,0.005171
+fte_slice_final,max_delays_ns,0.671
+fte_slice_final,period_ns,0.671
+fte_slice_final,power_mw,72.176
+fte_slice_final,setup_slack_ns,0.009052
+fte_slice_final,synth_cells,19201
+fte_slice_final,timed_endpoints,26878
+fte_slice_final,wire_length_um,285851
