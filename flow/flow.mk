@@ -7,6 +7,10 @@
 # the stage before it and on its own scripts and settings, so make restarts
 # from the stage whose inputs changed.
 
+# A stage that fails loses the database that it was writing, so that a
+# stage which saves its result in place is not taken as done
+.DELETE_ON_ERROR:
+
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME   ?= /opt/orfs/flow
@@ -87,7 +91,8 @@ $(1)_synth    := $(BUILD_DIR)/$(1)/results/1_synth.v
 $(1)_stamp    := $(BUILD_DIR)/$(1)/synth/synth.done
 $(1)_scripts  := $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
 $(1)_gds_inputs := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/results/final.gds)
-$(1)_views    := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/views/$(level).lef)
+$(1)_views    := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/views/$(level).lef \
+                   $(foreach corner,slow fast typ,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).lib))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1) \
         cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1) script-$(1)
@@ -172,7 +177,7 @@ $(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(foreach corner,slow fas
 
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $(FLOW_DIR)/common/route_eco.tcl $$($(1)_latency) \
                 $(if $(PARTITIONS_OF_$(1)),$(FLOW_DIR)/common/timing_eco.tcl) \
-                $(if $(filter $(1),$(SLACK_ECO_LEVELS)),$(FLOW_DIR)/common/slack_eco.tcl)
+                $(if $(filter $(1),$(SLACK_ECO_LEVELS)),$(FLOW_DIR)/common/slack_eco.tcl $(FLOW_DIR)/common/port_balance.tcl)
 	$(call stock_flow,$(1)) do-5_2_route $(if $(PARTITIONS_OF_$(1)),do-timing-eco) \
 	  $(if $(filter $(1),$(SLACK_ECO_LEVELS)),do-slack-eco) do-route-eco
 
@@ -206,6 +211,7 @@ $(BUILD_DIR)/$(1)/views/views.done: $(BUILD_DIR)/$(1)/results/final.def \
 	touch $$@
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views/views.done ;
+$(foreach corner,slow fast typ,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib): $(BUILD_DIR)/$(1)/views/views.done ;
 $(BUILD_DIR)/$(1)/views/$(1)_slow.latency $(BUILD_DIR)/$(1)/views/$(1)_fast.latency: $(BUILD_DIR)/$(1)/views/views.done ;
 
 # An analysis script in the level's flow environment

@@ -96,14 +96,38 @@ if {[dict size $removed]} {
   remove_buffers [dict keys $removed]
 }
 
+# ---------------------------------------------------------------- port registers
+# A level that sets SLACK_ECO_PORT_TOLERANCE_PS then balances the clock of
+# its port registers (flow/common/port_balance.tcl), with setup held at the
+# margin or at what it is
+if {[info exists ::env(SLACK_ECO_PORT_TOLERANCE_PS)]} {
+  source $::env(FLOW_COMMON_DIR)/port_balance.tcl
+  lassign [worst_slacks] setup_now hold_now
+  port_balance $::env(SLACK_ECO_PORT_TOLERANCE_PS) [expr {min($margin, $setup_now)}]
+}
+
 # ---------------------------------------------------------------- hold repair
 # The sign-off found eight pins 0.8 ps over the 320 ps slew limit in the
 # front end, so a level that sets SLACK_ECO_SLEW_MARGIN repairs its slews
 # with that margin first. The top does not: its design repair buffers the
 # long wires over the partitions, which cost 72 ps of setup.
+#
+# The functional constraints hold the scan controls by case analysis, and a
+# constant net gets no slew, so the flow never saw the scan enable's tree:
+# the sign-off judges its slews in every mode and found the eight pins on
+# it. The controls are therefore released for the design repair, which then
+# sees their trees (329.5 ps at SS on the revision's front end, R29), and
+# held again for the hold repair.
 global_route -start_incremental
 if {[info exists ::env(SLACK_ECO_SLEW_MARGIN)]} {
+  set held [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
   repair_design -slew_margin $::env(SLACK_ECO_SLEW_MARGIN)
+  if {[llength $held]} {
+    set_case_analysis 0 $held
+  }
 }
 repair_timing -hold -setup_margin $margin -hold_margin $hold_margin
 detailed_placement

@@ -31,10 +31,34 @@ write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$
 # names the level's own constraints, the latency is taken with the clock
 # port driven as they drive it: with an ideal edge at the port, the owner
 # revocation revision's slice read 28.7 ps below its latency in the top.
+#
+# The driving cell's own delay is then taken off again, since the top's
+# arrival at the partition's clock pin already holds the top's driver: the
+# latency counts from the loads of the clock port, with the edge that the
+# driving cell gives them. In the revision's R29 the slices' latency with
+# the driver read 22 to 28 ps above what flat timing found.
+set port_offset 0.0
 if {[info exists ::env(VIEW_LATENCY_SDC)] && $::env(VIEW_LATENCY_SDC) ne ""} {
   read_sdc $::env(VIEW_LATENCY_SDC)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+  set clock_loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports core_clk]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend clock_loads $pin
+    }
+  }
+  set load_times {}
+  foreach pin $clock_loads {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {[regexp {\(core_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+      lappend load_times [expr {($early + $late) / 2}]
+    }
+  }
+  if {![llength $load_times] || [llength $load_times] != [llength $clock_loads]} {
+    error "views: no clock arrival at the loads of the clock port"
+  }
+  set port_offset [expr {[tcl::mathop::+ {*}$load_times] / [llength $load_times]}]
 }
 set quiet {core_clk core_rst_n scan_en scan_mode}
 set inputs {}
@@ -63,7 +87,7 @@ dict for {name cell} $registers {
   if {[llength $clock_pin] != 1} continue
   with_output_to_variable text {report_arrival -digits 3 $clock_pin}
   if {[regexp {\(core_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-    lappend times [expr {($early + $late) / 2}]
+    lappend times [expr {($early + $late) / 2 - $port_offset}]
   }
 }
 if {![llength $times]} {

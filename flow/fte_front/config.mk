@@ -61,3 +61,10 @@ export SLACK_ECO_HOLD_MARGIN_PS  = 4.5
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
 export SLACK_ECO_SLEW_MARGIN     = 5
 endif
+
+# ---------------------------------------------------------------- port registers
+# Owner revocation revision only (flow/common/port_balance.tcl): the port
+# registers' clock nets are brought within this distance of their mean
+ifeq ($(REVISION),final)
+export SLACK_ECO_PORT_TOLERANCE_PS = 4
+endif
