@@ -143,18 +143,32 @@ test-final:
 # ---------------------------------------------------------------- full sign-off, outside CI
 # Both revisions from a clean checkout to GDS, the command on every level,
 # then the project's own checks. The owner revocation revision comes second,
-# because its frozen check compares its layouts with the base's.
+# because its frozen check compares its layouts with the base's. Every level
+# and check runs even when an earlier one fails, and the target fails at the
+# end if any did. SIGNOFF_FLAGS passes options to the command, such as
+# --release or -j 8.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-base signoff-final signoff-revision
-signoff: signoff-final
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=final signoff-revision || status=1; \
+	exit $$status
 
 signoff-base:
 	$(MAKE) --no-print-directory REVISION=base signoff-revision
 
-signoff-final: signoff-base
+signoff-final:
+	$(MAKE) --no-print-directory REVISION=base route
 	$(MAKE) --no-print-directory REVISION=final signoff-revision
 
 signoff-revision: route
-	for level in $(LEVELS); do signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) || exit 1; done
-	$(MAKE) own-checks own-checks-faults
+	failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) || failed="$$failed $$level$(SIGNOFF_SUFFIX)"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-faults || failed="$$failed own-checks-faults"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off of revision $(REVISION): every level and check passed"

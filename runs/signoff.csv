@@ -31,6 +31,22 @@ fte_front,setup_slack_ns,0.004623
 fte_front,synth_cells,39808
 fte_front,timed_endpoints,58316
 fte_front,wire_length_um,418294
+fte_front_final,bench_cycles,14850
+fte_front_final,bench_latency_cycles,17
+fte_front_final,bench_lookups_per_cycle,2
+fte_front_final,cell_area_um2,8840.2
+fte_front_final,core_area_um2,17729.3
+fte_front_final,die_area_um2,18321.8
+fte_front_final,excepted_endpoints,8
+fte_front_final,exceptions,8
+fte_front_final,hold_slack_ns,0.00559
+fte_front_final,max_delays_ns,0.671
+fte_front_final,period_ns,0.671
+fte_front_final,power_mw,57.422
+fte_front_final,setup_slack_ns,0.000967
+fte_front_final,synth_cells,39493
+fte_front_final,timed_endpoints,58316
+fte_front_final,wire_length_um,418025
 fte_slice,bench_cycles,14850
 fte_slice,bench_latency_cycles,17
 fte_slice,bench_lookups_per_cycle,2
