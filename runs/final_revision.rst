@@ -121,3 +121,105 @@ The front end's own port registers now spread 33 ps, so the top's clock
 cannot bring the boundary within the limit. IR drop totals were not run,
 because the top was not signed off. The top of the revision was not signed
 off.
+
+4 Run R30 and the sign-off of every level
+=========================================
+
+4.1 Slews on the scan enable
+----------------------------
+
+The eight pins of S15 lie on the scan enable's buffer tree
+(``rebuffer2202``, an INVx1 driving seven inverters, 21 fF). The
+functional constraints hold ``scan_en`` and ``scan_mode`` at 0 by case
+analysis, and a constant net gets no slew in the flow's timing, so its
+design repair never saw them; with the case analysis lifted the flow read
+329.5 ps at SS there, against the sign-off's 320.8 ps. The slack ECO now
+lifts the case analysis for its design repair and sets it again for hold
+repair (``flow/common/slack_eco.tcl``); the repair resized one cell.
+
+4.2 Port registers of the front end
+-----------------------------------
+
+In R29 the front end's 1,837 port registers spread 33.1 ps at SS and 26.5
+ps at FF (flow's timing, from the clock pin). The latest were the entry
+registers of lane 1, whose clock gate hangs one buffer level deeper in the
+tree than lane 0's, and the earliest the mailbox and status registers. A
+new step of the slack ECO (``flow/common/port_balance.tcl``, front end
+only) groups the port registers by the net that clocks them and swaps the
+threshold flavour of their buffers toward the mean, with setup held at
+what it was and hold kept positive for the hold repair that follows. In
+R30 it changed 54 buffers and brought the spread to 25.9 ps at SS and 23.3
+ps at FF, with the flow's setup and hold unchanged (+0.8 and +4.9 ps).
+
+A trial that let setup fall by 8 ps during the balance, for the hold buffer
+trim to win back, reached 24.3 ps but ended at -2.3 ps of setup at
+``rs_data`` inputs, because two swaps high in the tree moved the port
+budgets' reference register; it was not kept. Lane 1's entry registers
+stay the latest: their inputs carry five hold buffers with 15 ps of hold
+to spare at FF, and moving their clock earlier costs setup that only a
+trim of those buffers would give back.
+
+4.3 Latency of the partitions' port registers
+---------------------------------------------
+
+With the views taken with the constraints' driving cell on the clock port
+(section 3), the latency held that cell's own delay, which the top's
+arrival at the partition's pin already holds: in R29 the slices sat 12 to
+21 ps before the top's own registers in flat timing while the top's clock
+ECO took them as 5 to 15 ps late. The views now count from the loads of
+the clock port, with the edge that the driving cell gives them (slice
+176.0 ps at SS against 196.7; front end 210.1 against 220.7). In R30 the
+partitions' mean arrivals lie from -5.4 to +1.3 ps of the top's own
+registers at SS.
+
+4.4 Sign-off
+------------
+
+R30 is commit 549e1f1; the slice rebuilt byte-equal to R29's DEF. The
+three levels were signed off one after another with ``--record``:
+
+=====  ================  ================================  ==========  =========  =============
+Run    Level             Verdict                           Setup (ps)  Hold (ps)  Drop VDD/VSS
+=====  ================  ================================  ==========  =========  =============
+S16    fte_slice_final   SIGNOFF PASS                      +9.1        +5.2       0.34 / 0.32%
+S17    fte_front_final   SIGNOFF OPEN, mutants (25 of 30)  +1.0        +5.6       0.50 / 0.48%
+S18    fte_final         SIGNOFF FAIL, ``levels``          +28.8       +1.7       1.05 / 0.63%
+=====  ================  ================================  ==========  =========  =============
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fte_front_final (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  levels       0 of 2 items passed, 0 s
+         fail fte_slice: no run of its own has judged this GDS; see 'signoff help levels'
+         fail fte_front: build/signoff/fte_front_final/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL fte_final (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Every other check of the top passed, ``drc`` (2,438 s), ``lvs``, ``ir``,
+``frozen``, ``slack``, ``clocks`` and its mutants (27 of 30) among them.
+The slice's ``levels`` item failed because R30 wrote the slice's GDS
+again after S16: its DEF is equal, but the GDS's header holds the time of
+writing, so S16's report names another file. The front end's item is its
+open mutant row, which keeps the top from SIGNOFF PASS in any case. The
+front end's sign-off hold is now +5.6 ps, against +0.7 ps in the base.
+
+4.5 Own checks on R30
+---------------------
+
+===================  ==============================================================
+Check                Result
+===================  ==============================================================
+Flat timing          passes: setup +17.9 ps at SS, hold +3.4 ps at FF (``func``)
+Port skew            20 of 20 pass; u_front at SS 28.7 ps, at FF 25.3 ps (limit 33.6)
+SLVT share           slice 25.6%, front end 8.3%, top 11.5% (limit 35%)
+Utilization          slice 78.0% placed (listed against 65%), front end 62.5%
+IR drop total        at most 1.50% (VDD at u_front: top 1.00% + front end 0.50%)
+===================  ==============================================================
+
+4.6 The front end's mutants
+---------------------------
+
+The command's mutant check was run once more on the base's front end with
+``patience = 4`` in a scratch configuration (not committed). The proofs
+kept their 20 s limit, and the score stayed at 25 of 30 with the same
+survivors, so the pending rows stand.

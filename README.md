@@ -21,27 +21,30 @@ revision (specification, section 11) is the base's sources with
 `build/final`; its RTL is frozen at commit fd4eacf. Both revisions route at
 every level with no router fault, in the same outlines and pin positions.
 
-Neither revision is signed off. In the base the slice gives SIGNOFF PASS,
-and the front end and the top stay open on the front end's mutant score
-(25 of 30 against 26; `signoff/pending`). The owner revocation revision's
-slice and front end were run through the sign-off once (S13, S14) and its
-top not at all; what failed and what followed is in
-`runs/final_revision.rst`. No release was made.
+Neither revision is signed off, and no release was made. In both
+revisions the slice gives SIGNOFF PASS, and the front end stays open on its
+mutant score alone (25 of 30 against 26; `signoff/pending`), which keeps
+the top from SIGNOFF PASS through its `levels` check. The owner revocation
+revision's runs are in `runs/final_revision.rst`.
 
 ## Owner revocation revision
+
+The layout figures are from run R30 (commit 549e1f1) and its sign-off runs
+S16 to S18.
 
 | Item | State |
 |---|---|
 | Specification and interface (epoch command, stale ways, scrubber, bounds) | written, reviewed once, five findings fixed (`doc/design_review.rst` R29 to R33) |
 | Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
-| Bench `+test=epoch` | passes on the slice and the front end with the final bench (S14 and a bench run of the slice), and passed at the top with an earlier bench; slice mutants 28 of 30, lines 100%, branches 100% with one excluded guard; front end mutants 25 of 30 |
+| Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (listed); lines 100%, branches 100% with one excluded unreachable guard |
 | Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
-| Routed layouts (R29, commit 8d663ad) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +20.3 / +8.6 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
-| Sign-off | S13 slice: every layout and timing check passed, `design` and `mutants` failed on a bench since changed; S15 front end (R29): SIGNOFF FAIL on eight pins 0.8 ps over the slew limit, mutants open at 25 of 30, setup +1.7 ps, hold +4.2 ps (base +0.7); top not run |
-| Port skew across levels | R29: 19 of 20 pass; u_front 42.7 ps at SS against 33.6, where the front end's own port registers spread 33 ps; flat timing passes (+8.2 / +1.5 ps) |
-| Hand-off views | `make handoff [REVISION=final]` (tested on the base) and `doc/integration.rst` |
-| `make signoff` of both revisions from a clean checkout, `--release` | not run |
+| Routed layouts (R30) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +27.9 / +4.3 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
+| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps); S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7); S18 top SIGNOFF FAIL on `levels` alone (the front end's open row, and the slice's GDS written again after S16), +28.8 / +1.7 ps, drop 1.05% VDD |
+| Own checks on R30 | flat timing passes (+17.9 / +3.4 ps), port skew 20 of 20 (u_front 28.7 ps at SS), SLVT 25.6 / 8.3 / 11.5%, IR total at most 1.50% |
+| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S18) |
+| Hand-off views | `make handoff [REVISION=final]`, built for both revisions; `doc/integration.rst` |
+| `make signoff` of both revisions from a clean checkout with `--release` | see the status table under Checks |
 
 ## Targets and results of the base
 
