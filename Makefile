@@ -166,7 +166,7 @@ signoff-final:
 signoff-revision: route
 	failed=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) || failed="$$failed $$level$(SIGNOFF_SUFFIX)"; \
+	  signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) || failed="$$failed $${level}$(SIGNOFF_SUFFIX)"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory own-checks-faults || failed="$$failed own-checks-faults"; \
