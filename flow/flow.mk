@@ -113,13 +113,14 @@ views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
 
 # synthesis: the netlist keeps its date when a rebuild gives the same one
 $$($(1)_stamp): $(SOURCE_STAMP) $(PROJECT_DIR)/constraints/$(1).func.sdc \
-                $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $$($(1)_settings)
+                $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $$($(1)_settings) $$($(1)_views)
 	$(call stock_flow,$(1)) do-synthesis
 	touch $$@
 
 $$($(1)_synth): $$($(1)_stamp) ;
 
-# The database takes in the partitions' abstracts, so it follows them too
+# Synthesis times the partitions by their slow views, and the database
+# takes in their abstracts, so both follow the partitions' views
 $$($(1)_results)/1_synth.odb: $$($(1)_synth) $$($(1)_views)
 	$(call stock_flow,$(1)) do-1_synth
 
