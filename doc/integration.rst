@@ -104,10 +104,10 @@ block's port registers. For ``core_clk`` that mean is 388.3 ps at SS,
 293.6 ps at TT and 239.0 ps at FF from the clock pin, over the top's 241
 port registers, as written beside the top's timing views by ``make
 handoff`` (``build/fte/views/fte_slow.latency``, ``fte_typ.latency`` and
-``fte_fast.latency``). In the owner revocation revision the mean is 366.1
-ps at SS, 278.6 ps at TT and 228.5 ps at FF over the same 241 registers,
+``fte_fast.latency``). In the owner revocation revision the mean is 347.7
+ps at SS, 261.0 ps at TT and 211.1 ps at FF over the same 241 registers,
 taken from the loads of the clock pin with the edge that the constraints'
-driving cell gives them (``build/final/fte/views``, run R30). For
+driving cell gives them (``build/final/fte/views``, run R31). For
 ``mgmt_clk`` the mean is stated only by the
 reference pin of the hand-off constraints (section 5). The chip's clock to
 the block's neighbours must be balanced to the clock pin plus the mean
@@ -373,8 +373,8 @@ Front-end mutant score, both revisions      25 of 30 against 26 (``signoff/pendi
                                             front end and the top of either revision cannot
                                             reach SIGNOFF PASS
 Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOFF OPEN on its
-                                            mutants, top SIGNOFF FAIL on ``levels`` alone
-                                            (runs S16 to S18, run R30)
+                                            mutants, top held by the front end's verdict
+                                            (runs S16, S17, S19 and S20, runs R30, R31)
 Revision's slice utilization                78.0% placed against the plan's 65%
 Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
                                             README and ``runs/signoff.rst``

@@ -223,3 +223,33 @@ The command's mutant check was run once more on the base's front end with
 ``patience = 4`` in a scratch configuration (not committed). The proofs
 kept their 20 s limit, and the score stayed at 25 of 30 with the same
 survivors, so the pending rows stand.
+
+4.7 The clean build, run R31, and runs S19 and S20
+--------------------------------------------------
+
+``make signoff`` on a fresh clone (run S19, ``signoff.rst`` section 8)
+rebuilt the revision's slice and front end byte-equal to R30, but not its
+top: synthesis times the partitions by their slow views, and the top of
+R30 had kept the synthesis that R29's views gave, since the synthesis stage
+did not depend on the views (it does from commit cb534eb). The clean top,
+run R31 (clone of commit 9404b91), has 8,376 cells against 8,740, and the
+flow reads +45.3 ps of setup and +8.8 ps of hold against +27.9 and +4.3.
+S18 therefore judged a top that the repository no longer builds, and its
+recorded figures were written again from R31 (S20 below). The committed
+picture ``runs/fte_final_routed.png`` is R31's.
+
+On the clean build, with the release bars (``--release -j 8``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front_final (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+The top's release run was started and stopped: its ``record`` check would
+have compared R31 with S18's figures. ``--release`` cannot write the
+record, so the top was run once more without it, with ``--record`` (S20),
+and its release run was not made. The project's own checks on the clean
+build passed: flat timing (setup +17.9 ps at SS, hold +8.8 ps at FF), port
+skew 20 of 20 (u_front 25.9 ps at SS), SLVT 25.6%, 8.3% and 9.5%, and
+utilization with the slice's listed miss; the IR total then waited for
+S20's report.

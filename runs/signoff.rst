@@ -246,3 +246,38 @@ routed side by side with ``make -j2``, which reached the stock flow, and
 its copy of the floorplan database ran before the power grid stage had
 written it. Each level's stages now run one after another.
 
+
+8 Run S19, make signoff of both revisions with --release
+========================================================
+
+S19 is ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a fresh clone of
+commit 980617e with eight flow threads. It rebuilt both revisions from
+their sources, ran the command with the release bars on every level and
+then the project's own checks and their spoiled inputs. The base's part took
+about 75 minutes; its DEF and netlists are byte-equal to those of S8, S9 and
+S11 at every level, and every ``record`` check compared and passed
+(18 of 18 figures at each level):
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail fte_front: build/signoff/fte_front/report.json says FAIL
+   SIGNOFF FAIL fte (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: 12 passed, 0 open, 0 failed
+   port skew: 20 passed, 0 open, 0 failed
+   IR drop: 10 passed, 0 open, 0 failed
+
+Under the release bars an open item fails, so the front end's mutant row
+(25 of 30) fails it, and the top's ``levels`` check fails on the front
+end's verdict. The clone had no lock folder beside it while the slice and
+the front end ran, so ``lock`` had nothing to compare there; one was put
+beside it before the top ran, where ``lock`` passed.
+
+The revision's part did not run at first: the target wrote the configuration
+as ``$level_final``, which the shell read as an unset variable
+(commit 9404b91 fixed it). Its own checks ran and passed but for the IR
+total, which had no sign-off report to read. The revision was then signed
+off in the same clone, on the same build, as given in
+``final_revision.rst``, section 4.7.
