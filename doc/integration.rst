@@ -375,6 +375,7 @@ Front-end mutant score, both revisions      25 of 30 against 26 (``signoff/pendi
 Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOFF OPEN on its
                                             mutants, top held by the front end's verdict
                                             (runs S16, S17, S19 and S20, runs R30, R31)
+Revision's top, scan control slews          five pins up to 336 ps against 320 ps at SS (S20)
 Revision's slice utilization                78.0% placed against the plan's 65%
 Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
                                             README and ``runs/signoff.rst``

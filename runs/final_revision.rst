@@ -253,3 +253,23 @@ build passed: flat timing (setup +17.9 ps at SS, hold +8.8 ps at FF), port
 skew 20 of 20 (u_front 25.9 ps at SS), SLVT 25.6%, 8.3% and 9.5%, and
 utilization with the slice's listed miss; the IR total then waited for
 S20's report.
+
+S20 ran the whole sign-off on R31 with ``--record`` (2,588 s):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 42 s
+         fail slew/func/SS: 5 pins over; worst u_slice0/scan_mode 0.3363 ns (at most 0.3198), _04866_/A2 0.3356 ns (at most 0.32)
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail fte_front: build/signoff/fte_front_final/report.json says FAIL
+   SIGNOFF FAIL fte_final (not signed off): 28 passed; failed: electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+Setup is +52.1 ps and hold +6.4 ps, the drop 1.25% on VDD, and ``drc``,
+``lvs``, ``frozen``, ``slack`` and the top's mutants (27 of 30) passed.
+The five slew misses lie on the scan controls' trees, which the functional
+constraints hold constant, as the front end's did in S15; the top's slack
+ECO does not run the design repair that now serves the front end (it
+buffered the long wires over the partitions at a cost of 72 ps of setup),
+and R30's top passed ``electrical`` in S18 with another tree. The repair
+of these nets alone was not written. The IR total on S19's and S20's
+reports passes at most 1.60% (VDD at the slices: top 1.25% + slice 0.34%).

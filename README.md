@@ -29,8 +29,9 @@ revision's runs are in `runs/final_revision.rst`.
 
 ## Owner revocation revision
 
-The layout figures are from run R30 (commit 549e1f1) and its sign-off runs
-S16 to S18.
+The layout figures are from runs R30 (commit 549e1f1; slice and front end)
+and R31 (the top of a clean build of commit 9404b91), and from the sign-off
+runs S16, S17, S19 and S20.
 
 | Item | State |
 |---|---|
@@ -39,12 +40,12 @@ S16 to S18.
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
 | Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (listed); lines 100%, branches 100% with one excluded unreachable guard |
 | Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
-| Routed layouts (R30) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +27.9 / +4.3 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
-| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps); S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7); S18 top SIGNOFF FAIL on `levels` alone (the front end's open row, and the slice's GDS written again after S16), +28.8 / +1.7 ps, drop 1.05% VDD |
-| Own checks on R30 | flat timing passes (+17.9 / +3.4 ps), port skew 20 of 20 (u_front 28.7 ps at SS), SLVT 25.6 / 8.3 / 11.5%, IR total at most 1.50% |
-| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S18) |
+| Routed layouts (R30, R31) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +45.3 / +8.8 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
+| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps), and again in S19 with `--release`; S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7), SIGNOFF FAIL on the same row with `--release` (S19); top of R31 (S20, `--record`): SIGNOFF FAIL on `electrical` (five pins on the scan controls' trees up to 336 ps slew against 320 at SS, which the top's flow does not repair) and `levels` (the front end's verdict), setup +52.1 ps, hold +6.4 ps, drop 1.25% VDD |
+| Own checks on the clean build (S19) | flat timing passes (+17.9 / +8.8 ps), port skew 20 of 20 (u_front 25.9 ps at SS), SLVT 25.6 / 8.3 / 9.5%, IR total at most 1.60% (S20) |
+| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S20) |
 | Hand-off views | `make handoff [REVISION=final]`, built for both revisions; `doc/integration.rst` |
-| `make signoff` of both revisions from a clean checkout with `--release` | see the status table under Checks |
+| `make signoff` of both revisions from a clean checkout with `--release` | S19; see the status table under Checks and `runs/signoff.rst` section 8 |
 
 ## Targets and results of the base
 
@@ -100,6 +101,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
 | `make signoff` from a clean checkout (commit e389fcc, 52 min) | the same three verdicts, every `record` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit |
+| `make signoff` of both revisions with `--release` (S19, clone of commit 980617e) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict); layouts bit-equal to S8, S9 and S11, every `record` check passing, own checks passing. Revision: slice SIGNOFF PASS, front end FAIL on its mutant row; the revision's levels first did not run (a fault of the target, fixed in 9404b91), and its top was run without the release bars (S20); `runs/signoff.rst` section 8, `runs/final_revision.rst` section 4.7 |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
