@@ -109,8 +109,11 @@ if {[info exists ::env(SLACK_ECO_PORT_TOLERANCE_PS)]} {
 # ---------------------------------------------------------------- hold repair
 # The sign-off found eight pins 0.8 ps over the 320 ps slew limit in the
 # front end, so a level that sets SLACK_ECO_SLEW_MARGIN repairs its slews
-# with that margin first. The top does not: its design repair buffers the
-# long wires over the partitions, which cost 72 ps of setup.
+# with that margin first. A level that also sets SLACK_ECO_SLEW_PORTS
+# repairs only the buffer trees of those ports, with every other net held:
+# the top's full design repair buffers the long wires over the partitions,
+# which cost 72 ps of setup, while its sign-off found only the scan mode's
+# tree over the limit (five pins at 333 to 336 ps at SS, run S20).
 #
 # The functional constraints hold the scan controls by case analysis, and a
 # constant net gets no slew, so the flow never saw the scan enable's tree:
@@ -118,13 +121,69 @@ if {[info exists ::env(SLACK_ECO_PORT_TOLERANCE_PS)]} {
 # it. The controls are therefore released for the design repair, which then
 # sees their trees (329.5 ps at SS on the revision's front end, R29), and
 # held again for the hold repair.
+
+# The nets of a port's buffer tree: the port's own net, and the output nets
+# of the buffers and inverters that it reaches through buffers and
+# inverters alone
+proc port_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set tree {}
+  set front {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "slack eco: no net at port $port"
+    }
+    lappend front [$bterm getNet]
+  }
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $tree [$net getName]]} continue
+    dict set tree [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# Design repair of those trees alone: every other net is held by dont-touch
+# for the repair and released after it
+proc repair_port_trees {ports slew_margin} {
+  set block [ord::get_db_block]
+  set tree [port_tree_nets $ports]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $tree [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "slack eco: slew repair of [dict size $tree] nets on the trees of $ports"
+  repair_design -slew_margin $slew_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 global_route -start_incremental
 if {[info exists ::env(SLACK_ECO_SLEW_MARGIN)]} {
   set held [get_ports -quiet {scan_en scan_mode}]
   if {[llength $held]} {
     unset_case_analysis $held
   }
-  repair_design -slew_margin $::env(SLACK_ECO_SLEW_MARGIN)
+  if {[info exists ::env(SLACK_ECO_SLEW_PORTS)]} {
+    repair_port_trees $::env(SLACK_ECO_SLEW_PORTS) $::env(SLACK_ECO_SLEW_MARGIN)
+  } else {
+    repair_design -slew_margin $::env(SLACK_ECO_SLEW_MARGIN)
+  }
   if {[llength $held]} {
     set_case_analysis 0 $held
   }

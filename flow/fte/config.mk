@@ -100,4 +100,9 @@ export SLACK_ECO_SETUP_MARGIN_PS   = 10
 export SLACK_ECO_HOLD_MARGIN_PS    = 4
 export SLACK_ECO_BUFFER_DELAY_PS   = 12.5
 export SLACK_ECO_HOLD_CELL_DELAY_PS = 30
+# The scan controls' buffer trees alone get a slew repair with a 5% margin:
+# the sign-off found the scan mode's tree 14 ps over the 320 ps limit at SS
+# (run S20), and a full design repair at the top costs 72 ps of setup
+export SLACK_ECO_SLEW_MARGIN       = 5
+export SLACK_ECO_SLEW_PORTS        = scan_en scan_mode
 endif
