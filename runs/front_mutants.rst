@@ -76,3 +76,61 @@ The design and the mutant seed were not changed.
 Run S8 tried the row again with the command's version 1.6d, on the front end
 of run R23. It caught the same 25 of 30 and left mutant 9 a survivor, so
 the ``tool:`` row stands.
+
+4 Later attempts
+================
+
+The row was then written without ``tool:``: the command's help (function,
+mutants) says that on a large design its set-aside analysis may not finish
+and the mutant then stays a survivor, which is what the row showed. Three
+further attempts followed.
+
+* A bench monitor bound to the front end's clock gate cells, which compares
+  each gate's enable with the cycles in which the specification lets its
+  registers load, caught mutants 9, 21 and 27 (28 of 30) and passed in both
+  netlist simulations. The command's ``design`` check fails a bench that
+  reaches into the design (item ``bench/inside``), so it was withdrawn. No
+  form of the check that reads only the ports exists: mutants 9 and 27 load
+  the host hash's second stage with the value that it already holds.
+* A scratch configuration with ``patience = 4`` (not committed), run M1
+  beside run S19 and run M2 on the sources of commit 5661b69 (below).
+* Each survivor's set-aside analysis was run again outside the command,
+  with a longer CPU limit (M2).
+
+4.1 The proofs' time limit, run M2
+----------------------------------
+
+The command's help (overview) says that ``patience = N`` multiplies every
+tool's time-out. In run M2 (``--only mutants``, base front end, sources of
+commit 5661b69, ``patience = 4``) every proof's command line still carried the
+limits that it has without patience: 20 s of CPU for the equivalence proof
+and 17 s for the set-aside analysis. The score stayed at 25 of 30 with the
+same survivors.
+
+The set-aside analysis's model of each survivor was copied while M2 ran,
+and its command line was run again unchanged but for the CPU limit:
+
+========  =====================================  ==========
+Mutant    Result of the set-aside analysis       CPU
+========  =====================================  ==========
+8         property proved                        37.8 s
+9         undecided at the 600 s limit           598 s
+21        counterexample at frame 261            52.0 s
+23        counterexample at frame 26             3.8 s
+27        undecided at the 900 s limit           898 s
+========  =====================================  ==========
+
+Mutant 8's analysis ends in 37.8 s, within four times its 17 s limit, so
+with the documented patience the command would set mutant 8 aside and draw
+another in its place. The counterexamples of 21 and 23 come from a model
+whose inputs are free: 23 needs a result that the slice sends without a
+credit, and 21 a beat that the mailbox does not present in the read state
+(section 3). Mutants 9 and 27 stay undecided.
+
+The rows ``fte_front:mutants`` and ``fte_front_final:mutants`` therefore
+start with ``tool:`` again: the command does not give its proofs the time
+that its own help promises with ``patience``, and with that time one of the
+five survivors is decided in the design's favour. Whether the mutant drawn
+in its place is caught, only the command can tell. The bench, the design
+and the draw were not changed for this. The runs outside the command are evidence for the
+row and no check of the project: the verdict stays the command's.
