@@ -18,19 +18,19 @@ fte,wire_length_um,385927
 fte_final,bench_cycles,14850
 fte_final,bench_latency_cycles,17
 fte_final,bench_lookups_per_cycle,2
-fte_final,cell_area_um2,1136.32
+fte_final,cell_area_um2,1138.48
 fte_final,core_area_um2,185707
 fte_final,die_area_um2,186651
 fte_final,excepted_endpoints,1292
 fte_final,exceptions,20
-fte_final,hold_slack_ns,0.006384
+fte_final,hold_slack_ns,0.006601
 fte_final,max_delays_ns,0.671
 fte_final,period_ns,0.671
 fte_final,power_mw,350.251
-fte_final,setup_slack_ns,0.052052
+fte_final,setup_slack_ns,0.05131
 fte_final,synth_cells,3359
 fte_final,timed_endpoints,8416
-fte_final,wire_length_um,383979
+fte_final,wire_length_um,384196
 fte_front,bench_cycles,14850
 fte_front,bench_latency_cycles,17
 fte_front,bench_lookups_per_cycle,2
