@@ -273,3 +273,48 @@ buffered the long wires over the partitions at a cost of 72 ps of setup),
 and R30's top passed ``electrical`` in S18 with another tree. The repair
 of these nets alone was not written. The IR total on S19's and S20's
 reports passes at most 1.60% (VDD at the slices: top 1.25% + slice 0.34%).
+
+4.8 The scan controls' trees, run R32, and runs S21 and S22
+-----------------------------------------------------------
+
+The top's slack ECO now repairs the slews of the scan controls' buffer
+trees alone (``SLACK_ECO_SLEW_PORTS = scan_en scan_mode``, with a 5%
+margin): the case analysis on both ports is lifted, every other net is held
+by dont-touch for the design repair, and released after it. The S20 misses
+were all on one net of the scan mode's tree, a BUFx3 that drove 29 fF from
+the west channel to the pin of u_slice0, four gates beside it and a buffer.
+
+Run R32 is the revision's top built again with this stage from commit
+675aa38, in the clean clone of S19 and S20, whose slice and front end it
+kept. The stage found 83 nets on the two trees, resized 16 cells, added 20
+buffers and routed 63 nets again; the flow's timing stayed at +45.3 ps of
+setup and +8.7 ps of hold, with no router fault.
+
+S21 ran the front end once more in that clone, without the release bars,
+so that the top's ``levels`` check reads an ordinary run on the same GDS;
+it gave the verdict of S17 (setup +0.97 ps, hold +5.59 ps):
+
+.. code-block:: text
+
+   SIGNOFF OPEN fte_front_final (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+S22 ran the whole sign-off on R32 with ``--record`` (about 45 minutes,
+``drc`` 2,205 s of it), and its figures replace S20's in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 44 s
+   OPEN  levels       1 of 2 items passed, 0 s
+         fail fte_front: build/signoff/fte_front_final/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN fte_final (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup is +51.3 ps (``res1_ready``) and hold +6.6 ps at FF (``mb_data[52]``),
+the drop 1.25% on VDD and 0.80% on VSS. Only the front end's mutant row
+holds the revision's top open.
+
+The project's own checks on R32 (``make REVISION=final own-checks`` in the
+same clone) passed: flat timing setup +17.9 ps at SS and hold +8.7 ps at
+FF in ``func`` (12 of 12), port skew 20 of 20 (u_front 25.9 ps at SS and
+30.2 ps at FF), SLVT 25.6%, 8.3% and 9.6%, utilization with the slice's
+listed miss (78.0% placed), and the IR total at most 1.60% (10 of 10).

@@ -61,6 +61,7 @@ R30   549e1f1    fte_slice   routed     +6.2       0          +5.3      0      4
 R30   549e1f1    fte_front   routed     +0.8       0          +4.9      0      8,840        ``final_revision.rst`` 4
 R30   549e1f1    fte         routed     +27.9      0          +4.3      0      1,152        ``final_revision.rst`` 4.4
 R31   9404b91    fte         routed     +45.3      0          +8.8      0      1,136        ``final_revision.rst`` 4.7
+R32   675aa38    fte         routed     +45.3      0          +8.7      0      1,139        ``final_revision.rst`` 4.8
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

@@ -23,27 +23,35 @@ every level with no router fault, in the same outlines and pin positions.
 
 Neither revision is signed off, and no release was made. In both
 revisions the slice gives SIGNOFF PASS, and the front end stays open on its
-mutant score alone (25 of 30 against 26; `signoff/pending`), which keeps
-the top from SIGNOFF PASS through its `levels` check. The owner revocation
-revision's runs are in `runs/final_revision.rst`.
+mutant score alone (25 of 30 against 26), which keeps the top at SIGNOFF
+OPEN through its `levels` check; every other check of both tops passes
+(runs S11 and S22). The mutant rows in `signoff/pending` are `tool:` rows:
+the command's help says that `patience` multiplies every tool's time-out,
+but its mutant proofs keep their 20 s and 17 s CPU limits, and survivor 8's
+own set-aside analysis, run outside the command, decides it in 37.8 s
+(`runs/front_mutants.rst`, section 4). In their place stand the traces of
+the five survivors (same file, section 3) and that analysis; the verdict
+stays the command's. The owner revocation revision's runs are in
+`runs/final_revision.rst`.
 
 ## Owner revocation revision
 
 The layout figures are from runs R30 (commit 549e1f1; slice and front end)
-and R31 (the top of a clean build of commit 9404b91), and from the sign-off
-runs S16, S17, S19 and S20.
+and R32 (the top, commit 675aa38, built in the clean clone of S19 beside
+its slice and front end), and from the sign-off runs S16, S17, S19, S21 and
+S22.
 
 | Item | State |
 |---|---|
 | Specification and interface (epoch command, stale ways, scrubber, bounds) | written, reviewed once, five findings fixed (`doc/design_review.rst` R29 to R33) |
 | Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
-| Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (listed); lines 100%, branches 100% with one excluded unreachable guard |
+| Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (a `tool:` row); lines 100%, branches 100% with one excluded unreachable guard |
 | Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
-| Routed layouts (R30, R31) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +45.3 / +8.8 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
-| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps), and again in S19 with `--release`; S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7), SIGNOFF FAIL on the same row with `--release` (S19); top of R31 (S20, `--record`): SIGNOFF FAIL on `electrical` (five pins on the scan controls' trees up to 336 ps slew against 320 at SS, which the top's flow does not repair) and `levels` (the front end's verdict), setup +52.1 ps, hold +6.4 ps, drop 1.25% VDD |
-| Own checks on the clean build (S19) | flat timing passes (+17.9 / +8.8 ps), port skew 20 of 20 (u_front 25.9 ps at SS), SLVT 25.6 / 8.3 / 9.5%, IR total at most 1.60% (S20) |
-| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S20) |
+| Routed layouts (R30, R32) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +45.3 / +8.7 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
+| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps), and again in S19 with `--release`; S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7), SIGNOFF FAIL on the same row with `--release` (S19); top of R31 (S20) failed `electrical` on five scan-mode pins up to 336 ps against 320 ps at SS, which the slack ECO now repairs on the scan controls' trees alone; top of R32 (S22, `--record`): SIGNOFF OPEN on `levels` alone (the front end's verdict, S21), setup +51.3 ps, hold +6.6 ps, drop 1.25% VDD |
+| Own checks on R32 | flat timing passes (+17.9 / +8.7 ps), port skew 20 of 20 (u_front 25.9 ps at SS, 30.2 at FF), SLVT 25.6 / 8.3 / 9.6%, IR total at most 1.60% (S22) |
+| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S22) |
 | Hand-off views | `make handoff [REVISION=final]`, built for both revisions; `doc/integration.rst` |
 | `make signoff` of both revisions from a clean checkout with `--release` | S19; see the status table under Checks and `runs/signoff.rst` section 8 |
 
@@ -96,7 +104,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | Check | Status |
 |---|---|
 | Bench, twelve runs on the RTL | all pass at every level; 100% of lines and branches |
-| Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30 against 26, listed in `signoff/pending` (a gate monitor that caught the rest bound into the design, which the command refuses) |
+| Mutants | slice 27 of 30, top 29 of 30; front end 25 of 30 against 26, a `tool:` row in `signoff/pending` (the proofs ignore `patience`; a gate monitor that caught three survivors bound into the design, which the command refuses); `runs/front_mutants.rst` |
 | Equivalence of the routed netlists | proved at every level |
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
