@@ -107,7 +107,8 @@ handoff`` (``build/fte/views/fte_slow.latency``, ``fte_typ.latency`` and
 ``fte_fast.latency``). In the owner revocation revision the mean is 347.7
 ps at SS, 261.0 ps at TT and 211.1 ps at FF over the same 241 registers,
 taken from the loads of the clock pin with the edge that the constraints'
-driving cell gives them (``build/final/fte/views``, run R31). For
+driving cell gives them (``build/final/fte/views``, run R31; R32 changed
+only the scan controls' trees). For
 ``mgmt_clk`` the mean is stated only by the
 reference pin of the hand-off constraints (section 5). The chip's clock to
 the block's neighbours must be balanced to the clock pin plus the mean
@@ -369,13 +370,14 @@ their figures.
 ==========================================  ==================================================
 Item                                        State
 ==========================================  ==================================================
-Front-end mutant score, both revisions      25 of 30 against 26 (``signoff/pending``), so the
-                                            front end and the top of either revision cannot
-                                            reach SIGNOFF PASS
+Front-end mutant score, both revisions      25 of 30 against 26, a ``tool:`` row in
+                                            ``signoff/pending`` (the command's proofs ignore
+                                            ``patience``), so the front end and the top of
+                                            either revision cannot reach SIGNOFF PASS
 Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOFF OPEN on its
-                                            mutants, top held by the front end's verdict
-                                            (runs S16, S17, S19 and S20, runs R30, R31)
-Revision's top, scan control slews          five pins up to 336 ps against 320 ps at SS (S20)
+                                            mutants, top SIGNOFF OPEN on the front end's
+                                            verdict alone (runs S16, S17, S21 and S22, runs
+                                            R30 and R32)
 Revision's slice utilization                78.0% placed against the plan's 65%
 Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
                                             README and ``runs/signoff.rst``
