@@ -281,3 +281,37 @@ as ``$level_final``, which the shell read as an unset variable
 total, which had no sign-off report to read. The revision was then signed
 off in the same clone, on the same build, as given in
 ``final_revision.rst``, section 4.7.
+
+9 Run S23, make signoff of both revisions with --release
+========================================================
+
+S23 is ``make signoff SIGNOFF_FLAGS="--release -j 8" FLOW_THREADS=8`` on a
+fresh clone of commit 70da121, with the lock folder beside it. It rebuilt
+both revisions from their sources in 147 minutes, ran the command with the
+release bars on all six levels, and then the project's own checks and
+their spoiled inputs. Every level's DEF and netlist is byte-equal to the
+layouts signed off before: the base's to S8, S9 and S11 (through S19's
+build), the revision's slice and front end to S19's build (S16, S17, S21)
+and its top to R32 (S22). ``lock`` passed at every level and every
+``record`` check compared 18 of 18 figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fte_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front_final (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail fte_front: build/signoff/fte_front_final/report.json says FAIL
+   SIGNOFF FAIL fte_final (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+Under the release bars an open item fails, so each front end fails on its
+``tool:`` mutant row (25 of 30 against 26) and each top on ``levels``,
+which reads the front end's verdict; every other check of every level
+passed, the revision's top ``electrical`` among them. The own checks of
+both revisions passed (flat timing 12 of 12, port skew 20 of 20, SLVT,
+IR total 10 of 10), but for the revision's slice utilization, open on its
+listed row (78.0% placed), and each spoiled input failed as it must. The
+target therefore ended with ``sign-off failed: fte_front fte`` for the base
+and ``fte_front_final fte_final`` for the revision. No release was made.

@@ -53,7 +53,7 @@ S22.
 | Own checks on R32 | flat timing passes (+17.9 / +8.7 ps), port skew 20 of 20 (u_front 25.9 ps at SS, 30.2 at FF), SLVT 25.6 / 8.3 / 9.6%, IR total at most 1.60% (S22) |
 | Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S22) |
 | Hand-off views | `make handoff [REVISION=final]`, built for both revisions; `doc/integration.rst` |
-| `make signoff` of both revisions from a clean checkout with `--release` | S19; see the status table under Checks and `runs/signoff.rst` section 8 |
+| `make signoff` of both revisions from a clean checkout with `--release` | S23: slice PASS, front end and top FAIL on the mutant row and `levels`; see the status table under Checks and `runs/signoff.rst` section 9 |
 
 ## Targets and results of the base
 
@@ -109,7 +109,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
 | `make signoff` from a clean checkout (commit e389fcc, 52 min) | the same three verdicts, every `record` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit |
-| `make signoff` of both revisions with `--release` (S19, clone of commit 980617e) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict); layouts bit-equal to S8, S9 and S11, every `record` check passing, own checks passing. Revision: slice SIGNOFF PASS, front end FAIL on its mutant row; the revision's levels first did not run (a fault of the target, fixed in 9404b91), and its top was run without the release bars (S20); `runs/signoff.rst` section 8, `runs/final_revision.rst` section 4.7 |
+| `make signoff` of both revisions with `--release` (S23, clone of commit 70da121, 147 min) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), `lock` and every `record` check passing, own checks passing but for the revision's listed slice utilization; `runs/signoff.rst` section 9 (S19 before it, section 8) |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
