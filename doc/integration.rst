@@ -378,7 +378,10 @@ Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOF
                                             mutants, top SIGNOFF OPEN on the front end's
                                             verdict alone (runs S16, S17, S21 and S22, runs
                                             R30 and R32)
-Revision's slice utilization                78.0% placed against the plan's 65%
+Revision's slice utilization                78.0% placed against the plan's 65%; three
+                                            attempts missed, the best 67.1% with 1 um macro
+                                            halos, not closed (``runs/final_revision.rst``,
+                                            section 5)
 Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
                                             README and ``runs/signoff.rst``
 ==========================================  ==================================================

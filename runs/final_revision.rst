@@ -318,3 +318,99 @@ same clone) passed: flat timing setup +17.9 ps at SS and hold +8.7 ps at
 FF in ``func`` (12 of 12), port skew 20 of 20 (u_front 25.9 ps at SS and
 30.2 ps at FF), SLVT 25.6%, 8.3% and 9.6%, utilization with the slice's
 listed miss (78.0% placed), and the IR total at most 1.60% (10 of 10).
+
+5 Slice utilization: three attempts
+===================================
+
+The revision's slice places at 78.0% by the project's utilization check
+(78.5% in the flow's report) against the requirements' "near 65%", which
+the check reads as 65% with 2 points above and 10 below allowed. The base's
+slice places at 59.7% in the same outline. Three attempts at the added area
+were built from commit fd629ac with the changes kept in ``runs/trials/``,
+each through placement, and the third also through routing. None of them is
+taken into the revision, whose layout stays that of R30.
+
+======  ====================================  ==============  ===========  ==================  =====================================
+Run     Change                                Cells / rows    Utilization  Placement, setup    Outcome
+                                              (um2)           (check)      SS / hold FF (ps)
+======  ====================================  ==============  ===========  ==================  =====================================
+R30     the revision as signed off            4,057 / 5,201   78.0%        +36.3 / +1.9        listed miss
+P3      stale check by the last epoch         3,711 / 5,201   71.4%        +28.3 / +0.7        mutants 23 of 30 against 26
+        operation (``p3_rtl.diff``)
+P4      epoch rows in latches                 3,958 / 5,201   76.1%        -0.0 / +1.9         1,024 latches outside the scan
+        (``p4_rtl.diff``, ``p4_flow.diff``)                                                    chains
+P5      macro halos of 1 um in place of 2     4,049 / 6,031   67.1%        +30.9 / +1.9        routed (R33) at -8.7 / -4.2 ps,
+        (``p5_flow.diff``)                                                                     not closed
+======  ====================================  ==============  ===========  ==================  =====================================
+
+5.1 P3: the stale check by the last epoch operation
+---------------------------------------------------
+
+The front end sends an epoch operation only after every slice has
+acknowledged the one before, and a slice acknowledges only after a pass
+that emptied every stale way (specification, section 11.2). Only ways of
+the last operation's owner can therefore be stale, so P3 compares each
+way's owner and epoch with that operation's owner and epoch, held in a
+12-bit register, in place of the four 256-to-1 selections of the table. The
+table stays in flops and the insert still takes its epoch from it. An
+assertion checks that an epoch operation never comes while a pass runs or
+its acknowledgement is owed. The protocol model, with the same rule and an
+invariant that it marks the same ways stale as the epochs do, passed
+(24,434,319 states in 284 s, ``p3_model.diff``).
+
+Synthesis gave 17,055 cells against 19,209, and the slice placed at 71.4%.
+With ``--only lock,design,bench,mutants,coverage`` the bench (15 of 15) and
+coverage passed, but the mutants fell to 23 of 30 against 26 (control
+logic 15 of 20 against 14). The draw is the revision's: mutants 1, 7, 11,
+12, 14, 94, 100 and 104 change one row gate of the table, and ``+test=epoch``
+catches each of them in the revision as built, where every lookup reads the
+row of each way's owner. In P3 a lookup no longer reads the table,
+and a wrong row shows only when a later epoch operation of the same owner
+writes the very value that the row holds, which no run of the twelve can
+reach for 256 owners. P3 therefore fails the requirements' mutant bar, and
+it leaves the table with a fault that the design's function no longer
+shows.
+
+5.2 P4: the epoch rows in latches
+---------------------------------
+
+A latch row behind each row gate in place of the scan flops (DHLx1,
+0.2187 um2, against SDFHx1, 0.3645 um2) took the slice to 76.1%. The
+project's floorplan check then fails ``scan/flops``: the 1,024 latches are
+on no scan chain, against the requirements' full scan, and the latch cells
+are barred from the flow for that reason. Setup at placement fell to
+-0.0 ps.
+
+5.3 P5: macro halos of 1 um
+---------------------------
+
+The halos of 2 um on the way macros, in the placement, the rows and the
+power grid, are the plan's (specification, section 7.6). At 1 um the rows
+grow by 830 um2, mostly in the four channels between the macros of a way,
+and the same cells place at 67.1%, 0.1 point above the check's band. Global
+routing used 35.0% of the resources against 36.5% for R30, with 327 edges
+over the router's adjusted capacity against 505. Routing (R33) ended with
+no router fault and 72.5% routed, but the clock tree came out with eight
+buffer levels instead of five (latency 263 to 273 ps at SS against 196 to
+216 ps; 1,691 registers in the channels against 1,215), and after the
+slack ECO setup was -8.7 ps at SS (``rq_data[134]``, with two hold buffers
+on its port net) and hold -4.2 ps at FF (``rq_data[0]``, ``[1]``, ``[2]``, ``[6]`` and
+``[7]``, -16.7 ps in all, with 26 to 34 ps of setup to spare, which the hold
+repair did not reach).
+The top would take a slice clock 65 ps later. P5 was not closed.
+
+5.4 Cause and best figure
+-------------------------
+
+The requirements hold the epochs in flops in each slice, with full scan:
+1,024 SDFHx1 flops (373 um2) and their 256 row gates (67 um2). The plan
+puts a 256-to-1 selection for each of the four ways on the hit path
+(312 um2), which is also what lets a lookup show a fault in the table (P3),
+and the insert's selection adds 77 um2. These 829 um2 are 15.9 points of
+the slice's 5,201 um2 of rows; the requirements' estimate of about 8% logic
+is some 250 um2, or 5 points, which takes 59.7% to the 65% of the plan. The
+base's cells with the table, its gates and the five selections alone would
+place at about 76%. The best figure of the three attempts is P5's 67.1%,
+which keeps every cell and widens the rows, and which is open at its clock
+tree and port timing; the revision as signed off stays at 78.0% placed and
+82.5% routed.

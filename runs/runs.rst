@@ -62,6 +62,10 @@ R30   549e1f1    fte_front   routed     +0.8       0          +4.9      0      8
 R30   549e1f1    fte         routed     +27.9      0          +4.3      0      1,152        ``final_revision.rst`` 4.4
 R31   9404b91    fte         routed     +45.3      0          +8.8      0      1,136        ``final_revision.rst`` 4.7
 R32   675aa38    fte         routed     +45.3      0          +8.7      0      1,139        ``final_revision.rst`` 4.8
+P3    fd629ac    fte_slice   placement  +28.3      0          +0.7      n/m    3,711.1      ``final_revision.rst`` 5.1
+P4    fd629ac    fte_slice   placement  -0.0       0          +1.9      n/m    3,958.4      ``final_revision.rst`` 5.2
+P5    fd629ac    fte_slice   placement  +30.9      0          +1.9      n/m    4,049.3      ``final_revision.rst`` 5.3
+R33   fd629ac    fte_slice   routed     -8.7       -8.7       -4.2      0      4,349.5      ``final_revision.rst`` 5.3
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

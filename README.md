@@ -47,7 +47,7 @@ S22.
 | Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
 | Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (a `tool:` row); lines 100%, branches 100% with one excluded unreachable guard |
-| Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65% (`runs/final_revision.rst`, a listed miss) |
+| Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65%, a listed miss after three attempts at placement (runs P3 to P5, R33, from commit fd629ac, changes in `runs/trials/`): the stale check by the last epoch operation 71.4% (mutants 23 of 30), the epoch rows in latches 76.1% (off the scan chains), macro halos of 1 um 67.1%, the best figure, not closed (R33: setup -8.7 ps, hold -4.2 ps, with a clock tree three levels deeper); the table's flops, row gates and five selections take 15.9 points of the rows (`runs/final_revision.rst`, section 5) |
 | Routed layouts (R30, R32) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +45.3 / +8.7 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
 | Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps), and again in S19 with `--release`; S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7), SIGNOFF FAIL on the same row with `--release` (S19); top of R31 (S20) failed `electrical` on five scan-mode pins up to 336 ps against 320 ps at SS, which the slack ECO now repairs on the scan controls' trees alone; top of R32 (S22, `--record`): SIGNOFF OPEN on `levels` alone (the front end's verdict, S21), setup +51.3 ps, hold +6.6 ps, drop 1.25% VDD |
 | Own checks on R32 | flat timing passes (+17.9 / +8.7 ps), port skew 20 of 20 (u_front 25.9 ps at SS, 30.2 at FF), SLVT 25.6 / 8.3 / 9.6%, IR total at most 1.60% (S22) |
