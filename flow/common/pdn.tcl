@@ -25,12 +25,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ---------------------------------------------------------------- macros
+# A macro's grid keeps off the rows beside it, so its halo is the rows' halo.
+set macro_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+
 # A narrow macro meets only one or two of the core's M5 straps, and the vias
 # of so few straps dropped 1.6% of the supply at the front end's 8.4 um wide
 # register files. The macros named in DENSE_GRID_MACROS get M5 straps of
 # their own at a fifth of the core's pitch, tied to the M6 straps above.
 if {[info exists ::env(DENSE_GRID_MACROS)] && [llength $::env(DENSE_GRID_MACROS)]} {
-  define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $::env(DENSE_GRID_MACROS) -halo 2.0
+  define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $::env(DENSE_GRID_MACROS) -halo $macro_halo
   add_pdn_stripe -grid dense_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid dense_macros -layers {M4 M5}
   add_pdn_connect -grid dense_macros -layers {M5 M6}
@@ -38,5 +41,5 @@ if {[info exists ::env(DENSE_GRID_MACROS)] && [llength $::env(DENSE_GRID_MACROS)
 
 # A macro's supply pins are M4 bars across its width. The M5 straps that pass
 # over the macro meet every bar with a via.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 2.0
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -31,9 +31,17 @@ export CORE_AREA = 1.08 1.08 165.24 111.24
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.65
 
-# The owner revocation revision's epoch table fills the same rows to 79%
+# The owner revocation revision's epoch table filled the same rows to 79%
+# with the plan's macro halos of 2 um, and its first layout took a density
+# of 0.84. Its slice now takes halos of 1 um, which add 830 um2 of rows,
+# mostly in the channels between the two macros of a way beside the read
+# registers, and places at 67.1% (runs/final_revision.rst, section 5). The
+# grid over the macros keeps the same halo (flow/common/pdn.tcl).
 ifeq ($(REVISION),final)
-export PLACE_DENSITY = 0.84
+export PLACE_DENSITY     = 0.84
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
 endif
 
 # ---------------------------------------------------------------- clock tree
@@ -45,10 +53,23 @@ endif
 export MACRO_CLOCK_LEAD_LEVELS = 1
 export SCAN_ORDER_BY_ARRIVAL   = 1
 
-# ---------------------------------------------------------------- slack ECO
-# Owner revocation revision only (flow/common/slack_eco.tcl).
+# In the revision's wider channels the tree builder aimed its leaves at
+# 37.5 ps and built eight levels, 263 to 273 ps deep against 196 to 216 ps,
+# and the 5% derates on the deeper tree cost the port registers their setup
+# and hold (run R33). Leaves aimed at 45 ps, the slew that the revision's
+# first tree reached, give six levels.
 ifeq ($(REVISION),final)
-export SLACK_ECO_SETUP_MARGIN_PS = 2
+export CTS_ARGS += -max_slew 45
+endif
+
+# ---------------------------------------------------------------- slack ECO
+# Owner revocation revision only (flow/common/slack_eco.tcl). Hold repair at
+# global routing keeps 10 ps of hold, and on the extracted routes the
+# request inputs then carried two hold buffers with about 20 ps of hold
+# and no setup to spare. Every path within 15 ps of setup gives up the hold
+# buffers that its hold can spare.
+ifeq ($(REVISION),final)
+export SLACK_ECO_SETUP_MARGIN_PS = 15
 export SLACK_ECO_HOLD_MARGIN_PS  = 4
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
 endif

@@ -38,8 +38,8 @@ class CheckError(Exception):
 
 
 # ---------------------------------------------------------------- settings
-def settings_of(level, names):
-    """Values of make variables after the level's config.mk, as the flow reads them."""
+def settings_of(level, names, revision="base"):
+    """Values of make variables after the level's config.mk, as the flow reads them for the revision."""
     config = PROJECT / "flow" / level / "config.mk"
     if not config.is_file():
         raise CheckError(f"no settings {config}")
@@ -48,7 +48,8 @@ def settings_of(level, names):
         handle.write(f"include {config}\n.PHONY: show-settings\nshow-settings:\n{printer}")
         makefile = handle.name
     try:
-        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", makefile, "show-settings"],
+        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", makefile, "show-settings",
+                                 f"REVISION={revision}"],
                                 cwd=PROJECT, capture_output=True, text=True, check=False)
     finally:
         os.unlink(makefile)
@@ -924,7 +925,7 @@ def main():
     try:
         names = ["MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "CORE_AREA", "MACRO_NAMES", "PARTITION_NAMES",
                  "SCAN_CHAINS", "FTE_CHANNEL_UM"]
-        settings = settings_of(arguments.level, names)
+        settings = settings_of(arguments.level, names, arguments.revision)
         limits = tomllib.loads((PROJECT / "signoff" / f"{name}.limits.toml").read_text())["routing"]
         lef = read_lefs(arguments.level, settings)
         with tempfile.TemporaryDirectory() as work:

@@ -54,7 +54,7 @@ def main():
     try:
         names = ["MAX_ROUTING_LAYER", "MACRO_PLACE_HALO", "CORE_AREA", "MACRO_NAMES", "PARTITION_NAMES",
                  "SCAN_CHAINS", "FTE_CHANNEL_UM"]
-        settings = check_floorplan.settings_of(arguments.level, names)
+        settings = check_floorplan.settings_of(arguments.level, names, arguments.revision)
         limits = tomllib.loads((check_floorplan.PROJECT / "signoff" / f"{name}.limits.toml").read_text())
         lef = check_floorplan.read_lefs(arguments.level, settings)
         placed = read_design(arguments.level, arguments.placed_def, settings, limits, lef)
