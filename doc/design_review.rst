@@ -411,7 +411,7 @@ Every testbench run named in the table passes on the RTL of the second
 freeze (commit 2c979a0) at every level, through the sign-off command's bench check,
 and the runs together reach 100% of the lines and branches. The exception is
 ``+test=epoch``, which runs only on the owner revocation revision's sources:
-it passed at every level of that revision in the sign-off runs S16 to S22
-(``runs/final_revision.rst``, section 4). The routed
+it passed at every level of that revision in the sign-off runs S16 to S26
+(``runs/final_revision.rst``, sections 4 to 6). The routed
 results of each level and the sign-off runs are recorded in the run records
 under ``runs/``.

@@ -104,11 +104,11 @@ block's port registers. For ``core_clk`` that mean is 388.3 ps at SS,
 293.6 ps at TT and 239.0 ps at FF from the clock pin, over the top's 241
 port registers, as written beside the top's timing views by ``make
 handoff`` (``build/fte/views/fte_slow.latency``, ``fte_typ.latency`` and
-``fte_fast.latency``). In the owner revocation revision the mean is 347.7
-ps at SS, 261.0 ps at TT and 211.1 ps at FF over the same 241 registers,
+``fte_fast.latency``). In the owner revocation revision the mean is 374.2
+ps at SS, 283.7 ps at TT and 232.2 ps at FF over the same 241 registers,
 taken from the loads of the clock pin with the edge that the constraints'
-driving cell gives them (``build/final/fte/views``, run R31; R32 changed
-only the scan controls' trees). For
+driving cell gives them (``build/final/fte/views``, run R36, whose slices'
+clock trees are 218 to 229 ps deep against 196 to 216 ps in R30). For
 ``mgmt_clk`` the mean is stated only by the
 reference pin of the hand-off constraints (section 5). The chip's clock to
 the block's neighbours must be balanced to the clock pin plus the mean
@@ -356,7 +356,8 @@ Outcome of an epoch command       none                       recorded within 6,4
 
 Every other port and register behaves alike in both revisions. The
 revision adds a third to the slices' logic (section 11.4 of the
-specification), so its timing models,
+specification), and its slices keep their macros 1 um from the rows, not
+2 um, so its timing models,
 netlists, parasitics and scan chain lengths are its own. They are built
 with ``make REVISION=final handoff`` and must not be mixed with the base's.
 
@@ -376,12 +377,12 @@ Front-end mutant score, both revisions      25 of 30 against 26, a ``tool:`` row
                                             either revision cannot reach SIGNOFF PASS
 Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOFF OPEN on its
                                             mutants, top SIGNOFF OPEN on the front end's
-                                            verdict alone (runs S16, S17, S21 and S22, runs
-                                            R30 and R32)
-Revision's slice utilization                78.0% placed against the plan's 65%; three
-                                            attempts missed, the best 67.1% with 1 um macro
-                                            halos, not closed (``runs/final_revision.rst``,
-                                            section 5)
+                                            verdict alone (runs S24, S25 and S26 on runs
+                                            R36 and R30)
+Revision's slice utilization                67.1% placed against the plan's 65%, after
+                                            three attempts, of which the best (1 um macro
+                                            halos, run R36) is taken
+                                            (``runs/final_revision.rst``, section 5)
 Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
                                             README and ``runs/signoff.rst``
 ==========================================  ==================================================

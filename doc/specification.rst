@@ -1172,17 +1172,21 @@ the slice's synthesized logic grew by 33.5% (2,497 to 3,335 um2, 14,373 to
 390 um2. The slice therefore places at 78.5% and routes at 82.5% in the
 base's outline, with no router fault and positive slack (run R26).
 
-Three attempts at that area were placed and none was taken (runs P3 to
-P5, ``runs/final_revision.rst`` section 5). A stale check by the owner and
+Three attempts at that area were placed (runs P3 to P5,
+``runs/final_revision.rst`` section 5). A stale check by the owner and
 epoch of the last epoch operation alone, which section 11.2 makes exact,
 placed at 71.4%, but a lookup then no longer reads the table, and the
 bench no longer catches faults in its rows (mutants 23 of 30). Latch rows
-placed at 76.1% outside the scan chains, against full scan. Macro halos of
-1 um in place of the 2 um of section 7.6 placed at 67.1%, and routed with a
-clock tree three levels deeper and port-register timing that was not
-closed. The table in flops with its row gates and the five selections take
-15.9 points of the slice's rows, against the estimate of about 8% logic
-above.
+placed at 76.1% outside the scan chains, against full scan. Neither is
+taken. The third is: the revision's slice keeps its macros 1 um from its
+rows and from the power grid's cells, in place of the 2 um of section 7.6,
+which adds 830 um2 of rows, mostly in the channels between the two macros
+of a way, where the read and corrected registers stand. The same cells
+then place at 67.1% and route at 71.9% (run R36), with the clock tree's
+leaves aimed at 45 ps so that it keeps six levels. The table in flops with
+its row gates and the five selections take 829 um2, 13.7 points of these
+rows, against the estimate of about 8% logic above, so the slice stays
+2.1 points over the plan's 65%.
 
 The revision's RTL is frozen at commit fd4eacf, the commit that adds
 ``eco/final.patch``; later changes of the patch touch only the bench and

@@ -322,25 +322,27 @@ listed miss (78.0% placed), and the IR total at most 1.60% (10 of 10).
 5 Slice utilization: three attempts
 ===================================
 
-The revision's slice places at 78.0% by the project's utilization check
-(78.5% in the flow's report) against the requirements' "near 65%", which
-the check reads as 65% with 2 points above and 10 below allowed. The base's
-slice places at 59.7% in the same outline. Three attempts at the added area
+The revision's first slice (R30) placed at 78.0% by the project's
+utilization check (78.5% in the flow's report) against the requirements'
+"near 65%", which the check reads as 65% with 2 points above and 10 below
+allowed. The base's slice places at 59.7% in the same outline. Three attempts at the added area
 were built from commit fd629ac with the changes kept in ``runs/trials/``,
-each through placement, and the third also through routing. None of them is
-taken into the revision, whose layout stays that of R30.
+each through placement, and the third also through routing. The third,
+macro halos of 1 um, was then closed in run R36 (section 5.5), and the
+revision's slice is built with it from commit e81a4fe; the first two are
+not taken.
 
 ======  ====================================  ==============  ===========  ==================  =====================================
 Run     Change                                Cells / rows    Utilization  Placement, setup    Outcome
                                               (um2)           (check)      SS / hold FF (ps)
 ======  ====================================  ==============  ===========  ==================  =====================================
-R30     the revision as signed off            4,057 / 5,201   78.0%        +36.3 / +1.9        listed miss
+R30     the revision's first slice            4,057 / 5,201   78.0%        +36.3 / +1.9        signed off in S16
 P3      stale check by the last epoch         3,711 / 5,201   71.4%        +28.3 / +0.7        mutants 23 of 30 against 26
         operation (``p3_rtl.diff``)
 P4      epoch rows in latches                 3,958 / 5,201   76.1%        -0.0 / +1.9         1,024 latches outside the scan
         (``p4_rtl.diff``, ``p4_flow.diff``)                                                    chains
-P5      macro halos of 1 um in place of 2     4,049 / 6,031   67.1%        +30.9 / +1.9        routed (R33) at -8.7 / -4.2 ps,
-        (``p5_flow.diff``)                                                                     not closed
+P5      macro halos of 1 um in place of 2     4,049 / 6,031   67.1%        +30.9 / +1.9        routed (R33) at -8.7 / -4.2 ps;
+        (``p5_flow.diff``)                                                                     closed in R36
 ======  ====================================  ==============  ===========  ==================  =====================================
 
 5.1 P3: the stale check by the last epoch operation
@@ -397,7 +399,8 @@ slack ECO setup was -8.7 ps at SS (``rq_data[134]``, with two hold buffers
 on its port net) and hold -4.2 ps at FF (``rq_data[0]``, ``[1]``, ``[2]``, ``[6]`` and
 ``[7]``, -16.7 ps in all, with 26 to 34 ps of setup to spare, which the hold
 repair did not reach).
-The top would take a slice clock 65 ps later. P5 was not closed.
+The top would take a slice clock 65 ps later. R36 closes P5 (section
+5.5).
 
 5.4 Cause and best figure
 -------------------------
@@ -411,6 +414,115 @@ the slice's 5,201 um2 of rows; the requirements' estimate of about 8% logic
 is some 250 um2, or 5 points, which takes 59.7% to the 65% of the plan. The
 base's cells with the table, its gates and the five selections alone would
 place at about 76%. The best figure of the three attempts is P5's 67.1%,
-which keeps every cell and widens the rows, and which is open at its clock
-tree and port timing; the revision as signed off stays at 78.0% placed and
-82.5% routed.
+which keeps every cell and widens the rows, and which the revision's slice
+now takes (R36). It is 2.1 points over the plan's 65%, 0.1 point outside
+the check's band, so the miss stays listed with this cause.
+
+5.5 Run R36: the slice on 1 um halos
+------------------------------------
+
+Two settings of the revision's slice close P5 (``flow/fte_slice/config.mk``),
+each from a cause read in R33 and in the runs R34 and R35 (commit c3626b7
+with ``p5_flow.diff`` and the settings named below) and R37 (commit e81a4fe
+with the hold margin named below):
+
+* The tree builder aims its leaves at a slew that leaves room in the rows
+  (37.5 ps), and in the wider channels it took eight levels. With the
+  leaves aimed at 45 ps, the slew at the registers of R30's tree (44.9 ps),
+  the tree has six levels and 218 to 229 ps of latency (skew 11.0 ps).
+  After the slack ECO of R34, setup was -0.4 ps on request inputs
+  (``rq_data[31]``, ``rq_data[56]``) that carried two hold buffers each
+  with about 21 ps of hold.
+* Hold repair at global routing keeps 10 ps of hold, and the slack ECO
+  takes a hold buffer out only on paths within its setup margin of 2 ps.
+  A margin of 6 ps (R35) moved the miss to ``rq_data[84]`` (-0.5 ps). A margin of
+  15 ps, which covers the 10 ps kept at global routing and the few
+  picoseconds that the rerouted nets move, took 61 hold buffers out of
+  112 paths, and the slice routes at +2.4 ps setup (``rq_data[158]``) and
+  +2.4 ps hold (``rq_data[2]``) in the flow, with no router fault.
+
+A hold margin of 8 ps in the same ECO was also tried (R37): the trim then kept
+its buffers (1 of 112 taken out) and setup fell to -4.6 ps, so the margin
+stays at 4 ps. The two inputs nearest hold, ``rq_valid`` and ``rq_data[2]``,
+read some 3 ps more hold on the repair's estimated wires than on the
+extracted ones, so the repair does not reach them.
+
+The front end and the base's slice rebuild unchanged: with the macro grids
+now taking the rows' halo (``flow/common/pdn.tcl``), the base's placed
+slice and the revision's routed front end are byte-equal to their earlier
+layouts.
+
+==========================  ==========================  ==========================
+Figure                      R30                         R36
+==========================  ==========================  ==========================
+Utilization, check          78.0% placed                67.1% placed, 71.9% routed
+Rows (um2)                  5,201                       6,031
+Global routing, over        505 edges                   367 edges
+adjusted capacity
+Clock tree                  5 levels, 196 to 216 ps     6 levels, 218 to 229 ps
+Flow, setup SS / hold FF    +6.2 / +5.3 ps              +2.4 / +2.4 ps
+Sign-off, setup / hold      +9.1 / +5.2 ps (S16)        +4.6 / +1.0 ps (S24)
+SLVT share                  25.6%                       23.6%
+==========================  ==========================  ==========================
+
+S24 (``signoff run signoff/fte_slice_final.toml --record``) gave SIGNOFF
+PASS with every check passing, mutants 28 of 30 and 18 of 20 with the
+survivors of S16. The sign-off's worst hold, +1.0 ps at FF, is the input
+``rq_valid`` at its port budget (no minimum input delay); in the flat
+timing of R36's top no path into a slice has less than 59.9 ps of hold at
+FF (``up_valid[1]`` into u_slice1), and ``rq_valid`` into u_slice3 has
+60.2 ps.
+
+6 Run R36 at every level, and runs S24 to S26
+=============================================
+
+R36 is ``make REVISION=final route`` on commit e81a4fe in the working
+build, at six flow threads, in 5 minutes 13 seconds. The front end's DEF and
+netlist came out byte-equal to R30's. The top was built anew over the
+slice of section 5.5: setup +18.2 ps at SS and hold +7.8 ps at FF in the
+flow, with no router fault. Its port registers' mean clock arrival is now
+374.2 ps at SS, 283.7 ps at TT and 232.2 ps at FF (``make REVISION=final
+handoff``), against 347.7, 261.0 and 211.1 ps for R31, since the slices'
+trees are 15 to 20 ps deeper.
+
+The three levels were then signed off one after another in the same
+build:
+
+.. code-block:: text
+
+   S24  SIGNOFF PASS fte_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   S25  SIGNOFF OPEN fte_front_final (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   S26  OPEN  levels       1 of 2 items passed, 0 s
+              fail fte_front: build/signoff/fte_front_final/report.json says OPEN [open: listed at the block's level]
+   S26  SIGNOFF OPEN fte_final (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+S24 and S26 ran with ``--record`` and wrote their figures to
+``runs/signoff.csv``; S25 ran without it, because the front end's layout
+is R30's, and its ``record`` check compared 18 of 18 figures with S17's.
+S25 was needed all the same, since the rebuild wrote the front end's GDS
+again and the top's ``levels`` check reads the partition's run on the GDS
+that it merges.
+
+==========================  ================  ================  ================
+Figure                      Slice (S24)       Front end (S25)   Top (S26)
+==========================  ================  ================  ================
+Setup at SS (ps)            +4.6              +1.0              +10.5
+Hold at FF (ps)             +1.0              +5.6              +7.7
+Static IR drop, VDD         0.45%             0.50%             1.25%
+Mutants (all, control)      28/30, 18/20      25/30, 18/20      27/30, 20/20
+Power (mW)                  71.7              57.4              348.6
+Time                        13.5 min          15.5 min          36.3 min
+==========================  ================  ================  ================
+
+The top's worst setup path is the input ``mb_data[37]`` at its port budget
+and its worst hold the management reset synchronizer, as before. The
+top's port-register skew is at most 6.5 ps (FF) over its 239 ``core_clk``
+port registers.
+
+The project's own checks on R36 (``make REVISION=final flat-timing
+port-skew slvt-share utilization ir-drop``) passed: flat timing 12 of 12,
+setup +15.0 ps at SS (``u_slice0``, corrected owner to action) and hold
++7.8 ps at FF in ``func``; port skew 20 of 20, u_front 27.3 ps at SS and
+27.1 ps at FF, the slices at most 26.8 ps; SLVT 23.6%, 8.3% and 12.7%;
+utilization with the slice's listed row (67.1% placed, 71.9% routed); the
+IR total at most 1.66% (VDD at the slices: top 1.22% and slice 0.45%).

@@ -66,6 +66,11 @@ P3    fd629ac    fte_slice   placement  +28.3      0          +0.7      n/m    3
 P4    fd629ac    fte_slice   placement  -0.0       0          +1.9      n/m    3,958.4      ``final_revision.rst`` 5.2
 P5    fd629ac    fte_slice   placement  +30.9      0          +1.9      n/m    4,049.3      ``final_revision.rst`` 5.3
 R33   fd629ac    fte_slice   routed     -8.7       -8.7       -4.2      0      4,349.5      ``final_revision.rst`` 5.3
+R34   c3626b7    fte_slice   routed     -0.4       -0.7       +4.8      0      4,248.2      ``final_revision.rst`` 5.5
+R35   c3626b7    fte_slice   routed     -0.5       -0.5       +5.3      0      n/m          ``final_revision.rst`` 5.5
+R36   e81a4fe    fte_slice   routed     +2.4       0          +2.4      0      4,246.7      ``final_revision.rst`` 5.5
+R36   e81a4fe    fte         routed     +18.2      0          +7.8      0      1,160.4      ``final_revision.rst`` 6
+R37   e81a4fe    fte_slice   routed     -4.6       -11.4      +2.9      0      4,254.4      ``final_revision.rst`` 5.5
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
 
 Global-route overflow was looked at once on a trial global route of each

@@ -18,19 +18,19 @@ fte,wire_length_um,385927
 fte_final,bench_cycles,14850
 fte_final,bench_latency_cycles,17
 fte_final,bench_lookups_per_cycle,2
-fte_final,cell_area_um2,1138.48
+fte_final,cell_area_um2,1160.44
 fte_final,core_area_um2,185707
 fte_final,die_area_um2,186651
-fte_final,excepted_endpoints,1292
+fte_final,excepted_endpoints,1260
 fte_final,exceptions,20
-fte_final,hold_slack_ns,0.006601
+fte_final,hold_slack_ns,0.00773
 fte_final,max_delays_ns,0.671
 fte_final,period_ns,0.671
-fte_final,power_mw,350.251
-fte_final,setup_slack_ns,0.05131
-fte_final,synth_cells,3359
+fte_final,power_mw,348.623
+fte_final,setup_slack_ns,0.010478
+fte_final,synth_cells,3343
 fte_final,timed_endpoints,8416
-fte_final,wire_length_um,384196
+fte_final,wire_length_um,380974
 fte_front,bench_cycles,14850
 fte_front,bench_latency_cycles,17
 fte_front,bench_lookups_per_cycle,2
@@ -82,16 +82,16 @@ fte_slice,wire_length_um,220993
 fte_slice_final,bench_cycles,14850
 fte_slice_final,bench_latency_cycles,17
 fte_slice_final,bench_lookups_per_cycle,2
-fte_slice_final,cell_area_um2,4269.68
+fte_slice_final,cell_area_um2,4246.7
 fte_slice_final,core_area_um2,18083.9
 fte_slice_final,die_area_um2,18681.1
 fte_slice_final,excepted_endpoints,8
 fte_slice_final,exceptions,8
-fte_slice_final,hold_slack_ns,0.005171
+fte_slice_final,hold_slack_ns,0.001034
 fte_slice_final,max_delays_ns,0.671
 fte_slice_final,period_ns,0.671
-fte_slice_final,power_mw,72.176
-fte_slice_final,setup_slack_ns,0.009052
+fte_slice_final,power_mw,71.7085
+fte_slice_final,setup_slack_ns,0.004637
 fte_slice_final,synth_cells,19201
 fte_slice_final,timed_endpoints,26878
-fte_slice_final,wire_length_um,285851
+fte_slice_final,wire_length_um,270324

@@ -315,3 +315,25 @@ IR total 10 of 10), but for the revision's slice utilization, open on its
 listed row (78.0% placed), and each spoiled input failed as it must. The
 target therefore ended with ``sign-off failed: fte_front fte`` for the base
 and ``fte_front_final fte_final`` for the revision. No release was made.
+
+10 Runs S24 to S26, the revision on the slice of run R36
+========================================================
+
+The revision's slice was laid out again on 1 um macro halos (run R36,
+commit e81a4fe; ``final_revision.rst``, section 5.5), and its top over it.
+S24 (slice, ``--record``), S25 (front end, whose layout is R30's) and S26
+(top, ``--record``) ran one after another on that working build:
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fte_front_final (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fte_final (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The slice signs off at +4.6 ps setup and +1.0 ps hold (the input
+``rq_valid`` at its budget), the top at +10.5 ps and +7.7 ps with 1.25% of
+drop on VDD. The top stays open only through ``levels``, on the front
+end's ``tool:`` mutant row. The figures of S24 and S26 replace those of
+S16 and S22 in ``runs/signoff.csv``. S23's clean build with the release
+bars (section 9) judged the revision's earlier slice and top, and was not
+run again on R36.

@@ -19,13 +19,15 @@ in 12 um; it is frozen again at commit 2c979a0. The owner revocation
 revision (specification, section 11) is the base's sources with
 `eco/final.patch` applied, built with `make REVISION=final` into
 `build/final`; its RTL is frozen at commit fd4eacf. Both revisions route at
-every level with no router fault, in the same outlines and pin positions.
+every level with no router fault, in the same outlines and pin positions;
+the revision's slice keeps its macros 1 um from its rows instead of 2 um,
+and places at 67.1% against the plan's 65% (run R36).
 
 Neither revision is signed off, and no release was made. In both
 revisions the slice gives SIGNOFF PASS, and the front end stays open on its
 mutant score alone (25 of 30 against 26), which keeps the top at SIGNOFF
 OPEN through its `levels` check; every other check of both tops passes
-(runs S11 and S22). The mutant rows in `signoff/pending` are `tool:` rows:
+(runs S11 and S26). The mutant rows in `signoff/pending` are `tool:` rows:
 the command's help says that `patience` multiplies every tool's time-out,
 but its mutant proofs keep their 20 s and 17 s CPU limits, and survivor 8's
 own set-aside analysis, run outside the command, decides it in 37.8 s
@@ -36,10 +38,12 @@ stays the command's. The owner revocation revision's runs are in
 
 ## Owner revocation revision
 
-The layout figures are from runs R30 (commit 549e1f1; slice and front end)
-and R32 (the top, commit 675aa38, built in the clean clone of S19 beside
-its slice and front end), and from the sign-off runs S16, S17, S19, S21 and
-S22.
+The layout figures are from run R36 (commit e81a4fe: the slice on 1 um
+macro halos, and the top over it) and run R30 (commit 549e1f1, the front
+end, which R36 rebuilds byte for byte), and from the sign-off runs S24
+(slice), S25 (front end) and S26 (top), all on the layouts of the working
+build of commit e81a4fe. Runs S16 to S23 judged the revision's first slice
+(R30) and its top (R31, R32).
 
 | Item | State |
 |---|---|
@@ -47,13 +51,13 @@ S22.
 | Protocol model with scrubber and 1-bit epoch | passes in 190 s; one finding, answered by holding host lookups during a change (`doc/protocol_models.rst` section 8) |
 | RTL | epoch table in flops, stale check in the compare stage, scrubber with its slot rule, epoch command in the front end; latency 17 cycles |
 | Bench `+test=epoch` | passes at every level; mutants slice 28 of 30, top 27 of 30, front end 25 of 30 against 26 (a `tool:` row); lines 100%, branches 100% with one excluded unreachable guard |
-| Slice utilization | 78.0% placed (utilization check), 82.5% routed, against the plan's 65%, a listed miss after three attempts at placement (runs P3 to P5, R33, from commit fd629ac, changes in `runs/trials/`): the stale check by the last epoch operation 71.4% (mutants 23 of 30), the epoch rows in latches 76.1% (off the scan chains), macro halos of 1 um 67.1%, the best figure, not closed (R33: setup -8.7 ps, hold -4.2 ps, with a clock tree three levels deeper); the table's flops, row gates and five selections take 15.9 points of the rows (`runs/final_revision.rst`, section 5) |
-| Routed layouts (R30, R32) | slice +6.2 / +5.3 ps, front end +0.8 / +4.9, top +45.3 / +8.7 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` |
-| Sign-off | S16 slice SIGNOFF PASS (+9.1 / +5.2 ps), and again in S19 with `--release`; S17 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7), SIGNOFF FAIL on the same row with `--release` (S19); top of R31 (S20) failed `electrical` on five scan-mode pins up to 336 ps against 320 ps at SS, which the slack ECO now repairs on the scan controls' trees alone; top of R32 (S22, `--record`): SIGNOFF OPEN on `levels` alone (the front end's verdict, S21), setup +51.3 ps, hold +6.6 ps, drop 1.25% VDD |
-| Own checks on R32 | flat timing passes (+17.9 / +8.7 ps), port skew 20 of 20 (u_front 25.9 ps at SS, 30.2 at FF), SLVT 25.6 / 8.3 / 9.6%, IR total at most 1.60% (S22) |
-| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S22) |
+| Slice utilization | 67.1% placed (utilization check), 71.9% routed, against the plan's 65%, a listed miss after three attempts (runs P3 to P5 from commit fd629ac, changes in `runs/trials/`): the stale check by the last epoch operation 71.4% (mutants 23 of 30, not taken), the epoch rows in latches 76.1% (off the scan chains, not taken), macro halos of 1 um 67.1%, taken and closed in R36 (the first slice, R30, placed at 78.0%); the table's flops, row gates and five selections take 829 um2, 13.7 points of the rows (`runs/final_revision.rst`, section 5) |
+| Routed layouts (R36, front end R30) | slice +2.4 / +2.4 ps, front end +0.8 / +4.9, top +18.2 / +7.8 (setup SS / hold FF, flow), no router fault; pictures `runs/*_final_routed.png` (slice and top of R36) |
+| Sign-off | S24 slice SIGNOFF PASS (+4.6 / +1.0 ps, `--record`); S25 front end SIGNOFF OPEN, mutants only (+1.0 / +5.6 ps, base +4.6 / +0.7); S26 top SIGNOFF OPEN on `levels` alone, the front end's verdict (+10.5 / +7.7 ps, drop 1.25% VDD, `--record`); `runs/final_revision.rst` section 6. Earlier: S16, S17 and S19 (`--release`) on the slice of R30, S20 and S22 on the tops of R31 and R32 |
+| Own checks on R36 | flat timing passes (+15.0 / +7.8 ps), port skew 20 of 20 (u_front 27.3 ps at SS, 27.1 at FF), SLVT 23.6 / 8.3 / 12.7%, IR total at most 1.66% (S24 to S26) |
+| Frozen pins and outlines | equal to the base's at every level (sign-off `frozen`, S16 to S26) |
 | Hand-off views | `make handoff [REVISION=final]`, built for both revisions; `doc/integration.rst` |
-| `make signoff` of both revisions from a clean checkout with `--release` | S23: slice PASS, front end and top FAIL on the mutant row and `levels`; see the status table under Checks and `runs/signoff.rst` section 9 |
+| `make signoff` of both revisions from a clean checkout with `--release` | S23 (on the revision's earlier slice and top, R30 and R32): slice PASS, front end and top FAIL on the mutant row and `levels`; not run again on R36; see the status table under Checks and `runs/signoff.rst` sections 9 and 10 |
 
 ## Targets and results of the base
 
@@ -109,7 +113,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
 | `make signoff` from a clean checkout (commit e389fcc, 52 min) | the same three verdicts, every `record` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit |
-| `make signoff` of both revisions with `--release` (S23, clone of commit 70da121, 147 min) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), `lock` and every `record` check passing, own checks passing but for the revision's listed slice utilization; `runs/signoff.rst` section 9 (S19 before it, section 8) |
+| `make signoff` of both revisions with `--release` (S23, clone of commit 70da121, 147 min) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), `lock` and every `record` check passing, own checks passing but for the revision's listed slice utilization; `runs/signoff.rst` section 9 (S19 before it, section 8). The revision's slice and top have since been laid out again (R36) and signed off in S24 to S26, section 10 |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
@@ -138,7 +142,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | `tools/` | the tools' make include, synthesis script, versions and log excerpts |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface specification, partition ports, review table, protocol models |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records and layout pictures; `runs/trials/` holds the changes that the slice utilization attempts P3 to P5 were built with |
 
 ## Tools
 
