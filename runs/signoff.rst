@@ -336,4 +336,7 @@ drop on VDD. The top stays open only through ``levels``, on the front
 end's ``tool:`` mutant row. The figures of S24 and S26 replace those of
 S16 and S22 in ``runs/signoff.csv``. S23's clean build with the release
 bars (section 9) judged the revision's earlier slice and top, and was not
-run again on R36.
+run again on R36. The CI script, run with an empty HOME on a fresh clone of
+commit cdda7c2 (26 minutes, passed), rebuilt the revision's slice, front
+end and top at eight flow threads with DEFs and netlists byte-equal to
+those that S24 to S26 judged.

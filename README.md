@@ -113,7 +113,7 @@ SLVT share, utilization, IR drop); it stays outside CI.
 | Routed databases | clean at every level; the top's untimed endpoints are listed by name with their constraint |
 | Full sign-off | slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only `levels` is open, on the front end's verdict (S11); see `runs/signoff.rst` |
 | `make signoff` from a clean checkout (commit e389fcc, 52 min) | the same three verdicts, every `record` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit |
-| `make signoff` of both revisions with `--release` (S23, clone of commit 70da121, 147 min) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), `lock` and every `record` check passing, own checks passing but for the revision's listed slice utilization; `runs/signoff.rst` section 9 (S19 before it, section 8). The revision's slice and top have since been laid out again (R36) and signed off in S24 to S26, section 10 |
+| `make signoff` of both revisions with `--release` (S23, clone of commit 70da121, 147 min) | base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on `levels` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), `lock` and every `record` check passing, own checks passing but for the revision's listed slice utilization; `runs/signoff.rst` section 9 (S19 before it, section 8). The revision's slice and top have since been laid out again (R36) and signed off in S24 to S26; the CI script on a fresh clone of commit cdda7c2 rebuilt the revision's three levels byte-equal to them (section 10) |
 | Flat timing of the hierarchy, both modes, SS and FF | passes (R25) |
 | Scan shift, four-state reset simulation | run by CI on every landing |
 | Protocol models (`make model`, outside CI) | both pass, in 53 s and 76 s |
