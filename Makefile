@@ -128,8 +128,8 @@ route-check-faults: final-fte_slice final-fte
 # ---------------------------------------------------------------- CI
 # The source checks of both revisions, and the layout path of the owner
 # revocation revision, whose flow is the base's
-RTL_TESTS    = ref-test vectors-check bench four-state four-state-faults
-LAYOUT_TESTS = place early floorplan-check route route-check eq eq-faults scan-check scan-check-faults
+RTL_TESTS    = ref-test vectors-check bench four-state four-state-faults gate-check gate-check-faults
+LAYOUT_TESTS = place early floorplan-check route gate-check-netlist route-check eq eq-faults scan-check scan-check-faults
 
 .PHONY: test test-base test-final
 test: test-base test-final
@@ -170,5 +170,8 @@ signoff-revision: route
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory own-checks-faults || failed="$$failed own-checks-faults"; \
+	for check in gate-check gate-check-netlist gate-check-faults; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off of revision $(REVISION): every level and check passed"
