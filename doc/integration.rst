@@ -361,28 +361,46 @@ specification), and its slices keep their macros 1 um from the rows, not
 netlists, parasitics and scan chain lengths are its own. They are built
 with ``make REVISION=final handoff`` and must not be mixed with the base's.
 
-10 Open items
-=============
+10 Release and open items
+=========================
 
-No release has been made, and neither revision is signed off. The open
-items are listed in the following table, with the run records that hold
-their figures.
+Release 1.0 holds both revisions. It is judged from a clean clone of its
+commit by ``make signoff`` with the release bars, which also rebuilds every
+layout, and the hand-off views of each revision are then built from the
+same clone by ``make handoff`` and ``make REVISION=final handoff``
+(section 8.1). The release commit and that run are recorded in *Sign-off
+runs of the routed levels*, section 11.
+
+Neither revision is signed off. Under the release bars each front end fails
+on its mutant row and each top on ``levels``, which reads the front end's
+verdict. The open items are listed in the following table.
 
 ==========================================  ==================================================
 Item                                        State
 ==========================================  ==================================================
 Front-end mutant score, both revisions      25 of 30 against 26, a ``tool:`` row in
                                             ``signoff/pending`` (the command's proofs ignore
-                                            ``patience``), so the front end and the top of
-                                            either revision cannot reach SIGNOFF PASS
-Revision's sign-off                         slice SIGNOFF PASS, front end SIGNOFF OPEN on its
-                                            mutants, top SIGNOFF OPEN on the front end's
-                                            verdict alone (runs S24, S25 and S26 on runs
-                                            R36 and R30)
+                                            ``patience``). The project's clock gate check,
+                                            which judges the front end's gates against the
+                                            specification's clock gate table, stands in
+                                            (``runs/gate_check.rst``)
 Revision's slice utilization                67.1% placed against the plan's 65%, after
                                             three attempts, of which the best (1 um macro
                                             halos, run R36) is taken
                                             (``runs/final_revision.rst``, section 5)
-Both revisions from a clean checkout        ``make signoff`` with ``--release``: see the
-                                            README and ``runs/signoff.rst``
+==========================================  ==================================================
+
+The revision's slice has a thin hold margin at one input, listed in the
+following table. It binds only where the slice is timed on its own port
+budgets, because in the whole block every path into a slice has at least
+59.9 ps of hold (project's flat timing on run R36).
+
+==========================================  ==================================================
+Item                                        State
+==========================================  ==================================================
+Revision's slice, hold at ``rq_valid``      +1.0 ps at FF against its input budget (run S24).
+                                            The hold repair's wire estimate reads this input
+                                            about 3 ps better than extraction does, and a
+                                            larger hold margin in the repair cost 4.6 ps of
+                                            setup (run R37)
 ==========================================  ==================================================

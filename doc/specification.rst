@@ -294,8 +294,10 @@ Two consequences follow. With every port idle and every queue drained, no
 gate of the front end passes an edge. The SipHash state loads in bursts of
 exactly 1, 5 or 9 consecutive cycles, with at least one idle cycle between
 bursts, unless a core reset cuts a burst. Neither is visible at the ports,
-and the testbench may not observe the gates inside the design, so neither
-is checked by simulation.
+and the testbench may not observe the gates inside the design. A separate
+clock gate check therefore attaches a monitor to every gate of the front end
+in simulation. It judges both consequences, and each row of the table as far
+as the ports and the other gates show the row's cycles.
 
 5 Resets
 ========

@@ -134,3 +134,9 @@ five survivors is decided in the design's favour. Whether the mutant drawn
 in its place is caught, only the command can tell. The bench, the design
 and the draw were not changed for this. The runs outside the command are evidence for the
 row and no check of the project: the verdict stays the command's.
+
+The bound monitor was then brought back as the project's own check, outside
+the command's bench and configurations (*Clock gate check of the front end*).
+It judges the specification's clock gate table and catches both kinds of
+change that mutants 9 and 27 make. It is no part of the command's mutant
+score, which stays 25 of 30.
