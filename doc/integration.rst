@@ -364,16 +364,20 @@ with ``make REVISION=final handoff`` and must not be mixed with the base's.
 10 Release and open items
 =========================
 
-Release 1.0 holds both revisions. It is judged from a clean clone of its
-commit by ``make signoff`` with the release bars, which also rebuilds every
-layout, and the hand-off views of each revision are then built from the
-same clone by ``make handoff`` and ``make REVISION=final handoff``
-(section 8.1). The release commit and that run are recorded in *Sign-off
-runs of the routed levels*, section 11.
+Release 1.0 is commit 798131c and holds both revisions. Run S27 judged it
+from a clean clone by ``make signoff`` with the release bars, which rebuilt
+every layout byte-equal to the signed-off one (*Sign-off runs of the routed
+levels*, section 11). The hand-off views of each revision were then built
+in the same clone by ``make handoff`` and ``make REVISION=final handoff``
+(section 8.1), into ``build/handoff`` and ``build/final/handoff``. Their
+checksums are kept in ``runs/release_1.0_handoff.txt``. A rebuild from the
+same commit gives the same files but for the time stamps inside the GDS.
 
-Neither revision is signed off. Under the release bars each front end fails
-on its mutant row and each top on ``levels``, which reads the front end's
-verdict. The open items are listed in the following table.
+Neither revision is signed off. In S27 both slices gave SIGNOFF PASS, each
+front end failed on its mutant row alone and each top on ``levels`` alone,
+which reads the front end's verdict. Every project check passed, with the
+revision slice's utilization open on its listed row. The open items are
+listed in the following table.
 
 ==========================================  ==================================================
 Item                                        State

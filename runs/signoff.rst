@@ -340,3 +340,73 @@ run again on R36. The CI script, run with an empty HOME on a fresh clone of
 commit cdda7c2 (26 minutes, passed), rebuilt the revision's slice, front
 end and top at eight flow threads with DEFs and netlists byte-equal to
 those that S24 to S26 judged.
+
+11 Run S27, release 1.0
+=======================
+
+Release 1.0 is commit 798131c. S27 is ``make signoff SIGNOFF_FLAGS="--release
+-j 8" FLOW_THREADS=8`` on a fresh clone of that commit, with an empty build
+folder and the lock folder beside it. In 135 minutes it rebuilt both
+revisions from their sources, ran the command with the release bars on all
+six levels, then the project's own checks, the clock gate checks on the RTL
+and on the routed front end, and the spoiled inputs of both. ``make
+handoff`` and ``make REVISION=final handoff`` then wrote the hand-off views
+from the same build (``release_1.0_handoff.txt``). The verdicts were:
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fte_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front_final (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_final (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
+The failing items are the front ends' mutant rows, which the release bars
+fail although they are listed, and the tops' ``levels``, which reads the
+front end's verdict:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 703 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent) [open: tool: ...]
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail fte_front: .../signoff/fte_front/report.json says FAIL
+
+The revision's front end and top failed the same two items (746 s for its
+mutants). ``lock`` passed and every ``record`` check compared 18 of 18
+figures at each level. The figures equal the recorded ones, as listed in the
+following table.
+
+==============  ============  ============  ============  ========================
+Level           Setup (ps)    Hold (ps)     Power (mW)    Equal to
+==============  ============  ============  ============  ========================
+fte_slice       +11.9         +7.7          71.1          S9
+fte_front       +4.6          +0.7          58.2          S8
+fte             +30.9         +3.1          346.8         S11
+fte_slice_final +4.6          +1.0          71.7          S24
+fte_front_final +1.0          +5.6          57.4          S25 (layout of R30)
+fte_final       +10.5         +7.7          348.6         S26
+==============  ============  ============  ============  ========================
+
+The project's checks of both revisions passed: flat timing 12 of 12 (base
++23.7 / +3.2 ps, revision +15.0 / +7.8 ps), port skew 20 of 20, SLVT,
+utilization with the revision slice's listed row open (67.1% placed), IR
+total 10 of 10 (at most 1.66%), and the clock gate check on the RTL and on
+the routed front end of each revision. Each spoiled input of each check
+failed as it must. The target ended with ``sign-off failed: fte_front fte``
+for the base and ``fte_front_final fte_final`` for the revision, and with
+no other failure.
+
+Every rebuilt layout was compared with the one signed off. The DEF, the
+netlist and the slow and fast SPEF of all six levels are byte-equal to
+those of the working build, whose base layouts S23 had found equal to those
+of S8, S9 and S11, and whose revision layouts S24 to S26 judged (the
+revision's front end is R30's). The GDS files differ only in the time stamps
+of their library and structure records; with those set to zero, each is
+byte-equal to the signed-off one. The hand-off folders differ from those
+built earlier from the same layouts in the GDS files alone, for the same
+reason.
+
+CI's script on a fresh clone of commit 798131c, with an empty HOME and four
+flow threads beside S27, passed in 32 minutes.

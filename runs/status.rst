@@ -41,9 +41,9 @@ following table.
    * - Frozen pins and outlines
      - equal to the base's at every level (sign-off ``frozen``, S16 to S26)
    * - Hand-off views
-     - ``make handoff [REVISION=final]``, built for both revisions; ``doc/integration.rst``
+     - ``make handoff [REVISION=final]``, built for both revisions from release 1.0 in S27 (``runs/release_1.0_handoff.txt``); ``doc/integration.rst``
    * - ``make signoff`` of both revisions from a clean checkout with ``--release``
-     - S23 (on the revision's earlier slice and top, R30 and R32): slice PASS, front end and top FAIL on the mutant row and ``levels``; not run again on R36; see the status table under Checks and ``runs/signoff.rst`` sections 9 and 10
+     - S27, release 1.0 (commit 798131c, layouts of R36 and R30): slice PASS, front end and top FAIL on the mutant row and ``levels`` alone; see section 3 and ``runs/signoff.rst`` section 11
 
 2 Targets and results of the base
 =================================
@@ -135,8 +135,8 @@ The state of each check is given in the following table.
      - slice SIGNOFF PASS (S9); front end SIGNOFF OPEN, mutants only (S8); top SIGNOFF OPEN, where only ``levels`` is open, on the front end's verdict (S11); see ``runs/signoff.rst``
    * - ``make signoff`` from a clean checkout (commit e389fcc, 52 min)
      - the same three verdicts, every ``record`` check passing, and every project check passing; it rebuilt the layouts of S8, S9 and S11 bit for bit
-   * - ``make signoff`` of both revisions with ``--release`` (S23, clone of commit 70da121, 147 min)
-     - base: slice SIGNOFF PASS, front end FAIL on its mutant row, top FAIL on ``levels`` (the front end's verdict). Revision: the same three verdicts. Every layout byte-equal to the signed-off runs (S8, S9, S11, S16, S17, S22), ``lock`` and every ``record`` check passing, own checks passing but for the revision's listed slice utilization; ``runs/signoff.rst`` section 9 (S19 before it, section 8). The revision's slice and top have since been laid out again (R36) and signed off in S24 to S26; the CI script on a fresh clone of commit cdda7c2 rebuilt the revision's three levels byte-equal to them (section 10)
+   * - Release 1.0, ``make signoff`` of both revisions with ``--release`` (S27, clone of commit 798131c, 135 min)
+     - both slices SIGNOFF PASS, both front ends FAIL on their ``tool:`` mutant rows alone, both tops FAIL on ``levels`` alone; ``lock`` and every ``record`` check passing; every own check and the clock gate check passing; every DEF, netlist and SPEF byte-equal to the signed-off ones, GDS equal but for time stamps; ``runs/signoff.rst`` section 11. Earlier clean runs: S23 (section 9), S19 (section 8)
    * - Clock gate check of the front end (``make gate-check``, ``gate-check-netlist``)
      - passes on the RTL of both revisions and on both routed front ends, and fails on both spoiled copies (commit 900c1a8, ``runs/gate_check.rst``); it stands in for the front ends' ``tool:`` mutant rows
    * - Flat timing of the hierarchy, both modes, SS and FF

@@ -16,10 +16,13 @@ base with `eco/final.patch`, built by `make REVISION=final` into
 
 ## Release 1.0
 
-Release 1.0 is this state of both revisions, judged from a clean clone by
-`make signoff SIGNOFF_FLAGS=--release`. Its run and commit are recorded
-in `runs/signoff.rst`. Under the release bars every open item fails, so
-the release run ends with the front ends' and tops' verdicts below.
+Release 1.0 is commit 798131c. Run S27 judged it from a clean clone with
+`make signoff SIGNOFF_FLAGS="--release -j 8"`, rebuilt every layout byte
+for byte (GDS time stamps aside) and wrote the hand-off views
+(`runs/release_1.0_handoff.txt`). Both slices give SIGNOFF PASS, each front
+end fails on its `tool:` mutant row alone and each top on `levels` alone;
+every own check passes, the revision slice's listed utilization aside
+(`runs/signoff.rst`, section 11).
 
 ## Targets and results
 
