@@ -97,10 +97,11 @@ floorplan-check-faults: def-fte_slice def-fte
 .PHONY: route route-partitions route-check route-check-faults $(addprefix route-check-,$(LEVELS))
 route-partitions:
 	$(MAKE) -j2 final-fte_slice final-fte_front
-	$(MAKE) -j2 views-fte_slice views-fte_front routed-image-fte_slice routed-image-fte_front
+	$(MAKE) -j2 views-fte_slice views-fte_front routed-image-fte_slice routed-image-fte_front \
+	  spares-image-fte_slice spares-image-fte_front
 
 route: route-partitions
-	$(MAKE) final-fte routed-image-fte
+	$(MAKE) final-fte routed-image-fte spares-image-fte
 
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-faults
 

@@ -622,6 +622,94 @@ The front end spans the west arm, so its width is the slice's and its
 height follows from its rows, rounded to the nearest step. Both heights are
 above the 90 um that the owner-table macros need.
 
+7.7 Spare cells
+---------------
+
+Both revisions are delivered for tapeout, so every level carries islands of
+spare cells, and a change after the base layers are fixed can be made in
+metal and vias alone (section 7.8). Each island holds the recipe in the
+following table on two neighbouring rows, 3.02 x 0.54 um, with one tie-low
+cell that holds every spare input. Spare outputs are left open. The library
+has no two-input mux, so an ``AO22`` with the island's inverter serves as one.
+
+==========  =====================  ==========  ==============================
+Function    Cell                   Per island  Row of the island
+==========  =====================  ==========  ==============================
+``nand2``   ``NAND2x1``            2           lower
+``nor2``    ``NOR2x1``             2           lower
+``aoi21``   ``AOI21x1``            1           lower
+``oai21``   ``OAI21x1``            1           lower
+``ao22``    ``AO22x1``             1           upper
+``inv2``    ``INVx2``              1           upper
+``inv4``    ``INVx4``              1           upper
+``buf2``    ``BUFx2``              1           upper
+``buf4``    ``BUFx4``              1           upper
+``sdff``    ``SDFHx1``, LVT        1           upper
+tie         ``TIELOx1``            1           lower, not a spare
+==========  =====================  ==========  ==============================
+
+The combinational spares and the tie cell take the Vt that most of the
+level's combinational cells have at global placement, which is RVT at every
+level. The spare flop is LVT, as every flop of the design. The spares are
+named ``spare_NN_FUNCTION_K`` and the tie nets ``spare_NN_tie_lo``.
+
+The islands are created after global placement and the scan stitching by
+``flow/common/spares.tcl``, which finds the rows, macros, halos and fixed
+cells by query. The islands take about 1% of the level's cell area at global
+placement. About half of them stand on a regular grid over the free rows.
+Each grid cell that holds registers of the logic that changes most gets up
+to four more islands at its quarter points, the cell with the most such
+registers first. No island lies in a macro halo. The top's rows are all in
+its channels, so its islands lie in the channel rows beside its port
+registers, the register bridge and the crossbar's repeaters, and the
+channels keep their width. The islands of each level are listed in the
+following table, and each function's count is the island count times the
+recipe's.
+
+==============  ==============================  =======  ====  ====  ==========  ======
+Level           Denser over                     Islands  Grid  Hot   Spare area  Share
+==============  ==============================  =======  ====  ====  ==========  ======
+Slice           compare, mask and update        21       7     14    29.4 um2    0.96%
+Front end       lane and update hashes, owner   59       27    32    82.6 um2    0.98%
+                table, reorder buffers
+Top             port registers, register        8        3     5     11.2 um2    0.96%
+                bridge
+Revision slice  compare, mask and update        28       16    12    39.2 um2    0.97%
+Revision front  as the front end                59       27    32    82.6 um2    0.98%
+Revision top    as the top                      8        3     5     11.2 um2    0.94%
+==============  ==============================  =======  ====  ====  ==========  ======
+
+The combinational spares and the tie cells are fixed and ``dont_touch``, so
+repair, resizing and fill leave them alone. The spare flops are fixed but
+free of ``dont_touch``, because the tree builder stops on a ``dont_touch``
+sink. Their clock pins join the level's clock net before the tree is built,
+so the tree builder puts each on its nearest leaf and the timer checks it.
+Their data, scan input and scan enable are tied, and they are on no scan
+chain until a change uses one and stitches it in by cutting one chain net.
+The utilization targets of section 7.6 are of the function's cells. The
+utilization check reports each level with and without the spares.
+
+7.8 Metal-only changes
+----------------------
+
+A metal-only change is made on a routed, signed-off database, which is kept
+as the change's start. A change list names each new or changed gate, its
+function and the nets that it cuts and joins. The change stage takes the
+nearest free spare of that function, unties and rewires it, and routes the
+changed nets with every other net held, so that no neighbour or clock trunk
+moves. The change's sign-off compares it with its start for base layers,
+ports, pins and outline, holds the count of rerouted nets to the change
+list's, and proves the netlist equal to the changed RTL, or to the unchanged
+RTL for a timing change. A slice change serves all four instances, and is
+complete only when a change run of the top that reads the changed slice's
+views passes too. The procedure is given in the integration notes.
+
+A metal-only change adds a spare gate's delay and its wire to a path, about
+30 ps at SS for one gate and an island's pitch. A path with less setup
+slack than that cannot take a gate in metal alone. The timing triage lists,
+for each level of both revisions, the logic whose paths hold less than that
+reserve (``runs/timing_triage.rst``).
+
 8 Power grid
 ============
 

@@ -35,7 +35,7 @@ else
 $(error REVISION is base or final, not $(REVISION))
 endif
 
-SLACK_ECO_LEVELS := $(if $(filter final,$(REVISION)),fte_slice fte_front fte)
+SLACK_ECO_LEVELS := fte_slice fte_front fte
 
 RTL_DIR     := $(SOURCE_DIR)/rtl
 SOURCE_PATH := $(patsubst $(PROJECT_DIR)/%,%,$(SOURCE_DIR))
@@ -95,7 +95,7 @@ $(1)_views    := $(foreach level,$(PARTITIONS_OF_$(1)),$(BUILD_DIR)/$(level)/vie
                    $(foreach corner,slow fast typ,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).lib))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) report-$(1) def-$(1) image-$(1) views-$(1) clean-$(1) \
-        cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1) script-$(1)
+        cts-$(1) grt-$(1) route-$(1) final-$(1) routed-image-$(1) spares-image-$(1) script-$(1)
 
 synth-$(1): $$($(1)_results)/1_synth.odb
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
@@ -106,6 +106,7 @@ grt-$(1): $$($(1)_results)/5_1_grt.odb
 route-$(1): $$($(1)_results)/5_route.odb
 final-$(1): $(BUILD_DIR)/$(1)/results/final.def
 routed-image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_routed.png
+spares-image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_spares.png
 report-$(1): $(BUILD_DIR)/$(1)/reports/placed.txt
 def-$(1): $(BUILD_DIR)/$(1)/results/placed.def
 image-$(1): $(BUILD_DIR)/$(1)/images/$(1)_placed.png
@@ -144,7 +145,8 @@ $$($(1)_results)/2_floorplan.odb: $$($(1)_results)/2_3_floorplan_tapcell.odb $(F
 $$($(1)_results)/3_2_place_iop.odb: $$($(1)_results)/2_floorplan.odb
 	$(call stock_flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/3_2_place_iop.odb $(FLOW_DIR)/common/scan_stitch.tcl
+$$($(1)_results)/3_3_place_gp.odb: $$($(1)_results)/3_2_place_iop.odb $(FLOW_DIR)/common/scan_stitch.tcl \
+                $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/post_gp.tcl
 	$(call stock_flow,$(1)) do-3_3_place_gp
 
 $$($(1)_results)/3_4_place_resized.odb: $$($(1)_results)/3_3_place_gp.odb
@@ -170,9 +172,9 @@ $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
 	$(call stock_flow,$(1)) do-5_1_grt
 
 # A level with partitions then balances their clocks and repairs hold on
-# the extracted routes (flow/common/timing_eco.tcl). In the owner
-# revocation revision every level then takes hold buffers out of paths short
-# of setup and repairs hold again (flow/common/slack_eco.tcl). A scripted ECO then
+# the extracted routes (flow/common/timing_eco.tcl). Every level then takes
+# hold buffers out of paths short of setup and repairs hold again
+# (flow/common/slack_eco.tcl). A scripted ECO then
 # reroutes the nets of any faults that detailed routing left.
 $(1)_latency  := $(foreach level,$(PARTITIONS_OF_$(1)),$(foreach corner,slow fast,$(BUILD_DIR)/$(level)/views/$(level)_$(corner).latency))
 
@@ -204,6 +206,10 @@ $(BUILD_DIR)/$(1)/images/$(1)_placed.png: $(BUILD_DIR)/$(1)/results/placed.def $
 
 $(BUILD_DIR)/$(1)/images/$(1)_routed.png: $(BUILD_DIR)/$(1)/results/final.def $(FLOW_DIR)/common/image.tcl
 	$(call stock_flow,$(1)) do-image IMAGE_STAGE=routed
+
+# the routed level's cells, with the spare cells highlighted
+$(BUILD_DIR)/$(1)/images/$(1)_spares.png: $(BUILD_DIR)/$(1)/results/final.def $(FLOW_DIR)/common/image.tcl
+	$(call stock_flow,$(1)) do-image IMAGE_STAGE=spares
 
 # views of the routed partition, for the top
 $(BUILD_DIR)/$(1)/views/views.done: $(BUILD_DIR)/$(1)/results/final.def \

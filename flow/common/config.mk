@@ -99,11 +99,17 @@ export MAX_ROUTING_LAYER     = M6
 export ABSTRACT_OPEN_LAYERS =
 
 # ---------------------------------------------------------------- placement
-export POST_GLOBAL_PLACE_TCL            = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL            = $(FLOW_COMMON_DIR)/post_gp.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON_DIR)/dont_use.tcl
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export TNS_END_PERCENT                  = 100
+
+# Spare cell islands, about 1% of the level's cell area, over the rows and
+# denser over the registers that SPARE_HOT names (flow/common/spares.tcl)
+export SPARE_AREA_PCT = 1.0
+export SPARE_CLOCK    = core_clk
+export SPARE_REPORT   = $(LEVEL_REPORTS_DIR)/spares.txt
 
 # ---------------------------------------------------------------- clock tree
 # The tree is built of LVT buffers with a bound on skew, because the port

@@ -20,6 +20,13 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# The spare cells' picture: cells alone, the spares highlighted
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  select -name $::env(IMAGE_HIGHLIGHT) -type Inst -highlight 0
+}
+
 # One pixel for every 0.1 um, over the die alone
 set die [[ord::get_db_block] getDieArea]
 set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $dbu }]

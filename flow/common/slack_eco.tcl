@@ -189,6 +189,51 @@ if {[info exists ::env(SLACK_ECO_SLEW_MARGIN)]} {
   }
 }
 repair_timing -hold -setup_margin $margin -hold_margin $hold_margin
+
+# ---------------------------------------------------------------- hold cell flavour
+# A whole buffer is often more than the hold slack can spare: the base's
+# front end kept lane inputs 3 ps short of setup behind RVT hold buffers with
+# 14 ps of hold. The hold cells of a path short of the setup margin take the
+# LVT flavour of the same footprint one at a time, each kept only while the
+# endpoint's hold stays at its margin. The footprint is the same, so no wire
+# changes.
+set db [ord::get_db]
+set short {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $margin -sort_by_slack] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name [get_property $pin instance]]
+    if {[string match hold* $name]} {
+      lappend cells $name
+    }
+  }
+  lappend short [get_property $path endpoint] $cells
+}
+
+set swapped 0
+foreach {endpoint cells} $short {
+  foreach name $cells {
+    if {[get_property $endpoint slack_max] >= $margin} break
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_R$} [$master getName] -> base]} continue
+    set faster [$db findMaster ${base}_ASAP7_75t_L]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    if {[get_property $endpoint slack_min] < $hold_margin} {
+      $inst swapMaster $master
+      continue
+    }
+    incr swapped
+  }
+}
+lassign [worst_slacks] setup_now hold_now
+puts [format "slack eco: %d hold cells of %d paths short of setup made LVT, setup %.1f ps, hold %.1f ps" \
+  $swapped [expr {[llength $short] / 2}] $setup_now $hold_now]
+
 detailed_placement
 
 # Every net of a new, moved, resized or removed cell loses its wires and is

@@ -27,6 +27,7 @@ VIEWER_EXE ?= openroad
 do-image:
 	mkdir -p $(IMAGES_DIR) $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HANDOFF_DIR)/$(if $(filter placed,$(IMAGE_STAGE)),placed,final).def \
+	  IMAGE_HIGHLIGHT=$(if $(filter spares,$(IMAGE_STAGE)),spare_*) \
 	  IMAGE_FILE=$(IMAGES_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png \
 	  $(VIEWER_EXE) -no_init -no_splash -gui $(FLOW_COMMON_DIR)/image.tcl > $(LOG_DIR)/image_$(IMAGE_STAGE).log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/image_$(IMAGE_STAGE).log; exit 1; }
@@ -87,9 +88,9 @@ do-routed-report:
 # every arc of the model. The views come from the routed database and its
 # extracted parasitics. A view passes to the views folder only when it
 # differs, so that an unchanged partition leaves the top as it is.
-# The owner revocation revision takes the port register latency with the
-# clock port driven as the level's constraints drive it (flow/common/views.tcl)
-VIEW_LATENCY_SDC = $(if $(filter final,$(REVISION)),$(SDC_FILE))
+# The port register latency is taken with the clock port driven as the
+# level's constraints drive it (flow/common/views.tcl)
+VIEW_LATENCY_SDC = $(SDC_FILE)
 
 do-views:
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR) $(OBJECTS_DIR)/views

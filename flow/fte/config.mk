@@ -37,6 +37,11 @@ export FTE_REGION_LOGIC_LEVELS   = 6
 export FTE_ROW_STUB_SITES        = 4
 export FTE_PORT_REGION_MARGIN_UM = 10
 
+# ---------------------------------------------------------------- spare cells
+# The top's rows are all in its channels: denser beside the port registers
+# and the register bridge
+export SPARE_HOT = u_res_port* u_mb_port* u_reg_bridge*
+
 # ---------------------------------------------------------------- scan
 # The top stitches its own chains alone: seven on core_clk and one on
 # mgmt_clk. Chains 8 to 47 pass straight to the partitions' own.
@@ -92,10 +97,9 @@ export TIMING_ECO_SLACK_PS       = 2
 export TIMING_ECO_HOLD_MARGIN_PS = 4
 
 # ---------------------------------------------------------------- slack ECO
-# Owner revocation revision only (flow/common/slack_eco.tcl). Its top came
-# out of the clock ECO with the mailbox inputs 1.7 ps from setup behind two
+# Both revisions (flow/common/slack_eco.tcl). The revision's top came out
+# of the clock ECO with the mailbox inputs 1.7 ps from setup behind two
 # hold cells.
-ifeq ($(REVISION),final)
 export SLACK_ECO_SETUP_MARGIN_PS   = 10
 export SLACK_ECO_HOLD_MARGIN_PS    = 4
 export SLACK_ECO_BUFFER_DELAY_PS   = 12.5
@@ -105,4 +109,3 @@ export SLACK_ECO_HOLD_CELL_DELAY_PS = 30
 # (run S20), and a full design repair at the top costs 72 ps of setup
 export SLACK_ECO_SLEW_MARGIN       = 5
 export SLACK_ECO_SLEW_PORTS        = scan_en scan_mode
-endif

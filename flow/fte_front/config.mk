@@ -31,6 +31,11 @@ export CORE_AREA = 1.08 1.08 165.24 109.08
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY = 0.68
 
+# ---------------------------------------------------------------- spare cells
+# Denser over the lanes' and the update's hashes, the owner table and the
+# reorder buffers
+export SPARE_HOT = u_lane*.u_hash.* u_update.u_*hash.* u_update.u_siphash.* u_owner.* u_rob*
+
 # ---------------------------------------------------------------- clock tree
 # The clock gate of each lane's input register takes its enable from
 # lk*_valid and stands high in the tree, 115 ps before the registers' mean,
@@ -51,20 +56,16 @@ export ABSTRACT_OPEN_LAYERS = M6
 export DENSE_GRID_MACROS = fakeregfile_64x64
 
 # ---------------------------------------------------------------- slack ECO
-# Owner revocation revision only (flow/common/slack_eco.tcl). Hold is
-# repaired to 4.5 ps here, because the sign-off read the base's slice result
-# inputs 2.3 ps shorter than the flow (+0.7 against +3.0 ps). A hold buffer
-# measured 11.4 to 12.2 ps at FF with its wire.
-ifeq ($(REVISION),final)
+# Both revisions (flow/common/slack_eco.tcl). Hold is repaired to 4.5 ps
+# here, because the sign-off read the slice result inputs 2.3 ps shorter
+# than the flow (+0.7 against +3.0 ps). A hold buffer measured 11.4 to
+# 12.2 ps at FF with its wire.
 export SLACK_ECO_SETUP_MARGIN_PS = 2
 export SLACK_ECO_HOLD_MARGIN_PS  = 4.5
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
 export SLACK_ECO_SLEW_MARGIN     = 5
-endif
 
 # ---------------------------------------------------------------- port registers
-# Owner revocation revision only (flow/common/port_balance.tcl): the port
-# registers' clock nets are brought within this distance of their mean
-ifeq ($(REVISION),final)
+# The port registers' clock nets are brought within this distance of their
+# mean (flow/common/port_balance.tcl)
 export SLACK_ECO_PORT_TOLERANCE_PS = 4
-endif

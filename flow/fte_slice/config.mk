@@ -44,6 +44,10 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 endif
 
+# ---------------------------------------------------------------- spare cells
+# Denser over the compare, mask and update path
+export SPARE_HOT = u_compare.* u_update.*
+
 # ---------------------------------------------------------------- clock tree
 # The way macros hold their inputs 50 ps past the clock edge, so each macro
 # is clocked one tree level ahead of its registers, which spares the hold
@@ -63,13 +67,18 @@ export CTS_ARGS += -max_slew 45
 endif
 
 # ---------------------------------------------------------------- slack ECO
-# Owner revocation revision only (flow/common/slack_eco.tcl). Hold repair at
+# Both revisions (flow/common/slack_eco.tcl). Hold repair at
 # global routing keeps 10 ps of hold, and on the extracted routes the
 # request inputs then carried two hold buffers with about 20 ps of hold
 # and no setup to spare. Every path within 15 ps of setup gives up the hold
 # buffers that its hold can spare.
-ifeq ($(REVISION),final)
 export SLACK_ECO_SETUP_MARGIN_PS = 15
 export SLACK_ECO_HOLD_MARGIN_PS  = 4
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
-endif
+
+# The scan enable's buffer tree is held by case analysis in the flow, so
+# repair never saw its slews: the sign-off found eleven pins on it 2 ps over
+# the 320 ps limit at SS once the spare cells were in. The tree alone is
+# repaired with a 5% margin.
+export SLACK_ECO_SLEW_MARGIN = 5
+export SLACK_ECO_SLEW_PORTS  = scan_en scan_mode

@@ -414,10 +414,16 @@ def check_routing_layers(design, report):
     report.item("routing/supply", ok, f"supply pins on {sorted(supply_pins)}, grid on {grid}, limit {supply}")
 
 
-def utilization_of(design):
-    """Standard-cell area, fill left out, over the core less the macros and their halos: (percent, cells, free)."""
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def utilization_of(design, spares=False):
+    """Standard-cell area, fill left out, over the core less the macros and their halos: (percent, cells, free).
+    The spare cells count only with spares set, since the plan's targets are of the function's cells."""
     cell_area = sum(design.lef.macros[c.master]["width"] * design.lef.macros[c.master]["height"]
-                    for c in design.cells.values() if design.lef.macros[c.master]["kind"] != "CORE SPACER")
+                    for name, c in design.cells.items()
+                    if design.lef.macros[c.master]["kind"] != "CORE SPACER" and (spares or not is_spare(name)))
     core = design.core()
     halo_x, halo_y = design.halo()
     blocked = []
@@ -436,12 +442,14 @@ def utilization_of(design):
 def check_utilization(design, report):
     target = UTILIZATION_TARGET.get(design.level)
     percent, cell_area, free = utilization_of(design)
+    with_spares, spare_total, _ = utilization_of(design, spares=True)
+    spares = f"; {with_spares:.1f}% with the spare cells ({spare_total - cell_area:.0f} um2)"
     if target is None:
-        report.info(f"utilization {percent:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2), no target at this level")
+        report.info(f"utilization {percent:.1f}% ({cell_area:.0f} um2 of cells in {free:.0f} um2){spares}, no target at this level")
         return
     ok = target - UTILIZATION_BELOW <= percent <= target + UTILIZATION_ABOVE
-    report.item("utilization", ok, f"{percent:.1f}% ({cell_area:.0f} of {free:.0f} um2), target {target:g}% "
-                f"(from {target - UTILIZATION_BELOW:g} to {target + UTILIZATION_ABOVE:g})")
+    report.item("utilization", ok, f"{percent:.1f}% of the function's cells ({cell_area:.0f} of {free:.0f} um2), target {target:g}% "
+                f"(from {target - UTILIZATION_BELOW:g} to {target + UTILIZATION_ABOVE:g}){spares}")
 
 
 def check_keep_outs(design, report):
@@ -778,7 +786,8 @@ def check_chains(design, report):
     pairs = design.settings.get("SCAN_CHAINS", "").split()
     for chain, clock in zip(pairs[0::2], pairs[1::2]):
         wanted_clock[int(chain)] = clock
-    flops = {name for name, c in layout.components.items() if c.master.startswith("SDF")}
+    flops = {name for name, c in layout.components.items() if c.master.startswith("SDF") and not is_spare(name)}
+    spare_flops = {name for name, c in layout.components.items() if c.master.startswith("SDF") and is_spare(name)}
     plain = sorted(name for name, c in layout.components.items()
                    if re.match(r"(DFF|DHL|DLL)", c.master) and not c.master.startswith("DFFASRHQN"))
     report.item("scan/flops", not plain, f"{len(flops)} scan flops, the rest are synchronizer stages"
@@ -810,6 +819,9 @@ def check_chains(design, report):
             faults.append(f"chain {chain} runs on {clocks.pop()}, not {wanted_clock[chain]}")
     twice = sorted(name for name, count in on_chain.items() if count > 1)
     off = sorted(flops - set(on_chain))
+    chained_spares = sorted(spare_flops & set(on_chain))
+    report.item("scan/spares", not chained_spares, f"{len(spare_flops)} spare flops, on no chain" if not chained_spares
+                else f"spare flops on a chain: {chained_spares[:4]} ({len(chained_spares)})")
     if twice or off:
         faults.append(f"{len(off)} scan flops on no chain, {len(twice)} on two")
     report.item("scan/chains", not faults, f"{own} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "

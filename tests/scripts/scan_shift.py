@@ -280,14 +280,17 @@ def main():
         print(f"scan shift: {args.level} has no scan_in or scan_out port")
         return RESULT_ERROR
     width = len(module.ports["scan_in"].bits())
+    # Spare flops join a chain only when a change uses one
     flops = design.scan_flops()
+    spares = {flop for flop in flops if re.search(r"(^|\.)spare_", flop)}
     chains = [design.trace(index, len(flops)) for index in range(width)]
     faults = []
     placed = {}
     for chain in chains:
         for flop in chain.flops:
             placed[flop] = placed.get(flop, 0) + 1
-    off = [flop for flop in flops if flop not in placed]
+    off = [flop for flop in flops if flop not in placed and flop not in spares]
+    print(f"spare flops: {len(spares)}, {len(spares & placed.keys())} of them on a chain")
     twice = [flop for flop, count in placed.items() if count > 1]
     if off or twice:
         faults.append(f"{len(off)} scan flops on no chain, {len(twice)} on two (first: {(off + twice)[0]})")

@@ -12,7 +12,8 @@ import check_floorplan  # noqa: E402
 from check_report import Report, CheckError, pending_keys  # noqa: E402
 
 # The target holds for the placed database of the frozen netlist, with taps
-# and the placement's buffers. It must land within this many points of its
+# and the placement's buffers, and without the spare cells, which are
+# reported beside it. It must land within this many points of its
 # level's target, either way. The routed figure, with the clock tree and the
 # hold buffers, is printed beside it and not judged.
 TOLERANCE = 2.0
@@ -36,7 +37,9 @@ def spoil_outline(design):
 
 def figures_of(design):
     percent, cells, free = check_floorplan.utilization_of(design)
-    return percent, f"{percent:.1f}% ({cells:.0f} um2 of cells in {free:.0f} um2 of rows)"
+    with_spares, all_cells, _ = check_floorplan.utilization_of(design, spares=True)
+    return percent, (f"{percent:.1f}% of the function's cells ({cells:.0f} um2 in {free:.0f} um2 of rows), "
+                     f"{with_spares:.1f}% with the spare cells ({all_cells - cells:.0f} um2)")
 
 
 def main():
