@@ -7,6 +7,12 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# found again on the extracted routes, as the sign-off finds it
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- area

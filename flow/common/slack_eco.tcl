@@ -35,6 +35,14 @@ proc extract_routes {} {
 }
 extract_routes
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find again on the extracted routes, as the sign-off
+# does. With the register found at the clock tree stage, the base's front
+# end read its input ports 1 to 2 ps better than the sign-off.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 proc worst_slacks {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
@@ -188,86 +196,162 @@ if {[info exists ::env(SLACK_ECO_SLEW_MARGIN)]} {
     set_case_analysis 0 $held
   }
 }
+# A level that sets SLACK_ECO_SETUP_REPAIR repairs setup on the extracted
+# routes by sizing and flavour alone, ahead of the hold repair. The base's
+# front end came out with its ready outputs 0.8 ps short, through the reset
+# synchronizer's weak flop, once the port budgets were found on the routes.
+if {[info exists ::env(SLACK_ECO_SETUP_REPAIR)] && $::env(SLACK_ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $margin -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+  lassign [worst_slacks] setup_now hold_now
+  puts [format "slack eco: setup repair, setup %.1f ps, hold %.1f ps" $setup_now $hold_now]
+}
 repair_timing -hold -setup_margin $margin -hold_margin $hold_margin
 
 # ---------------------------------------------------------------- hold cell flavour
 # A whole buffer is often more than the hold slack can spare: the base's
 # front end kept lane inputs 3 ps short of setup behind RVT hold buffers with
-# 14 ps of hold. The hold cells of a path short of the setup margin take the
-# LVT flavour of the same footprint one at a time, each kept only while the
-# endpoint's hold stays at its margin. The footprint is the same, so no wire
-# changes.
-set db [ord::get_db]
-set short {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                -slack_max $margin -sort_by_slack] {
-  set cells {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set name [get_full_name [get_property $pin instance]]
-    if {[string match hold* $name]} {
-      lappend cells $name
+# 14 ps of hold. The hold cells of a path short of the setup margin, and its
+# input buffer, which hold repair may have made a delay cell, take the LVT,
+# then the SLVT flavour of the same footprint one at a time, each kept only
+# while the endpoint's hold stays at its margin. The footprint is the same,
+# so no wire changes.
+proc faster_hold_cells {margin hold_margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set short {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_property $pin instance]]
+      if {![string match hold* $name] && ![string match input* $name]} continue
+      set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
+      if {[regexp {^(BUF|HB)} $cell]} {
+        lappend cells $name
+      }
     }
+    lappend short [get_property $path endpoint] $cells
   }
-  lappend short [get_property $path endpoint] $cells
-}
 
-set swapped 0
-foreach {endpoint cells} $short {
-  foreach name $cells {
-    if {[get_property $endpoint slack_max] >= $margin} break
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_R$} [$master getName] -> base]} continue
-    set faster [$db findMaster ${base}_ASAP7_75t_L]
-    if {$faster eq "NULL"} continue
-    $inst swapMaster $faster
-    if {[get_property $endpoint slack_min] < $hold_margin} {
-      $inst swapMaster $master
-      continue
+  set swapped 0
+  foreach {endpoint cells} $short {
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+      foreach flavour [expr {$vt eq "R" ? {L SL} : {SL}}] {
+        if {[get_property $endpoint slack_max] >= $margin} break
+        set faster [$db findMaster ${base}_ASAP7_75t_$flavour]
+        if {$faster eq "NULL"} continue
+        set before [$inst getMaster]
+        $inst swapMaster $faster
+        if {[get_property $endpoint slack_min] < $hold_margin} {
+          $inst swapMaster $before
+          break
+        }
+        incr swapped
+      }
     }
-    incr swapped
   }
+  lassign [worst_slacks] setup_now hold_now
+  puts [format "slack eco: %d hold cell flavours changed on %d paths short of setup, setup %.1f ps, hold %.1f ps" \
+    $swapped [expr {[llength $short] / 2}] $setup_now $hold_now]
 }
-lassign [worst_slacks] setup_now hold_now
-puts [format "slack eco: %d hold cells of %d paths short of setup made LVT, setup %.1f ps, hold %.1f ps" \
-  $swapped [expr {[llength $short] / 2}] $setup_now $hold_now]
+faster_hold_cells $margin $hold_margin
 
 detailed_placement
 
 # Every net of a new, moved, resized or removed cell loses its wires and is
 # routed again
-set torn {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set torn [$net getName] $net
+proc changed_nets {placed} {
+  set torn {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set torn [$net getName] $net
+    }
+  }
+  return $torn
+}
+
+proc route_again {torn} {
+  dict for {name net} $torn {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "slack eco: [dict size $torn] nets routed again"
+  if {[dict size $torn]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+    extract_routes
   }
 }
+
+set torn [changed_nets $placed]
 dict for {name -} $joined {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set torn $name $net
   }
 }
-dict for {name net} $torn {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "slack eco: [dict size $torn] nets routed again"
-if {[dict size $torn]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-  extract_routes
-}
+route_again $torn
 lassign [worst_slacks] setup_after hold_after
 puts [format "slack eco: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+
+# ---------------------------------------------------------------- input ports
+# The input budget's hold is taken at the register nearest the mean clock
+# arrival, which the sign-off read up to 3 ps shorter than the flow on the
+# slice's inputs (rq_valid of the revision at +1.0 ps, run S24). A level
+# that sets SLACK_ECO_INPUT_HOLD_MARGIN_PS repairs the hold of its input
+# port paths alone to that margin: every net off those paths is held by
+# dont-touch for the repair. This round works on the routes that the first
+# one left, extracted again.
+if {[info exists ::env(SLACK_ECO_INPUT_HOLD_MARGIN_PS)]} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  set input_margin $::env(SLACK_ECO_INPUT_HOLD_MARGIN_PS)
+  set input_nets {}
+  set input_paths [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $input_margin]
+  foreach path $input_paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set input_nets [get_full_name $net] 1
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $input_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "slack eco: hold of [llength $input_paths] input port paths repaired to $input_margin ps"
+  repair_timing -hold -setup_margin $margin -hold_margin $input_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  detailed_placement
+  route_again [changed_nets $placed]
+  lassign [worst_slacks] setup_after hold_after
+  puts [format "slack eco: after the input ports, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+}
+
+# ---------------------------------------------------------------- last flavour pass
+# Routing again costs the rerouted paths about a picosecond. A flavour
+# change needs no wire, so the pass runs once more on the final routes.
+faster_hold_cells $margin $hold_margin
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -378,17 +378,20 @@ puts [format "clock eco: after, setup %.1f ps, hold %.1f ps, %d buffers changed"
 # ---------------------------------------------------------------- hold repair
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 repair_timing -hold -setup_margin 0 -hold_margin $::env(TIMING_ECO_HOLD_MARGIN_PS)
 detailed_placement
 
-# Every net of a new or moved cell loses its wires and is routed again
+# Every net of a new, moved or resized cell loses its wires and is routed
+# again. Hold repair can turn an input buffer into a hold cell of another
+# footprint in place, whose pins the old wires miss.
 set torn {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

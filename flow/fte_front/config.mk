@@ -56,14 +56,18 @@ export ABSTRACT_OPEN_LAYERS = M6
 export DENSE_GRID_MACROS = fakeregfile_64x64
 
 # ---------------------------------------------------------------- slack ECO
-# Both revisions (flow/common/slack_eco.tcl). Hold is repaired to 4.5 ps
-# here, because the sign-off read the slice result inputs 2.3 ps shorter
-# than the flow (+0.7 against +3.0 ps). A hold buffer measured 11.4 to
+# Both revisions (flow/common/slack_eco.tcl). Hold was repaired to 4.5 ps
+# here while the flow read the slice result inputs 2.3 ps longer than the
+# sign-off (+3.0 against +0.7 ps). The stage now finds the port budgets'
+# register as the sign-off does, and at 4.5 ps the lane inputs of the
+# base's front end stayed 2.2 ps short of setup with their hold at the
+# margin, so hold is repaired to 2.5 ps. A hold buffer measured 11.4 to
 # 12.2 ps at FF with its wire.
 export SLACK_ECO_SETUP_MARGIN_PS = 2
-export SLACK_ECO_HOLD_MARGIN_PS  = 4.5
+export SLACK_ECO_HOLD_MARGIN_PS  = 2.5
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
 export SLACK_ECO_SLEW_MARGIN     = 5
+export SLACK_ECO_SETUP_REPAIR    = 1
 
 # ---------------------------------------------------------------- port registers
 # The port registers' clock nets are brought within this distance of their

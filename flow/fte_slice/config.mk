@@ -67,14 +67,25 @@ export CTS_ARGS += -max_slew 45
 endif
 
 # ---------------------------------------------------------------- slack ECO
-# Both revisions (flow/common/slack_eco.tcl). Hold repair at
-# global routing keeps 10 ps of hold, and on the extracted routes the
-# request inputs then carried two hold buffers with about 20 ps of hold
-# and no setup to spare. Every path within 15 ps of setup gives up the hold
-# buffers that its hold can spare.
+# Both revisions (flow/common/slack_eco.tcl). In the revision, hold repair
+# at global routing keeps 10 ps of hold, and on the extracted routes the
+# request inputs then carried two hold buffers with about 20 ps of hold and
+# no setup to spare, so every path within 15 ps of setup gives up the hold
+# buffers that its hold can spare, down to 4 ps. The base has the setup to
+# keep its hold at the 10 ps of global routing: at 4 ps the sign-off read
+# its hold 6 ps below release 1.0's +7.7 ps.
+ifeq ($(REVISION),final)
 export SLACK_ECO_SETUP_MARGIN_PS = 15
 export SLACK_ECO_HOLD_MARGIN_PS  = 4
+else
+export SLACK_ECO_SETUP_MARGIN_PS = 10
+export SLACK_ECO_HOLD_MARGIN_PS  = 10
+endif
 export SLACK_ECO_BUFFER_DELAY_PS = 12.5
+
+# The input ports' hold is repaired to 7 ps, which the sign-off reads about
+# 3 ps shorter
+export SLACK_ECO_INPUT_HOLD_MARGIN_PS = 7
 
 # The scan enable's buffer tree is held by case analysis in the flow, so
 # repair never saw its slews: the sign-off found eleven pins on it 2 ps over
