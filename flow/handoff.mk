@@ -21,7 +21,7 @@ define level_handoff
 $(1)_handoff_dir   := $(HANDOFF_ROOT)/$(1)
 $(1)_handoff_final := $(BUILD_DIR)/$(1)/results/final.def
 $(1)_handoff_views := $(BUILD_DIR)/$(1)/views/views.done
-$(1)_handoff_files := $(1).gds $(1).v $(1).lef $(1).spef \
+$(1)_handoff_files := $(1).gds $(1).v $(1).lef $(1).spef $(1).def $(1).odb $(1).spares.txt \
                       $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                       $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
 
@@ -43,6 +43,20 @@ $$($(1)_handoff_dir)/$(1).v: $$($(1)_handoff_final)
 $$($(1)_handoff_dir)/$(1).spef: $$($(1)_handoff_final)
 	mkdir -p $$(@D)
 	cp $(BUILD_DIR)/$(1)/results/final.spef $$@
+
+# The routed DEF and database are the start of a later metal-only change,
+# and the spare inventory lists the cells that such a change can take
+$$($(1)_handoff_dir)/$(1).def: $$($(1)_handoff_final)
+	mkdir -p $$(@D)
+	cp $(BUILD_DIR)/$(1)/results/final.def $$@
+
+$$($(1)_handoff_dir)/$(1).odb: $$($(1)_handoff_final)
+	mkdir -p $$(@D)
+	cp $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/6_final.odb $$@
+
+$$($(1)_handoff_dir)/$(1).spares.txt: $$($(1)_handoff_final)
+	mkdir -p $$(@D)
+	cp $(BUILD_DIR)/$(1)/reports/spares.txt $$@
 
 # The kit has one set of extraction rules, so every corner's name points to
 # the one extraction

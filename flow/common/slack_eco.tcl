@@ -215,6 +215,14 @@ repair_timing -hold -setup_margin $margin -hold_margin $hold_margin
 # then the SLVT flavour of the same footprint one at a time, each kept only
 # while the endpoint's hold stays at its margin. The footprint is the same,
 # so no wire changes.
+# A level may aim the flavour changes above its setup margin, with
+# SLACK_ECO_FLAVOUR_MARGIN_PS, where the sign-off reads its worst paths a
+# little shorter than the flow
+set flavour_margin $margin
+if {[info exists ::env(SLACK_ECO_FLAVOUR_MARGIN_PS)]} {
+  set flavour_margin $::env(SLACK_ECO_FLAVOUR_MARGIN_PS)
+}
+
 proc faster_hold_cells {margin hold_margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -258,7 +266,7 @@ proc faster_hold_cells {margin hold_margin} {
   puts [format "slack eco: %d hold cell flavours changed on %d paths short of setup, setup %.1f ps, hold %.1f ps" \
     $swapped [expr {[llength $short] / 2}] $setup_now $hold_now]
 }
-faster_hold_cells $margin $hold_margin
+faster_hold_cells $flavour_margin $hold_margin
 
 detailed_placement
 
@@ -352,6 +360,6 @@ if {[info exists ::env(SLACK_ECO_INPUT_HOLD_MARGIN_PS)]} {
 # ---------------------------------------------------------------- last flavour pass
 # Routing again costs the rerouted paths about a picosecond. A flavour
 # change needs no wire, so the pass runs once more on the final routes.
-faster_hold_cells $margin $hold_margin
+faster_hold_cells $flavour_margin $hold_margin
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

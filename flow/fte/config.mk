@@ -109,3 +109,9 @@ export SLACK_ECO_HOLD_CELL_DELAY_PS = 30
 # (run S20), and a full design repair at the top costs 72 ps of setup
 export SLACK_ECO_SLEW_MARGIN       = 5
 export SLACK_ECO_SLEW_PORTS        = scan_en scan_mode
+
+# The mailbox port registers sit on a leaf 50 ps ahead of the top's mean
+# arrival, and their inputs came out of the ECO at 11.7 ps of setup behind
+# four RVT hold buffers (run R39), so hold cells change flavour on every
+# path within 25 ps of setup
+export SLACK_ECO_FLAVOUR_MARGIN_PS = 25

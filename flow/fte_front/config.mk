@@ -69,6 +69,11 @@ export SLACK_ECO_BUFFER_DELAY_PS = 12.5
 export SLACK_ECO_SLEW_MARGIN     = 5
 export SLACK_ECO_SETUP_REPAIR    = 1
 
+# The sign-off read the base's slice result inputs 1.1 ps shorter than the
+# flow (-0.3 against +0.8 ps) with 5.5 ps of hold, so hold cells change
+# flavour on every path within 5 ps of setup
+export SLACK_ECO_FLAVOUR_MARGIN_PS = 5
+
 # ---------------------------------------------------------------- port registers
 # The port registers' clock nets are brought within this distance of their
 # mean (flow/common/port_balance.tcl)
