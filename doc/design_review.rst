@@ -15,7 +15,8 @@ of the plan's second round, in which the crossbar's queues moved into the
 front end, rows R24 to R28 from a reading of the changed specification
 by a reader who had only the requirements and that specification, and rows
 R29 to R33 from a reading of the owner revocation revision's specification
-by such a reader. The faults are listed in the following table, with the
+by such a reader, and rows R34 to R38 from the review of the plan's third
+round, which added spare cells and metal-only changes. The faults are listed in the following table, with the
 fix and the test or run that covers each.
 
 .. list-table::
@@ -403,6 +404,74 @@ fix and the test or run that covers each.
        host lookup alone (specification, sections 2.2 and 11.1, interface
        specification, sections 4.3 and 8.2).
      - ``+test=epoch``, case Host lookup.
+   * - R34
+     - Every row of the top lies in a channel, and the plan kept islands
+       out of the channels, so the top had no spares, and a one-gate fix to
+       its port registers or bridge had to add a cell, which a metal-only
+       change forbids.
+     - high
+     - The top's islands lie in its channel rows beside the port
+       registers, the register bridge and the crossbar's repeaters, and the
+       channels keep their width (specification, section 7.7).
+     - The spare inventory of ``fte`` and ``fte_final`` (specification,
+       section 7.7, and ``runs/spares.rst``, section 1), the floorplan
+       check's channel widths in CI, and the tops' sign-off with the spares
+       in (``runs/signoff.rst``).
+   * - R35
+     - A change that destroys the changed nets' wires and runs the detailed
+       router lets it move neighbours and clock trunks. On a front end
+       closed at +1.0 ps of setup a neighbour's detour fails ``slack``, and a
+       moved clock branch changes the partition's insertion delay, which the
+       top's tree can no longer follow without new cells.
+     - high
+     - The change stage routes the changed nets with every other net held
+       (a scratch session from the DEF, unchanged nets made special with
+       their shapes, wiring spliced back), and a goal holds the ``frozen``
+       figure of rerouted nets to the change list's count (specification,
+       section 7.8).
+     - The trial changes of the revision's slice and front end, with
+       rerouted nets equal to the list's, base layers unchanged and the
+       slack of untouched paths compared with the start's
+       (``runs/changes.rst``).
+   * - R36
+     - A spare flop with its clock pin tied is an unclocked register in
+       the setup check, so ``constrained`` fails at every level. A
+       ``dont_touch`` flop stops the tree builder, and the recipe's
+       two-input mux does not exist in the library.
+     - medium
+     - Spare flops are free of ``dont_touch``, their clocks join the
+       level's clock net before the tree is built, their data, scan input
+       and enable are tied, and a change that uses one stitches it into a
+       chain. An ``AO22`` with an inverter replaces the mux (specification,
+       section 7.7).
+     - Sign-off ``constrained`` and ``clocks`` at every level with the
+       spares in, the scan check's chain lengths unchanged
+       (``runs/spares.rst``, section 1), and the functional trial change,
+       which stitches a spare flop, with the scan check passing on its
+       netlist (``runs/changes.rst``).
+   * - R37
+     - A slice change wrote new slice views and passed its own run, but
+       the top read the revision's unchanged slice views, RTL and report, so
+       the delivered top lacked the change, or ``levels`` failed when only
+       the GDS was pointed at the change.
+     - medium
+     - A partition change is complete only when a matching change run of
+       the top, which reads the changed slice's views, report and RTL and is
+       frozen against the top's signed-off database, passes (specification,
+       section 7.8).
+     - The slice trial change carried through a change run of the top,
+       with ``levels`` and ``frozen`` judged there (``runs/changes.rst``).
+   * - R38
+     - A change that adds one spare gate, about 25 to 42 ps at SS with its
+       wire, to a path of the revision's slice (+4.6 ps) or front end
+       (+1.0 ps) fails ``slack``, and resizing to recover changes base
+       layers.
+     - medium
+     - No reserve is built in. A path with less than about 30 ps of setup
+       slack cannot take a gate in metal alone, and the timing triage lists
+       such logic for each signed-off level (specification, section 7.8).
+     - The timing triage of every level of both revisions
+       (``runs/timing_triage.rst``, ``make timing-triage``).
 
 2 Status of the runs
 ====================

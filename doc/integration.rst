@@ -361,7 +361,99 @@ specification), and its slices keep their macros 1 um from the rows, not
 netlists, parasitics and scan chain lengths are its own. They are built
 with ``make REVISION=final handoff`` and must not be mixed with the base's.
 
-10 Release and open items
+10 Spare cells and metal-only changes
+====================================
+
+10.1 Spare inventory
+--------------------
+
+Every level of both revisions carries islands of spare cells, so that a
+change after the base layers are fixed can be made in metal and vias alone.
+Each island holds two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AO22x1``, ``INVx2``, ``INVx4``, ``BUFx2`` and ``BUFx4`` in
+RVT, one LVT scan flop ``SDFHx1`` and a tie-low cell that holds every spare
+input (*Miramichi-FTE specification*, section 7.7). The spares of each level
+are counted in the following table.
+
+================  =======  =====  =====  =====  =====  ====  =====  =====  =====  =====  =====
+Level             Islands  NAND2  NOR2   AOI21  OAI21  AO22  INVx2  INVx4  BUFx2  BUFx4  SDFH
+================  =======  =====  =====  =====  =====  ====  =====  =====  =====  =====  =====
+``fte_slice``     21       42     42     21     21     21    21     21     21     21     21
+``fte_front``     59       118    118    59     59     59    59     59     59     59     59
+``fte``           8        16     16     8      8      8     8      8      8      8      8
+``fte_slice``,    28       56     56     28     28     28    28     28     28     28     28
+revision
+``fte_front``,    59       118    118    59     59     59    59     59     59     59     59
+revision
+``fte``,          8        16     16     8      8      8     8      8      8      8      8
+revision
+================  =======  =====  =====  =====  =====  ====  =====  =====  =====  =====  =====
+
+The spares are named ``spare_NN_FUNCTION_K``, and island ``NN``'s tie net
+is ``spare_NN_tie_lo``. The combinational spares and the tie cells are fixed
+and ``dont_touch``. The spare flops are clocked by ``core_clk`` from the
+nearest leaf of the level's tree and are on no scan chain. Each hand-off
+folder holds its level's inventory, ``<level>.spares.txt``, one line a cell
+with its function, cell, island and place, beside the routed DEF and
+database that a change starts from (section 8.1). The top's islands lie in
+its channel rows, in the north channel beside the mailbox port and the
+register bridge, in the south channel beside the result ports, and between
+S1 and S2 beside the crossbar's repeaters.
+
+10.2 Making a change
+--------------------
+
+A change is written as a change list, ``tests/cases/change_NAME.txt``,
+whose first line names the level and, for a functional change, a further
+line names the RTL patch. Each further line is one gate: its spare function
+(``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao22``, ``inv2``, ``inv4``,
+``buf2``, ``buf4`` or ``sdff``), a name, and its pins as ``PIN=NET``, where
+``+NAME`` is a net that the change makes. ``takes=INSTANCE/PIN`` moves a
+load onto the gate's output, and ``near=INSTANCE`` places the gate by that
+cell when no load is moved. A change of a slice is run with the following
+command, and the top is carried along by a list with the line
+``partition fte_slice NAME``.
+
+::
+
+  make change CHANGE=NAME REVISION=final
+
+The stage copies the level's routed database and DEF into
+``build/final/change/NAME/start`` once, as the change's start. It takes
+the nearest free spare of each function, unties and rewires it, and routes
+the changed nets in a session of their own in which every other net is held
+with its shapes, then splices their wiring back into the DEF. It writes the
+database, DEF, netlist, parasitics, GDS and, for a partition, its abstract
+and timing views. A list that names a net or pin that does not exist, or a
+function with no free spare within 30 um of the gate's pins, is refused
+with a message before anything is written (``make change-refusal`` shows
+it on two such lists).
+
+Each change has its own sign-off configuration, ``signoff/change_NAME.toml``,
+which includes the revision's locked limits. Its ``[frozen]`` table compares
+the change with its start for base layers, ports, pins and outline, and a
+goal holds the number of rerouted nets to the change list's. ``equiv`` and
+``rtl`` compare the netlist with the changed RTL, or with the unchanged RTL
+for a timing change. A slice change is complete only when the change run of
+the top, which reads the changed slice's views, report and RTL and is frozen
+against the top's routed database, passes too. The two trial changes of the
+project, a spare buffer in the revision's slice carried to its top and a
+status flag with a spare flop in the revision's front end, are recorded in
+``runs/changes.rst``.
+
+10.3 Timing triage
+------------------
+
+A spare gate and an island's pitch of wire cost about 30 ps at SS, so a
+path with less setup slack than that cannot take a gate in metal alone. The
+logic of each level that holds such paths is listed in
+``runs/timing_triage.rst`` (``make timing-triage``). In every level it is
+mostly the port registers behind the port budgets: the slices' request and
+update inputs, the front end's lane, slice result and status inputs and its
+request outputs, and the top's mailbox inputs. In the revision's slice it
+also holds the compare stage's corrected signatures.
+
+11 Release and open items
 =========================
 
 Release 1.0 is commit 798131c and holds both revisions. Run S27 judged it

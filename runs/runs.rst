@@ -71,7 +71,25 @@ R35   c3626b7    fte_slice   routed     -0.5       -0.5       +5.3      0      n
 R36   e81a4fe    fte_slice   routed     +2.4       0          +2.4      0      4,246.7      ``final_revision.rst`` 5.5
 R36   e81a4fe    fte         routed     +18.2      0          +7.8      0      1,160.4      ``final_revision.rst`` 6
 R37   e81a4fe    fte_slice   routed     -4.6       -11.4      +2.9      0      4,254.4      ``final_revision.rst`` 5.5
+R38   c73ec29    fte_slice   routed     +1.9       0          +11.5     0      3,262        ``spares.rst`` 2
+R38   c73ec29    fte_front   routed     -3.2       -134.7     +4.9      0      8,893        ``spares.rst`` 2
+R38   c73ec29    fte         routed     +9.2       0          +8.6      0      n/m          ``spares.rst`` 2
+R38   c73ec29    fte_slice*  routed     +3.1       0          +5.6      0      n/m          ``spares.rst`` 2
+R38   c73ec29    fte_front*  routed     -0.7       -2.5       +5.4      0      n/m          ``spares.rst`` 2
+R38   c73ec29    fte*        routed     +24.9      0          +7.8      0      n/m          ``spares.rst`` 2
+R39   94ce9a8    fte_slice   routed     +10.7      0          +11.8     0      3,269        ``spares.rst`` 4
+R39   94ce9a8    fte_front   routed     +3.9       0          +6.6      0      8,873        ``spares.rst`` 4
+R39   94ce9a8    fte         routed     +24.5      0          +8.2      0      1,184        ``spares.rst`` 4
+R39   94ce9a8    fte_slice*  routed     +1.4       0          +3.7      0      4,265        ``spares.rst`` 4
+R39   94ce9a8    fte_front*  routed     +2.1       0          +5.5      0      8,966        ``spares.rst`` 4
+R39   94ce9a8    fte*        routed     +22.8      0          +8.5      0      1,371        ``spares.rst`` 4
 ====  =========  ==========  =========  =========  =========  ========  =====  ===========  ==========================
+
+A level marked * is the owner revocation revision's. The runs from R38 on
+hold spare cells, and their figures are the flow's with the port budgets
+found on the routed tree (``spares.rst``, section 3), except R38's, found
+at the clock tree stage. R38 ran the spare cells of commit c73ec29 with
+release 1.0's closure steps.
 
 Global-route overflow was looked at once on a trial global route of each
 partition during P1, with none seen; it is not part of these runs.

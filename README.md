@@ -14,15 +14,25 @@ base with `eco/final.patch`, built by `make REVISION=final` into
 
 <img src="runs/fte_final_routed.png" alt="Routed top of the owner revocation revision" width="300">
 
-## Release 1.0
+## Spare cells and metal-only changes
 
-Release 1.0 is commit 798131c. Run S27 judged it from a clean clone with
-`make signoff SIGNOFF_FLAGS="--release -j 8"`, rebuilt every layout byte
-for byte (GDS time stamps aside) and wrote the hand-off views
-(`runs/release_1.0_handoff.txt`). Both slices give SIGNOFF PASS, each front
-end fails on its `tool:` mutant row alone and each top on `levels` alone;
-every own check passes, the revision slice's listed utilization aside
-(`runs/signoff.rst`, section 11).
+Every level of both revisions carries islands of spare cells, about 1% of
+its cell area: 21, 59 and 8 islands in the base's slice, front end and top,
+28, 59 and 8 in the revision's (specification, section 7.7). A change after
+the base layers are fixed is made by `make change CHANGE=NAME
+REVISION=final` from a change list in `tests/cases/`, and signed off by its
+own configuration in `signoff/` (`doc/integration.rst`, section 10).
+`runs/timing_triage.rst` lists the logic of each level with less than the
+30 ps of setup that a spare gate costs.
+
+<img src="runs/fte_slice_final_spares.png" alt="Spare cell islands of the revision's slice" width="300">
+
+## Releases
+
+Release 1.0 is commit 798131c, judged by run S27, without spare cells
+(`runs/signoff.rst`, section 11). Release 1.1 adds the spare cells and
+the change stage; its figures below are from the working build's sign-off
+runs on the layouts of run R39 (`runs/spares.rst`).
 
 ## Targets and results
 
