@@ -9,6 +9,7 @@ LEVELS := fte_slice fte_front fte
 
 include flow/flow.mk
 -include flow/handoff.mk
+-include flow/change.mk
 -include model/model.mk
 include $(wildcard tests/*.mk)
 
@@ -31,7 +32,9 @@ help:
 	@echo "make scan-check      a shift through every scan chain of every level"
 	@echo "make four-state      the four-state reset simulation"
 	@echo "make own-checks      flat timing, port skew, SLVT share, utilization and IR drop"
-	@echo "make handoff         hand-off views of every routed level (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make handoff         hand-off views of every routed level (GDS, LEF, Liberty, netlist, SPEF, SDC, DEF, database)"
+	@echo "make change CHANGE=N a metal-only change from tests/cases/change_N.txt (with REVISION=final)"
+	@echo "make timing-triage   the logic of every level short of a spare gate's setup reserve"
 	@echo "make signoff         both revisions, every level to GDS and the whole sign-off (outside CI)"
 	@echo "REVISION=final       any target above for the owner revocation revision (default base)"
 
@@ -130,7 +133,7 @@ route-check-faults: final-fte_slice final-fte
 # The source checks of both revisions, and the layout path of the owner
 # revocation revision, whose flow is the base's
 RTL_TESTS    = ref-test vectors-check bench four-state four-state-faults gate-check gate-check-faults
-LAYOUT_TESTS = place early floorplan-check route gate-check-netlist route-check eq eq-faults scan-check scan-check-faults
+LAYOUT_TESTS = place early floorplan-check route gate-check-netlist route-check change-refusal eq eq-faults scan-check scan-check-faults
 
 .PHONY: test test-base test-final
 test: test-base test-final
@@ -174,5 +177,8 @@ signoff-revision: route
 	for check in gate-check gate-check-netlist gate-check-faults; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	if [ "$(REVISION)" = final ]; then \
+	  $(MAKE) --no-print-directory change-trials || failed="$$failed change-trials"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off of revision $(REVISION): every level and check passed"

@@ -1,4 +1,20 @@
 name,figure,value
+change_slice_buffer,bench_cycles,14850
+change_slice_buffer,bench_latency_cycles,17
+change_slice_buffer,bench_lookups_per_cycle,2
+change_slice_buffer,cell_area_um2,4264.56
+change_slice_buffer,core_area_um2,18083.9
+change_slice_buffer,die_area_um2,18681.1
+change_slice_buffer,excepted_endpoints,8
+change_slice_buffer,exceptions,8
+change_slice_buffer,hold_slack_ns,0.003958
+change_slice_buffer,max_delays_ns,0.671
+change_slice_buffer,period_ns,0.671
+change_slice_buffer,power_mw,71.4439
+change_slice_buffer,setup_slack_ns,0.006928
+change_slice_buffer,synth_cells,19201
+change_slice_buffer,timed_endpoints,26878
+change_slice_buffer,wire_length_um,266698
 fte,bench_cycles,14850
 fte,bench_latency_cycles,17
 fte,bench_lookups_per_cycle,2
