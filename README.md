@@ -36,23 +36,24 @@ runs on the layouts of run R39 (`runs/spares.rst`).
 
 ## Targets and results
 
-Sign-off figures are in ps for slice / front end / top. Base runs: R15,
-R23 and R25 (commits 78eb4e2, 8d6b264, 162222c), signed off in S9, S8 and
-S11. Revision runs: R36 and R30 (commits e81a4fe, 549e1f1), signed off in
-S24, S25 and S26.
+Sign-off figures are in ps for slice / front end / top, from run S28 on
+the layouts of run R39 (commit 94ce9a8, `runs/spares.rst`), with the own
+checks' figures from the same layouts. Utilization is of the function's
+cells, with the spare cells beside it.
 
 | Target | Required | Base | Revision |
 |---|---|---|---|
 | Lookups per cycle | at least 1.98 | 2.00 (bench) | 2.00 (bench) |
 | Latency | at most 18 cycles | 17 | 17 |
-| Setup, SS | met | +11.9 / +4.6 / +30.9; flat +23.7 | +4.6 / +1.0 / +10.5; flat +15.0 |
-| Hold, FF | met | +7.7 / +0.7 / +3.1; flat +3.2 | +1.0 / +5.6 / +7.7; flat +7.8 |
-| Utilization, placed | slice 59%, front end 63%; revision's slice 65% | 59.7%, 62.5% | 67.1% (listed), 62.5% |
+| Setup, SS | met | +9.3 / +2.7 / +28.9; flat +12.2 | +13.2 / +3.1 / +19.3; flat +8.1 |
+| Hold, FF | met | +10.7 / +5.8 / +8.1; flat +6.0 | +4.7 / +5.7 / +8.0; flat +5.1 |
+| Utilization, placed | slice 59%, front end 63%; revision's slice 65% | 59.2% (59.8%), 62.5% (63.1%) | 67.2% (67.8%, listed), 62.4% (63.0%) |
 | Top channels | at most 12 um | 11.83 to 11.95 um | same |
-| SLVT share | at most 35% | 11.5 / 7.4 / 12.9% | 23.6 / 8.3 / 12.7% |
-| Static IR drop | 1% a partition, 2% top, 3% total | 0.39 / 0.50 / 1.24%; total 1.65% | 0.45 / 0.50 / 1.25%; total 1.66% |
-| Port-register skew | 33.6 ps | at most 30.7 ps | at most 27.3 ps |
-| Logic cells, macros | about 280,000 instances, 36 | 131,054, 36 | 153,972, 36 |
+| SLVT share | at most 35% | 13.1 / 7.1 / 18.9% | 17.0 / 6.9 / 14.3% |
+| Static IR drop | 1% a partition, 2% top, 3% total | not measured on R39 (S27: total 1.65%) | not measured on R39 (S27: total 1.66%) |
+| Port-register skew | 33.6 ps | at most 30.5 ps | at most 24.1 ps |
+| Spare cells | about 1% of each level's cells | 21 / 59 / 8 islands | 28 / 59 / 8 islands |
+| Logic cells, macros | about 280,000 instances, 36 | 132,743, 36 | 159,180, 36 |
 
 `runs/status.rst` holds the longer tables, `runs/runs.rst` the flow runs,
 `runs/signoff.rst` the sign-off runs and `doc/integration.rst` the notes
@@ -71,10 +72,13 @@ through `levels`; every other check of the tops passes.
   `runs/gate_check.rst`) stands in for them. It judges the front end's
   clock gates against the specification's clock gate table on the RTL of
   both revisions and on the routed front ends.
-- The revision's slice places at 67.1% against 65%, a listed miss after
-  three attempts (`runs/final_revision.rst`, section 5).
-- The revision's slice holds +1.0 ps of hold at its `rq_valid` input
-  budget (`doc/integration.rst`).
+- The revision's slice places at 67.2% of the function's cells against
+  65%, a listed miss after three attempts (`runs/final_revision.rst`,
+  section 5).
+
+Release 1.0's thin hold margin of the revision's slice at its request
+inputs (+1.0 ps) is closed: the slice's input ports now get their own hold
+repair, and S28 reads +4.7 ps.
 
 ## Tests
 
@@ -82,12 +86,13 @@ through `levels`; every other check of the tops passes.
 both revisions it runs the reference model's tests, the bench, mutant and
 coverage checks of the sign-off command, the four-state reset simulation
 and the clock gate check. For the revision it then lays out every level to
-GDS and checks the placed and routed databases, equivalence, scan shift and
-the routed front end's clock gates. Each own check also fails once on a
+GDS and checks the placed and routed databases, equivalence, scan shift,
+the routed front end's clock gates and the change stage's refusal of bad
+change lists. Each own check also fails once on a
 spoiled input. CI leaves the base's layout and the whole sign-off to `make
 signoff`, which rebuilds both revisions, runs the command on every level,
 then the own checks (flat timing, port skew, SLVT, utilization, IR drop,
-clock gates).
+clock gates) and the two trial metal-only changes.
 
 ## Tools
 
