@@ -456,8 +456,17 @@ also holds the compare stage's corrected signatures.
 11 Release and open items
 =========================
 
-Release 1.0 is commit 798131c and holds both revisions. Run S27 judged it
-from a clean clone by ``make signoff`` with the release bars, which rebuilt
+Release 1.1 adds the spare cells of every level, the change stage and its
+two trial changes (section 10) to release 1.0, with the same RTL, outlines,
+pins and latency. Its layouts are those of run R39 (*Spare cells: layouts
+and runs*, section 4). It is judged from a clean clone by ``make signoff``
+with the release bars, which also runs the trial changes, and its hand-off
+views are built by ``make handoff`` and ``make REVISION=final handoff``
+(section 8.1), whose folders now hold each level's routed DEF, database
+and spare inventory as well.
+
+Release 1.0 is commit 798131c and holds both revisions without spare
+cells. Run S27 judged it from a clean clone by ``make signoff`` with the release bars, which rebuilt
 every layout byte-equal to the signed-off one (*Sign-off runs of the routed
 levels*, section 11). The hand-off views of each revision were then built
 in the same clone by ``make handoff`` and ``make REVISION=final handoff``
@@ -480,23 +489,14 @@ Front-end mutant score, both revisions      25 of 30 against 26, a ``tool:`` row
                                             which judges the front end's gates against the
                                             specification's clock gate table, stands in
                                             (``runs/gate_check.rst``)
-Revision's slice utilization                67.1% placed against the plan's 65%, after
-                                            three attempts, of which the best (1 um macro
-                                            halos, run R36) is taken
+Revision's slice utilization                67.2% of the function's cells placed (67.8%
+                                            with the spare cells) against the plan's 65%,
+                                            after three attempts, of which the best (1 um
+                                            macro halos, run R36) is taken
                                             (``runs/final_revision.rst``, section 5)
 ==========================================  ==================================================
 
-The revision's slice has a thin hold margin at one input, listed in the
-following table. It binds only where the slice is timed on its own port
-budgets, because in the whole block every path into a slice has at least
-59.9 ps of hold (project's flat timing on run R36).
-
-==========================================  ==================================================
-Item                                        State
-==========================================  ==================================================
-Revision's slice, hold at ``rq_valid``      +1.0 ps at FF against its input budget (run S24).
-                                            The hold repair's wire estimate reads this input
-                                            about 3 ps better than extraction does, and a
-                                            larger hold margin in the repair cost 4.6 ps of
-                                            setup (run R37)
-==========================================  ==================================================
+The revision's slice held +1.0 ps of hold at its request inputs in
+release 1.0 (run S24). Its input ports now get a hold repair of their own,
+and the sign-off reads +4.7 ps there on run R39 (run S28), so the item is
+closed.
