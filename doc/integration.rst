@@ -456,14 +456,17 @@ also holds the compare stage's corrected signatures.
 11 Release and open items
 =========================
 
-Release 1.1 adds the spare cells of every level, the change stage and its
-two trial changes (section 10) to release 1.0, with the same RTL, outlines,
-pins and latency. Its layouts are those of run R39 (*Spare cells: layouts
-and runs*, section 4). It is judged from a clean clone by ``make signoff``
-with the release bars, which also runs the trial changes, and its hand-off
-views are built by ``make handoff`` and ``make REVISION=final handoff``
-(section 8.1), whose folders now hold each level's routed DEF, database
-and spare inventory as well.
+Release 1.1 is commit ef96dcd. It adds the spare cells of every level, the
+change stage and its two trial changes (section 10) to release 1.0, with
+the same RTL, outlines, pins and latency. Its layouts are those of run R39
+(*Spare cells: layouts and runs*, section 4). Run S29 judged it from a
+clean clone by ``make signoff`` with the release bars and rebuilt every
+layout byte-equal to R39's, GDS time stamps aside. The levels gave release
+1.0's verdicts. The revision's top also failed ``record`` on one figure,
+which was recorded afterwards, and the base failed one item of the port
+skew check. The hand-off views are built by ``make handoff`` and ``make
+REVISION=final handoff`` (section 8.1), whose folders now hold each level's
+routed DEF, database and spare inventory as well.
 
 Release 1.0 is commit 798131c and holds both revisions without spare
 cells. Run S27 judged it from a clean clone by ``make signoff`` with the release bars, which rebuilt
@@ -494,6 +497,10 @@ Revision's slice utilization                67.2% of the function's cells placed
                                             after three attempts, of which the best (1 um
                                             macro halos, run R36) is taken
                                             (``runs/final_revision.rst``, section 5)
+Base's port-register skew at ``u_front``    33.6 ps at SS in release 1.1 (run S29) against
+                                            5% of the period, 33.55 ps; the revision's is at
+                                            most 22.7 ps (*Sign-off runs of the routed
+                                            levels*, section 12)
 ==========================================  ==================================================
 
 The revision's slice held +1.0 ps of hold at its request inputs in

@@ -37,7 +37,7 @@ fte_final,bench_lookups_per_cycle,2
 fte_final,cell_area_um2,1370.87
 fte_final,core_area_um2,185707
 fte_final,die_area_um2,186651
-fte_final,excepted_endpoints,1260
+fte_final,excepted_endpoints,1292
 fte_final,exceptions,20
 fte_final,hold_slack_ns,0.008019
 fte_final,max_delays_ns,0.671

@@ -410,3 +410,80 @@ reason.
 
 CI's script on a fresh clone of commit 798131c, with an empty HOME and four
 flow threads beside S27, passed in 32 minutes.
+
+12 Run S29, release 1.1
+=======================
+
+Release 1.1 is commit ef96dcd. S29 is ``make signoff SIGNOFF_FLAGS="--release
+-j 8" FLOW_THREADS=8`` on a fresh clone of that commit, with an empty build
+folder and the lock folder beside it, started at 17:04 UTC. It rebuilt both
+revisions with their spare cells, ran the command with the release bars on
+all six levels, then the project's own checks and the clock gate checks.
+The verdicts of the levels were:
+
+.. code-block:: text
+
+   SIGNOFF PASS fte_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fte_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_front_final (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fte_final (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+The front ends failed their mutant rows alone, which the release bars fail
+although they are listed (25 of 30 at both, 824 s and 691 s), and the base
+top failed ``levels`` alone, which reads the front end's verdict. The
+revision's top failed ``levels`` for the same reason and ``record`` on one
+figure:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 1292, recorded as 1260 (within 0.02)
+
+The S28 runs renewed the figures of the checks that they ran, and
+``exceptions`` was not among them. The revision's top counts 32 more
+endpoints under its exceptions than in release 1.0. The figure was
+recorded afterwards by ``signoff run signoff/fte_final.toml --only
+exceptions --record`` on the working build, whose layout is the same, so a
+run of release 1.1's commit fails this item while a later commit passes
+it. Every other ``record`` check compared 18 of 18 figures and passed, and
+``lock`` passed at every level. The figures are listed in the following
+table.
+
+==============  ============  ============  ============  ============
+Level           Setup (ps)    Hold (ps)     Power (mW)    IR drop
+==============  ============  ============  ============  ============
+fte_slice       +9.3          +10.7         71.2          0.41%
+fte_front       +2.7          +5.8          57.4          0.54%
+fte             +28.9         +8.1          346.5         1.24%
+fte_slice_final +13.2         +4.7          71.4          0.53%
+fte_front_final +3.1          +5.7          58.3          0.50%
+fte_final       +19.3         +8.0          348.8         1.24%
+==============  ============  ============  ============  ============
+
+The project's checks of the revision passed: flat timing 12 of 12 (+14.9 /
++6.3 ps), port skew 20 of 20 (at most 22.7 ps), SLVT, utilization with the slice's listed row
+open (67.2% of the function's cells), IR total 10 of 10 (at most 1.67%),
+and the clock gate checks, with every spoiled input failing as it must.
+Those of the base passed but for one item of port skew:
+
+.. code-block:: text
+
+   FAIL  u_front/func/slow  core_clk spread 33.6 ps over 4336 registers, inside 361.1 to 391.3, outside 357.7 to 378.6 ps, limit 33.6
+
+The base front end's port registers spread over 30.2 ps at SS on their own
+side, and the top's registers on the other side reach 3.4 ps earlier, so
+the spread exceeds 5% of the period (33.55 ps) by a few hundredths of a
+picosecond. The front end now balances its port registers in both
+revisions, to 4 ps of their mean, but the base's came out of the balance at
+a spread of 30.2 ps (``port balance: after ... spread 30.2``), against the
+revision's 22.7 ps at most. This is an open miss of release 1.1's base. The
+base's flat timing (+12.2 / +8.2 ps), SLVT, utilization and IR total (at
+most 1.69%) passed. The target ended with ``sign-off failed: fte_front fte
+own-checks`` for the base.
+
+Every rebuilt layout was compared with the working build's: the DEF, the
+netlist and the slow and fast SPEF of all six levels are byte-equal to
+those of run R39, on which S28 ran, and the GDS files differ only in the
+time stamps of their library and structure records.

@@ -2,9 +2,11 @@
 Miramichi-FTE status tables
 ===========================
 
-The tables below hold the longer status of both revisions, which the
-README summarises. Each figure names the run that made it. Runs are listed
-in ``runs.rst`` and sign-off runs in ``signoff.rst``.
+The tables below hold the longer status of both revisions at release 1.0,
+before the spare cells. Each figure names the run that made it. Runs are
+listed in ``runs.rst`` and sign-off runs in ``signoff.rst``. The layouts
+with spare cells (runs R38 and R39) and their figures are recorded in
+``spares.rst``, and the README gives their targets table.
 
 1 Owner revocation revision
 ===========================

@@ -30,28 +30,32 @@ own configuration in `signoff/` (`doc/integration.rst`, section 10).
 ## Releases
 
 Release 1.0 is commit 798131c, judged by run S27, without spare cells
-(`runs/signoff.rst`, section 11). Release 1.1 adds the spare cells and
-the change stage; its figures below are from the working build's sign-off
-runs on the layouts of run R39 (`runs/spares.rst`).
+(`runs/signoff.rst`, section 11). Release 1.1 is commit ef96dcd, with the
+spare cells and the change stage, judged by run S29 from a clean clone,
+which rebuilt every layout byte for byte (GDS time stamps aside). Both
+slices give SIGNOFF PASS, each front end fails on its `tool:` mutant row
+alone and each top on `levels`; the revision's top also failed `record` on
+one figure that was not yet recorded, and the base failed one item of the
+port skew check (`runs/signoff.rst`, section 12).
 
 ## Targets and results
 
-Sign-off figures are in ps for slice / front end / top, from run S28 on
-the layouts of run R39 (commit 94ce9a8, `runs/spares.rst`), with the own
-checks' figures from the same layouts. Utilization is of the function's
+Sign-off figures are in ps for slice / front end / top, from run S29 of
+release 1.1 (commit ef96dcd, layouts of run R39, `runs/spares.rst`),
+whose figures equal S28's, with the own checks' figures from S29. Utilization is of the function's
 cells, with the spare cells beside it.
 
 | Target | Required | Base | Revision |
 |---|---|---|---|
 | Lookups per cycle | at least 1.98 | 2.00 (bench) | 2.00 (bench) |
 | Latency | at most 18 cycles | 17 | 17 |
-| Setup, SS | met | +9.3 / +2.7 / +28.9; flat +12.2 | +13.2 / +3.1 / +19.3; flat +8.1 |
-| Hold, FF | met | +10.7 / +5.8 / +8.1; flat +6.0 | +4.7 / +5.7 / +8.0; flat +5.1 |
+| Setup, SS | met | +9.3 / +2.7 / +28.9; flat +12.2 | +13.2 / +3.1 / +19.3; flat +14.9 |
+| Hold, FF | met | +10.7 / +5.8 / +8.1; flat +8.2 | +4.7 / +5.7 / +8.0; flat +6.3 |
 | Utilization, placed | slice 59%, front end 63%; revision's slice 65% | 59.2% (59.8%), 62.5% (63.1%) | 67.2% (67.8%, listed), 62.4% (63.0%) |
 | Top channels | at most 12 um | 11.83 to 11.95 um | same |
 | SLVT share | at most 35% | 13.1 / 7.1 / 18.9% | 17.0 / 6.9 / 14.3% |
-| Static IR drop | 1% a partition, 2% top, 3% total | not measured on R39 (S27: total 1.65%) | not measured on R39 (S27: total 1.66%) |
-| Port-register skew | 33.6 ps | at most 30.5 ps | at most 24.1 ps |
+| Static IR drop | 1% a partition, 2% top, 3% total | 0.41 / 0.54 / 1.24%; total 1.69% | 0.53 / 0.50 / 1.24%; total 1.67% |
+| Port-register skew | 33.55 ps | 33.6 ps at u_front, SS (miss) | at most 22.7 ps |
 | Spare cells | about 1% of each level's cells | 21 / 59 / 8 islands | 28 / 59 / 8 islands |
 | Logic cells, macros | about 280,000 instances, 36 | 132,743, 36 | 159,180, 36 |
 
@@ -75,6 +79,10 @@ through `levels`; every other check of the tops passes.
 - The revision's slice places at 67.2% of the function's cells against
   65%, a listed miss after three attempts (`runs/final_revision.rst`,
   section 5).
+- The base's port registers at `u_front` spread over 33.6 ps at SS in
+  release 1.1, a hair over 5% of the period (33.55 ps); the revision's
+  stay within 22.7 ps (`runs/signoff.rst`, section 12). This miss of
+  the base is open.
 
 Release 1.0's thin hold margin of the revision's slice at its request
 inputs (+1.0 ps) is closed: the slice's input ports now get their own hold
