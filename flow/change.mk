@@ -101,6 +101,12 @@ change-trials:
 ifneq ($(CHANGE),)
 CHANGE_VIEWS = $(if $(filter fte,$(CHANGE_LEVEL)),,$(CHANGE_DIR)/views/views.done)
 
+# A functional change names an RTL patch. These are set ahead of the
+# change's own rule, whose prerequisites make expands as it reads them.
+CHANGE_PATCH = $(shell awk '$$1 == "patch" { print $$2; exit }' $(CHANGE_LIST) 2>/dev/null)
+CHANGE_SOURCE_PATH = $(patsubst $(PROJECT_DIR)/%,%,$(CHANGE_DIR)/src)
+CHANGE_SYNTH = $(if $(CHANGE_PATCH),$(CHANGE_DIR)/results/1_synth.v $(CHANGE_DIR)/src/applied)
+
 change: $(CHANGE_DIR)/results/final.def $(CHANGE_VIEWS) $(CHANGE_SYNTH)
 	cat $(CHANGE_DIR)/reports/change.txt
 	grep -E 'setup WNS' $(CHANGE_DIR)/reports/routed.txt
@@ -108,9 +114,6 @@ change: $(CHANGE_DIR)/results/final.def $(CHANGE_VIEWS) $(CHANGE_SYNTH)
 # ---------------------------------------------------------------- changed sources
 # A functional change names an RTL patch, which is applied to a copy of the
 # revision's sources in the change's folder and synthesized there
-CHANGE_PATCH = $(shell awk '$$1 == "patch" { print $$2; exit }' $(CHANGE_LIST) 2>/dev/null)
-CHANGE_SOURCE_PATH = $(patsubst $(PROJECT_DIR)/%,%,$(CHANGE_DIR)/src)
-CHANGE_SYNTH = $(if $(CHANGE_PATCH),$(CHANGE_DIR)/results/1_synth.v)
 
 $(CHANGE_DIR)/src/applied: $(PROJECT_DIR)/$(CHANGE_PATCH) $(SOURCE_STAMP)
 	rm -rf $(@D)
