@@ -211,23 +211,53 @@ changed netlist, with the spare in its chain's inverting count:
    13927 scan flops in 8 chains, 3596 shift cycles, 4 s
    scan shift: PASS (fte_front)
 
-4 Open items and what was not checked
+4 Runs on release 1.1's layouts
+===============================
+
+Sections 2 and 3 give the first runs, whose starts were earlier layouts of
+the spare cells, on which the front end still missed setup. Run S29 of
+release 1.1 made both trials again by ``make change-trials`` from the
+release's own layouts (``runs/signoff.rst``, section 12), with the
+following results (setup SS / hold FF, ps).
+
+======================  =================  ======================  =================================
+Change                  Frozen figures     Slack after             Verdict
+======================  =================  ======================  =================================
+``slice_buffer``        0 / 0 / 0 / 0, 3   +13.2 / +5.1            SIGNOFF PASS, whole run
+                        rerouted (goal 3)  (start +13.2 / +4.7)
+``top_slice_buffer``    0 / 0 / 0 / 0, 0   +19.3 / +8.0            every check but ``levels``, which
+                        rerouted           (start +19.3 / +8.0)    fails on the front end's verdict
+``front_flag``          0 / 0 / 0 / 0, 11  +4.2 / +5.8             passed on the working build, see
+                        rerouted (goal 11) (start +3.1 / +5.7)     below
+======================  =================  ======================  =================================
+
+The frozen figures are cells added, removed, resized and moved, then the
+rerouted nets. The slack comparison of each change with its start passed in
+S29, and the shift through every chain passed on the front end's changed
+netlist. In S29 the front end's sign-off run could not start, because the
+change's rule did not make the patched sources and their synthesis in a
+clean build. With the rule corrected, the change was made again on the
+working build, whose layouts are the release's, and its run passed
+``frozen``, ``equiv``, ``rtl``, ``routing``, ``slack``, ``placement`` and
+``goals``.
+
+5 Open items and what was not checked
 =====================================
 
-The front end's change cannot pass ``slack`` until the front end with spares
-closes at SS, and the top's ``levels`` needs a whole run of that front end
-on the layout that the top change copied. Only the checks that judge a
-metal-only change were run on the top and the front end, with
-``placement`` for the area goal. ``make change-trials`` was not run from
-end to end; its steps were run one by one as section 5 lists. The slice's coverage of spares is uneven: its islands stand only in
-the rows above the macros, so the logic in the channels between them has
-no spare within 30 um (``tests/cases/change_bad_reach.txt`` uses such a
-net). No bench ran on the changed front end, whose bench would read the new
-bit in ``STATUS``, and the specification's register table does not yet
-name it. Coupling from the new wires moves neighbours by up to a few ps,
-above the 1 ps that holds elsewhere.
+The top's ``levels`` fails on the front end's verdict, which fails on its
+``tool:`` mutant row, as the top itself does. The trials with the
+corrected rule have not been run from a clean clone. Only the checks that
+judge a metal-only change were run on the top and the front end, with
+``placement`` for the area goal. The slice's coverage of spares is uneven:
+its islands stand only in the rows above the macros, so the logic in the
+channels between them has no spare within 30 um
+(``tests/cases/change_bad_reach.txt`` uses such a net). No bench ran on the
+changed front end, whose bench would read the new bit in ``STATUS``, and
+the specification's register table does not name it. Coupling from the
+new wires moves neighbours by up to a few ps, above the 1 ps that holds
+elsewhere.
 
-5 Commands
+6 Commands
 ==========
 
 .. code-block:: sh

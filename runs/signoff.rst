@@ -487,3 +487,47 @@ Every rebuilt layout was compared with the working build's: the DEF, the
 netlist and the slow and fast SPEF of all six levels are byte-equal to
 those of run R39, on which S28 ran, and the GDS files differ only in the
 time stamps of their library and structure records.
+
+After the levels and the own checks of the revision, ``make
+change-trials`` ran both trial changes on the release's own layouts
+(``runs/changes.rst``). The slice buffer change and the top that carries
+it were made, and both passed the slack comparison with their starts. The
+slice change's whole run gave ``SIGNOFF PASS change_slice_buffer: 30
+passed``, with 0 cells added, removed, resized or moved and 3 nets rerouted
+(goal 3). The top's change run passed ``frozen``, ``equiv``, ``rtl``,
+``routing``, ``slack`` and ``placement``, with 0 nets rerouted, and failed
+``levels`` on the front end's verdict alone, as the top itself does:
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail fte_front: build/signoff/fte_front_final/report.json says FAIL
+
+The front end's status flag change was made (3 spares, 11 nets routed) and
+passed the slack comparison and the scan shift check, with one spare flop on
+a chain, but its sign-off run could not start:
+
+.. code-block:: text
+
+   ERROR slack        0 of 1 items passed, 0 s
+           error run: design: there is no file build/final/change/front_flag/src/designs/fte_front.json
+   ERROR equiv        0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/final/change/front_flag/results/1_synth.v
+
+The change's rule in ``flow/change.mk`` named its patched sources and
+their synthesis through a variable set below it, which make had not yet
+read, so a clean build never made them; the first trial runs had found them
+already made in the change's folder. The variable now stands above the rule. On the working
+build, whose layouts are the release's, the change was then made again
+from its start and its sign-off run passed ``frozen``, ``equiv``, ``rtl``,
+``routing``, ``slack``, ``placement`` and ``goals`` (+4.2 / +5.8 ps, 0 cells
+added, removed, resized or moved, 11 nets rerouted). A clean run of the
+trials with the corrected rule has not been made. The target ended with
+``change trials failed: signoff:top_slice_buffer signoff:front_flag``.
+
+``make handoff`` and ``make REVISION=final handoff`` then wrote the
+hand-off views in the same clone, with each level's routed DEF, database
+and spare inventory. Their checksums are kept in
+``runs/release_1.1_handoff.txt``. S29's make signoff took 138 minutes.
+CI's script on a fresh clone of commit ef96dcd, with an empty HOME and four
+flow threads beside S29, passed in 37 minutes (2,223 s).

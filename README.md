@@ -83,6 +83,11 @@ through `levels`; every other check of the tops passes.
   release 1.1, a hair over 5% of the period (33.55 ps); the revision's
   stay within 22.7 ps (`runs/signoff.rst`, section 12). This miss of
   the base is open.
+- The trial changes: the slice buffer change gives SIGNOFF PASS, the top
+  that carries it fails `levels` alone on the front end's verdict, and the
+  front end's flag change passes its checks on the release's layouts but
+  could not run in S29 for a make rule fixed afterwards
+  (`runs/changes.rst`, section 4).
 
 Release 1.0's thin hold margin of the revision's slice at its request
 inputs (+1.0 ps) is closed: the slice's input ports now get their own hold
