@@ -427,7 +427,7 @@ database, DEF, netlist, parasitics, GDS and, for a partition, its abstract
 and timing views. A list that names a net or pin that does not exist, or a
 function with no free spare within 30 um of the gate's pins, is refused
 with a message before anything is written (``make change-refusal`` shows
-it on two such lists).
+it on three such lists).
 
 Each change has its own sign-off configuration, ``signoff/change_NAME.toml``,
 which includes the revision's locked limits. Its ``[frozen]`` table compares
