@@ -362,7 +362,7 @@ netlists, parasitics and scan chain lengths are its own. They are built
 with ``make REVISION=final handoff`` and must not be mixed with the base's.
 
 10 Spare cells and metal-only changes
-====================================
+=====================================
 
 10.1 Spare inventory
 --------------------
@@ -500,7 +500,9 @@ Revision's slice utilization                67.2% of the function's cells placed
 Base's port-register skew at ``u_front``    33.6 ps at SS in release 1.1 (run S29) against
                                             5% of the period, 33.55 ps; the revision's is at
                                             most 22.7 ps (*Sign-off runs of the routed
-                                            levels*, section 12)
+                                            levels*, section 12). Listed in
+                                            ``signoff/pending`` as
+                                            ``port_skew_u_front_func_slow_fte``
 ==========================================  ==================================================
 
 The revision's slice held +1.0 ps of hold at its request inputs in

@@ -118,7 +118,7 @@ flat-timing: $(FLAT_RUNS)
 	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR) --judge-only
 
 port-skew: $(FLAT_RUNS)
-	$(PYTHON) $(CHECK_SCRIPTS)/port_skew.py --runs $(FLAT_DIR) $(CHECK_IDEAL_FLAG)
+	$(PYTHON) $(CHECK_SCRIPTS)/port_skew.py --runs $(FLAT_DIR) --design $(FLAT_TOP)$(SIGNOFF_SUFFIX) $(CHECK_IDEAL_FLAG)
 
 # ---------------------------------------------------------------- cells and area
 slvt-share: $(CHECK_PREPARE)
@@ -171,7 +171,7 @@ flat-timing-faults: $(CHECK_PREPARE)
 	  --mutate no-parasitics,flat_no_parasitics)
 
 port-skew-faults: $(FLAT_RUNS)
-	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/port_skew.py --runs $(FLAT_DIR) $(CHECK_IDEAL_FLAG) \
+	$(call expect_failure,$(PYTHON) $(CHECK_SCRIPTS)/port_skew.py --runs $(FLAT_DIR) --design $(FLAT_TOP)$(SIGNOFF_SUFFIX) $(CHECK_IDEAL_FLAG) \
 	  --mutate late-partition,port_skew_late_partition)
 
 slvt-share-faults: $(CHECK_PREPARE)

@@ -23,14 +23,15 @@ class Report:
     def info(text):
         print(f"      {text}")
 
-    def close(self, title, prefix, listed):
+    def close(self, title, prefix, listed, suffix=""):
         """Print the verdict and give the exit code.
 
-        A miss whose key is listed in signoff/pending stays open and printed.
-        A listed row with nothing failing under it is itself a failure, as
-        in the sign-off.
+        An item's key is the prefix, its name with '_' for '/', and the
+        suffix. A miss whose key is listed in signoff/pending stays open and
+        printed. A listed row with nothing failing under it is itself a
+        failure, as in the sign-off.
         """
-        keys = {name: prefix + name.replace("/", "_") for name, _, _ in self.results}
+        keys = {name: prefix + name.replace("/", "_") + suffix for name, _, _ in self.results}
         missed = [name for name, ok, _ in self.results if not ok]
         still_open = [name for name in missed if keys[name] in listed and name != "run"]
         stale = sorted(listed - {keys[name] for name in missed})

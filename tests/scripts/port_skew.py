@@ -134,6 +134,8 @@ def judge(run, report, mutations):
 def main():
     parser = argparse.ArgumentParser(description="Skew at registers on port paths, across the partition boundaries")
     parser.add_argument("--runs", required=True, help="folder of the flat timing runs, one MODE_CORNER each")
+    parser.add_argument("--design", required=True,
+                        help="the top's name in the sign-off (fte or fte_final), the last part of each item's key")
     parser.add_argument("--allow-ideal", action="store_true",
                         help="let ideal clocks pass, for placed data, which has no tree")
     parser.add_argument("--mutate", action="append", default=[], choices=("late-partition",),
@@ -155,8 +157,12 @@ def main():
     except (CheckError, OSError) as error:
         report.item("run", False, f"the check could not run: {error}")
 
-    listed = set() if arguments.mutate else pending_keys("port_skew_")
-    return report.close("port skew", "port_skew_", listed)
+    # Both revisions share signoff/pending, so each key ends with its top's
+    # name: port_skew_u_front_func_slow_fte is the base's, and the revision's
+    # keys end with _fte_final
+    suffix = f"_{arguments.design}"
+    listed = set() if arguments.mutate else {key for key in pending_keys("port_skew_") if key.endswith(suffix)}
+    return report.close("port skew", "port_skew_", listed, suffix)
 
 
 if __name__ == "__main__":

@@ -82,7 +82,8 @@ through `levels`; every other check of the tops passes.
 - The base's port registers at `u_front` spread over 33.6 ps at SS in
   release 1.1, a hair over 5% of the period (33.55 ps); the revision's
   stay within 22.7 ps (`runs/signoff.rst`, section 12). This miss of
-  the base is open.
+  the base is open and listed in `signoff/pending`, where the port skew
+  check's keys end with the top's name (`_fte` or `_fte_final`).
 - The trial changes: the slice buffer change gives SIGNOFF PASS, the top
   that carries it fails `levels` alone on the front end's verdict, and the
   front end's flag change passes its checks on the release's layouts but
