@@ -397,8 +397,9 @@ fix and the test or run that covers each.
        pass. The outcome bound was dropped while a host lookup was in
        progress.
      - medium
-     - Host lookups and messages are served one at a time in arrival
-       order, as in the base. A host lookup written during the wait is held
+     - Host lookups and messages are served one at a time, in the order
+       that the interface specification, section 8.2, gives, as in the
+       base. A host lookup written during the wait is held
        until the command commits, so it cannot lengthen a pass, and its
        result comes within the command's outcome bound plus the time of a
        host lookup alone (specification, sections 2.2 and 11.1, interface

@@ -93,7 +93,8 @@ Bits        Field     Meaning
 Each lookup lane returns exactly one result for every accepted lookup, on
 the result lane of the same number, in the order in which the lane accepted
 the lookups. The two lanes are independent: no order holds between a result
-of lane 0 and a result of lane 1.
+of lane 0 and a result of lane 1. A held result port stops only its own
+lane.
 
 A lane holds at most 64 lookups between acceptance and delivery on its
 result port. ``lk0_ready`` is 0 while 64 lookups of lane 0 are outstanding,
@@ -105,7 +106,11 @@ lookup is known only after hashing, so a lane may accept a few lookups after
 one that waits.
 
 The latency from the edge that accepts a lookup to the first edge at which
-its ``res*_valid`` is 1 is 17 core cycles when nothing contends.
+its ``res*_valid`` is 1 is 17 core cycles when nothing contends. Nothing
+contends when no earlier lookup of its lane is still waiting, no lookup of
+the other lane goes to its slice in the same cycle, no update, scrub access
+or lock delays it in its slice, and its result port has taken every earlier
+result of the lane.
 
 3.3 Hash
 --------
@@ -178,12 +183,12 @@ lookup issue is never held for it in the block.
 
 A lookup in flight while a slice takes the new epoch may see either epoch. A
 stale way gives the same outcome whether or not the scrubber has emptied it,
-because both miss. When no other update message or host lookup is in
-progress or waiting in the front end, every lookup accepted 256 or more core
-cycles after the edge that accepts the epoch command's last beat sees the
-new epoch in every slice, whether or not the scrubber has reached its
-bucket. Every lookup accepted after the epoch command's outcome is readable
-in ``UPD_STATUS`` sees the new epoch in every slice.
+because both miss. When every message and host lookup begun before the epoch
+command has ended by the edge that accepts the command's last beat, every
+lookup accepted 256 or more core cycles after that edge sees the new epoch
+in every slice, whether or not the scrubber has reached its bucket. Every
+lookup accepted after the epoch command's outcome is readable in
+``UPD_STATUS`` sees the new epoch in every slice.
 
 4 Mailbox
 =========
@@ -231,7 +236,8 @@ A null message has no outcome: it is neither counted nor recorded in
 A message whose ``mb_last`` comes before or after the beat count of its
 opcode, or whose opcode is reserved, is rejected as a bad message. When the
 count is reached without ``mb_last``, the beats are discarded up to and
-including the next beat with ``mb_last``.
+including the next beat with ``mb_last``, and the outcome is recorded after
+that beat.
 
 4.2 Tag
 -------
@@ -262,25 +268,26 @@ Outcome                     Condition
 7 bad message               reserved opcode or wrong length
 ==========================  =================================================================
 
-The checks are made in the order of the table, except that an insert,
-delete or epoch command of an unconfigured owner is rejected as owner not
-configured without a tag check. For an insert or delete of a configured
-owner the tag is checked, then the sequence number against the owner's
-commit sequence. The
+A bad message is rejected as such before any other check. The other checks
+are made in the order of the table, except that an insert, delete or epoch
+command of an unconfigured owner is rejected as owner not configured without
+a tag check. For an insert or delete of a configured owner the tag is
+checked, then the sequence number against the owner's commit sequence. The
 message then goes to its slice. When the slice has answered, the owner's
 commit sequence becomes the message's sequence number, whatever the slice's
 outcome (0, 4, 5 or 6). A message refused in its bucket therefore uses up
-its sequence number, and a copy of it sent later is stale. Only outcome 0
-is counted in ``UPD_COMMITS``.
+its sequence number, and a copy of it sent later is stale. Only outcome 0 is
+counted in ``UPD_COMMITS``.
 
-An owner set of an unconfigured owner needs no tag: the tag beat is present
-but not checked. It configures the owner with the message's key and host
-grant, and its commit sequence becomes the sequence start. An owner set of a
-configured owner must carry a tag under the owner's current key, and its
-sequence start must be greater than the commit sequence. It then replaces the
-key, the host grant and the commit sequence. An owner set reaches all four
-slices, which take the new host grant, and commits when all four have
-acknowledged it. Lookups in flight at that time see either grant.
+An owner set of an unconfigured owner is checked for neither its tag nor its
+sequence start: the tag beat is present but not checked. It configures the
+owner with the message's key and host grant, and its commit sequence becomes
+the sequence start. An owner set of a configured owner must carry a tag
+under the owner's current key, and its sequence start must be greater than
+the commit sequence. It then replaces the key, the host grant and the commit
+sequence. An owner set reaches all four slices, which take the new host
+grant, and commits when all four have acknowledged it. Lookups in flight at
+that time see either grant.
 
 In the owner revocation revision an epoch command of a configured owner is
 checked for its tag, then for its sequence number against the owner's commit
@@ -293,20 +300,24 @@ rejected epoch command changes no epoch. The front end processes no other
 update message before the command commits, and the mailbox stops accepting
 beats when its buffer is full.
 
-The outcome of an epoch command is recorded in ``UPD_STATUS`` and
-``UPD_COMMITS`` within 6,400 core cycles. The cycles are counted from the
-later of the edge that accepts the command's last beat and the edge at which
-the message or host lookup served before it ended, with its outcome recorded
-or its result written in ``HL_RESULT``. A read of either register whose
-``reg_req`` rises after the outcome is recorded returns the new value, and
-it is acknowledged within the access time of section 8.4.
+An insert, delete or owner set ends within 61 core cycles, and in the owner
+revocation revision an epoch command ends within 6,400 core cycles. The
+cycles are counted from the later of the edge that accepts the message's
+last beat and the edge at which the message or host lookup served before it
+ended, with its outcome recorded or its result written in ``HL_RESULT``. A
+message ends when its outcome is recorded in ``UPD_STATUS`` and its counter.
+A read of either register whose ``reg_req`` rises after the outcome is
+recorded returns the new value, and it is acknowledged within the access
+time of section 8.4. The *Miramichi-FTE specification* derives the first
+bound from the pipeline in section 3 and the second from the scrub pass in
+section 11.2.
 
-A host lookup (section 8.2) and an epoch command are served one at a time,
-in the order in which they reach the front end, as an update message is. A
-host lookup written while an epoch command waits for its slices is held
-until the command commits, and it sees the new epoch in every slice.
-``HL_RESULT`` is written with done = 1 after the command's outcome, within
-the bound above plus the time of a host lookup served alone.
+A host lookup and an epoch command are served one at a time, in the order
+that section 8.2 gives for a host lookup and any message. A host lookup
+written while an epoch command waits for its slices is held until the
+command commits, and it sees the new epoch in every slice. ``HL_RESULT`` is
+written with done = 1 after the command's outcome, within the command's
+bound above plus the time of a host lookup served alone.
 
 A sequence number of 0xFFFFFFFF is accepted once. No later update of that
 owner can pass the sequence check, so the owner stays fixed until a core
@@ -403,6 +414,8 @@ asserted asynchronously and released through a synchronizer, two edges of
 its own clock after the pin rises. Each reset must stay low for at least
 16 ns with both clocks running, because the register bridge carries each
 reset into the other clock's half through a synchronizer of that clock.
+``mgmt_clk`` may stop while ``reg_req`` and ``reg_ack`` are 0 and neither
+reset is asserted.
 
 While ``core_rst_n`` is low, ``lk*_ready``, ``mb_ready`` and ``res*_valid``
 are 0. After its release every slice writes the empty code word into every
@@ -485,15 +498,19 @@ outcome there.
 
 A host lookup hashes the key of HL_KEY0 to HL_KEY4 at the write of HL_CMD
 and reads its bucket as a lookup with ``host`` = 1 (section 3.4). A write to
-HL_CMD clears ``HL_RESULT.done``, and the result is written with done = 1. A
-write to HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0,
-until that lookup has finished. A read of HL_CMD is not held by a host
-lookup and returns 0. Host lookups and update messages share one path to the
-slices. They are served one at a time, in the order in which they reach the
-front end, and each ends, with its result written or its outcome recorded,
-before the next is sent to a slice. The beats that the front end
-discards after a core reset (section 4.5) are not a message, and a host
-lookup never waits for them.
+HL_CMD clears HL_RESULT, and the result is written with done = 1. A write to
+HL_CMD while a host lookup is busy is held, with ``reg_ack`` 0, until that
+lookup has finished. A read of HL_CMD is not held by a host lookup and
+returns 0.
+
+Host lookups and update messages share one path to the slices. They are
+served one at a time, and each ends, with its result written or its outcome
+recorded, before the next is sent to a slice. A host lookup is served after
+every message whose outcome was recorded before its HL_CMD write began, and
+before every message whose header is accepted after that write is
+acknowledged. Its order against any other message is free. The beats that
+the front end discards after a core reset (section 4.5) are not a message,
+and a host lookup never waits for them.
 
 HL_KEY0 to HL_KEY4 can be written while a host lookup is busy. The write is
 done at once, and the busy lookup keeps the key that it hashed at the write
@@ -514,21 +531,26 @@ left reset. The register bridge sees the core reset through a synchronizer,
 so an access whose ``reg_req`` rose less than three ``mgmt_clk`` periods
 before ``core_rst_n`` fell, or while it was low, may instead be held and
 served normally once the core side has left reset. Either way the access is
-done at most once and its read data is either 0 or the register's value. A management reset alone during an access drops it: ``reg_ack``
-is 0 during the reset, and the next request after the reset is served only
-when the core side has finished the dropped access, whose result is
-discarded. When both resets are asserted together, any access in flight is
+done at most once and its read data is either 0 or the register's value.
+
+A management reset alone during an access drops it: ``reg_ack`` is 0 during
+the reset, and the next request after the reset is served only when the core
+side has finished the dropped access, whose result is discarded. A write
+that a management reset drops may or may not have been done, and is done at
+most once. When both resets are asserted together, any access in flight is
 lost and the port serves the next request once both have been released.
 
 8.4 Access time
 ---------------
 
-Only two kinds of access are held: a write to HL_CMD while a host lookup is
-busy (section 8.2), and an access to HL_CMD, OWNER_INFO or OWNER_SEQ during
-the sweep (section 8.3). Every other access, STATUS during the sweep among
-them, is acknowledged at most 24 ns (six ``mgmt_clk`` periods) after
-``reg_req`` rises, with both clocks at their specified frequencies and
-neither reset asserted from 16 ns before the rise until the acknowledge.
+Only three kinds of access are held: a write to HL_CMD while a host lookup
+is busy (section 8.2), an access to HL_CMD, OWNER_INFO or OWNER_SEQ during
+the sweep (section 8.3), and the first access after a management reset that
+dropped an access, until the core side has finished the dropped one (section
+8.3). Every other access, STATUS during the sweep among them, is
+acknowledged at most 24 ns (six ``mgmt_clk`` periods) after ``reg_req``
+rises, with both clocks at their specified frequencies and neither reset
+asserted from 16 ns before the rise until the acknowledge.
 
 The request crosses to ``core_clk`` and the acknowledge back through
 two-stage synchronizers, and the core side answers in at most 10 core

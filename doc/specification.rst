@@ -104,9 +104,11 @@ commit rules and the outcomes are given in the interface specification,
 sections 4.1 to 4.4.
 
 Host lookups from the register port use the update channel with ``host``
-set. Host lookups and update messages are served one at a time, in the order
-in which they reach the front end. Each ends, with its result written or its
-outcome recorded, before the next is sent to a slice.
+set. Host lookups and update messages are served one at a time, and each
+ends, with its result written or its outcome recorded, before the next is
+sent to a slice. The order of a host lookup against the messages is given in
+the interface specification, section 8.2, and the bound on a message's
+outcome in its section 4.3, which section 3 derives.
 
 2.3 Bucket lock
 ---------------
@@ -124,8 +126,10 @@ request's bucket against that entry in the same cycle.
 The update protocol and the slice's lock pipeline are model-checked in Murphi
 (rumur) before their RTL is written. The models use the smallest size at
 which requests collide, which is two owners, one bucket of two ways and two
-lanes. ``make model`` runs both outside CI. The models have not been run yet,
-and no result is recorded here.
+lanes. A third model adds the epoch command and the scrubber of the owner
+revocation revision (section 11.3). ``make model`` runs all three outside
+CI. The *Miramichi-FTE protocol models*, section 1, gives the figures of the
+last run of each model, and its sections 4 and 8.3 give their findings.
 
 3 Pipeline
 ==========
@@ -182,6 +186,46 @@ bus ``rs*`` from each slice, and their credits. Every bus runs flop to flop
 between partition port registers, with only the top's wires and repeaters
 between them.
 
+An update message takes a path of fixed length once the sequencer has taken
+its header, because SipHash takes a fixed number of cycles for each word,
+the slice's SRAM port serves an update's read and write-back ahead of
+lookups, and no scrub pass runs while an insert or delete is in its slice.
+The interface specification, section 4.3, bounds the outcome of an insert,
+delete or owner set at 61 core cycles from the later of the edge that
+accepts its last beat and the end of the message or host lookup served
+before it. The bound is derived for an insert or delete that writes its
+bucket, the longest case, in the following table.
+
+=============================================================================  ======
+Step                                                                           Cycles
+=============================================================================  ======
+Header taken by the sequencer, at most: it is in the front end's buffer by      2
+the later edge, because the top's mailbox register holds two beats and
+accepts the last beat only after it has passed the header on, and a null
+message ahead of it takes one cycle
+Owner-table read, row fetch and tag key load into SipHash                       3
+Header absorbed                                                                1
+Compression of the header and of the three key beats, 6 cycles each, the       24
+last ending when the tag beat is taken
+Compression of the length word, then the finalization started                  6
+Finalization, nine steps, then the tag compared                                10
+Checks, then the operation register that drives ``up_*``                       2
+Slice port register and operation register                                     2
+Read request, then the read slot                                               2
+Macro read register, corrected register and compare register                   3
+Write-back register                                                            1
+Status register that drives ``us_*``                                           1
+Front end's status register, commit, outcome, and the edge at which             4
+``UPD_STATUS`` and its counter take it
+Total                                                                          61
+=============================================================================  ======
+
+An insert or delete that writes nothing ends one cycle earlier, at its
+decision. An owner set ends within 49 cycles: it has one key beat fewer (6
+cycles), and each slice answers it from its operation register without a
+read (6 cycles fewer). A message that its checks reject ends two cycles
+after the tag compare. No run of the bench measures these bounds.
+
 4 Clocks and modes
 ==================
 
@@ -234,8 +278,13 @@ Each level's clock tree is built of LVT buffers with a skew bound of 25 ps,
 because the registers on port paths must lie within 5% of the period of
 their mean arrival and the 5% derates grow with the insertion delay. The
 SRAMs are not sinks of the tree. After it is built, each SRAM clock pin gets
-a copy of the leaf buffer of its nearest register, placed beside the pin, so
-that the SRAM is clocked with the registers that it exchanges data with.
+a copy of the leaf buffer of its nearest register, placed beside the pin. In
+the front end the copy is fed from the net that feeds that leaf buffer, so
+that the SRAM is clocked with the registers that it exchanges data with. In
+the slice of both revisions the copy is fed one tree level nearer the root
+(``MACRO_CLOCK_LEAD_LEVELS`` = 1), so that each way macro is clocked ahead of
+its registers: the macros hold their inputs 50 ps past the clock edge, and
+the earlier clock spares the hold buffers on their inputs.
 The port budgets are read again over the built tree, before timing repair,
 because they count from the mean clock arrival. At the top the partitions
 are sinks, and the top's tree balances its own registers to the insertion
@@ -1106,24 +1155,24 @@ flight when a slice takes the change may therefore see either epoch. A stale
 way gives the same outcome whether or not the scrubber has emptied it yet,
 because both miss and both are free.
 
-At the ports the new epoch takes effect within 256 core cycles. When no
-other message or host lookup is in progress or waiting, every lookup
-accepted on ``lk*_`` 256 or more core cycles after the edge that accepts the
-command's last beat sees the new epoch in every slice, so a stale way misses
-whether or not the scrubber has reached its bucket. The 256 cycles cover the
-mailbox register, the tag and sequence checks, the crossing of ``up_*`` and
-the slice's operation register, and they end long before the scrubber
-reaches the last buckets. A lookup accepted after the command's outcome is
-readable in ``UPD_STATUS`` sees the new epoch in every slice, also when
-other messages were waiting. The interface specification, section 3.5, gives
-both rules.
+At the ports the new epoch takes effect within 256 core cycles. When every
+message and host lookup begun before the command has ended by the edge that
+accepts the command's last beat, every lookup accepted on ``lk*_`` 256 or
+more core cycles after that edge sees the new epoch in every slice, so a
+stale way misses whether or not the scrubber has reached its bucket. The 256
+cycles cover the mailbox register, the tag and sequence checks, the crossing
+of ``up_*`` and the slice's operation register, and they end long before the
+scrubber reaches the last buckets. A lookup accepted after the command's
+outcome is readable in ``UPD_STATUS`` sees the new epoch in every slice,
+also when other messages were waiting. The interface specification, section
+3.5, gives both rules.
 
-A host lookup that reaches the front end while an epoch command waits for
-its slices is held until the command commits, as any host lookup waits for
-the message ahead of it (section 2.2). It therefore cannot lengthen a pass,
-and it sees the new epoch in every slice. Its result is written after the
-command's outcome, within the outcome bound of section 11.2 plus the time of
-a host lookup served alone.
+A host lookup written while an epoch command waits for its slices is held
+until the command commits, because host lookups and messages are served one
+at a time (section 2.2). It therefore cannot lengthen a pass, and it sees
+the new epoch in every slice. Its result is written after the command's
+outcome, within the outcome bound of section 11.2 plus the time of a host
+lookup served alone.
 
 At the register port the ID register's revision field reads 1 (0 in the
 base), and STATUS bit 1 (update busy) stays 1 while an epoch command waits
@@ -1245,8 +1294,11 @@ applied at once and the acknowledgement after a pass. It checks that no
 stale way matches, that a slice acknowledges only after a pass that began
 after the change, that no valid way of the owner carries an old epoch at
 the acknowledgement, that no old flow matches after a wrap, and that every
-request is answered. The protocol models document records what it leaves
-out. Neither the run nor the model has a result recorded here.
+request is answered. The *Miramichi-FTE protocol models*, section 8, records
+what it leaves out and its finding, and its section 1 the figures of its
+last run. The sign-off's bench check runs ``+test=epoch`` with the bench's
+other runs on every level of the revision, and ``runs/signoff.rst`` records
+the verdict of each sign-off run.
 
 11.4 Physical
 -------------
