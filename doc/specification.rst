@@ -189,12 +189,12 @@ between them.
 An update message takes a path of fixed length once the sequencer has taken
 its header, because SipHash takes a fixed number of cycles for each word,
 the slice's SRAM port serves an update's read and write-back ahead of
-lookups, and no scrub pass runs while an insert or delete is in its slice.
-The interface specification, section 4.3, bounds the outcome of an insert,
-delete or owner set at 61 core cycles from the later of the edge that
-accepts its last beat and the end of the message or host lookup served
-before it. The bound is derived for an insert or delete that writes its
-bucket, the longest case, in the following table.
+lookups, and no scrub pass runs while an insert or delete is in its slice
+(section 11.1). The interface specification, section 4.3, bounds the outcome
+of an insert, delete or owner set at 61 core cycles from the later of the
+edge that accepts its last beat and the end of the message or host lookup
+served before it. The bound is derived for an insert or delete that writes
+its bucket, the longest case, in the following table.
 
 =============================================================================  ======
 Step                                                                           Cycles
