@@ -109,8 +109,9 @@ The latency from the edge that accepts a lookup to the first edge at which
 its ``res*_valid`` is 1 is 17 core cycles when nothing contends. Nothing
 contends when no earlier lookup of its lane is still waiting, no lookup of
 the other lane goes to its slice in the same cycle, no update, scrub access
-or lock delays it in its slice, and its result port has taken every earlier
-result of the lane.
+or lock delays it in its slice, its result port has taken every earlier
+result of the lane, and fewer than four lookups of its lane to its slice
+were accepted in the eight cycles before it.
 
 3.3 Hash
 --------

@@ -201,8 +201,10 @@ Step                                                                           C
 =============================================================================  ======
 Header taken by the sequencer, at most: it is in the front end's buffer by      2
 the later edge, because the top's mailbox register holds two beats and
-accepts the last beat only after it has passed the header on, and a null
-message ahead of it takes one cycle
+accepts the last beat only after it has passed the header on, and the
+sequencer takes each null message that waits ahead of it in a cycle of its
+own; one null message can wait ahead of an insert or delete, which gives
+this row's 2 cycles, and two ahead of an owner set
 Owner-table read, row fetch and tag key load into SipHash                       3
 Header absorbed                                                                1
 Compression of the header and of the three key beats, 6 cycles each, the       24
@@ -221,10 +223,11 @@ Total                                                                          6
 =============================================================================  ======
 
 An insert or delete that writes nothing ends one cycle earlier, at its
-decision. An owner set ends within 49 cycles: it has one key beat fewer (6
-cycles), and each slice answers it from its operation register without a
-read (6 cycles fewer). A message that its checks reject ends two cycles
-after the tag compare. No run of the bench measures these bounds.
+decision. An owner set ends within 50 cycles: a second null message can
+wait ahead of its header (1 cycle more), it has one key beat fewer (6
+cycles fewer), and each slice answers it from its operation register
+without a read (6 cycles fewer). A message that its checks reject ends two
+cycles after the tag compare. No run of the bench measures these bounds.
 
 4 Clocks and modes
 ==================
